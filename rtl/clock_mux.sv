@@ -1,0 +1,17 @@
+// Clock mux wrapper
+
+module clock_mux (
+    input  logic clk_function,
+    input  logic clk_scan,
+    input  logic select_scan,
+    output logic clk_out
+);
+
+    sky130_fd_sc_hd__mux2_2 u_cell (
+        .A0 (clk_function),
+        .A1 (clk_scan),
+        .S  (select_scan),
+        .X  (clk_out)
+    );
+
+endmodule
