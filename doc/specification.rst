@@ -9,10 +9,11 @@ the cross-spectrum. The slope gives the fraction of a sample. For every
 accepted descriptor the block returns one 96-bit result: the burst ID, a 48.16
 fixed-point timestamp in samples of its own timebase, and a quality word.
 
-The block is built flat in sky130hd as one level, ``pignut_tde``. This
-document is the specification from which the RTL, the reference model in
-``model/`` and the testbench are written. Port-level behaviour and the
-register map are in the interface specification (``doc/interface.rst``).
+The block is built flat in sky130hd as one level, ``pignut_tde``, with eight
+SRAM macros and about 38,000 instances. The RTL, the reference model and the
+testbench are written from this specification. What you see at the ports and
+registers, the register map included, is specified in *PIGNUT-TDE interface*.
+How to connect the block is described in *PIGNUT-TDE integration notes*.
 
 .. contents::
    :local:
@@ -36,10 +37,23 @@ u_seq         frame_sequencer     clk_core    descriptor and slot control, code 
 u_regs        axi_regs            clk_cfg     AXI4-Lite slave, registers, interrupt
 ============  ==================  ==========  ==============================================
 
+LAGS, the number of correlator lags, is a multiple of 8 from 16 to 48. It is
+planned at 32 and set at the first synthesis to bring the cell count nearest
+38,000, since each lag costs about 280 cells.
+
 SRAM macro instances are named ``u_macro`` inside their wrappers:
 ``u_ring/u_slot0`` to ``u_slot3`` (ring 0 to 3),
 ``u_dft/u_twiddle0`` and ``u_twiddle1``, ``u_fit/u_bin_store`` and
 ``u_seq/u_code_table``.
+
+============  =================================  ========================
+Memory        Macro                              Ports used
+============  =================================  ========================
+ring 0 to 3   sky130_sram_2kbyte_1rw1r_32x512_8  port 0
+twiddle 0, 1  sky130_sram_2kbyte_1rw1r_32x512_8  both read, port 0 written
+code table    sky130_sram_1kbyte_1rw1r_32x256_8  port 0
+bin store     sky130_sram_1kbyte_1rw1r_32x256_8  port 0
+============  =================================  ========================
 
 SRAM wrappers
 ~~~~~~~~~~~~~
@@ -66,9 +80,10 @@ Samples
 ~~~~~~~
 
 ``adc_data[11:0]`` is the earlier sample and ``adc_data[23:12]`` the later one,
-each a 12-bit signed value. Samples are numbered in time order; word *w* of a
-window holds samples 2 *w* and 2 *w* + 1. A ring word holds the earlier sample
-in bits 11:0 and the later one in bits 23:12; bits 31:24 are written as zero.
+each a 12-bit signed value. Samples are numbered in time order, so word *w* of
+a window holds samples 2 *w* and 2 *w* + 1. A ring word holds the earlier
+sample in bits 11:0 and the later one in bits 23:12. Bits 31:24 are written as
+zero.
 
 Code table
 ~~~~~~~~~~
@@ -88,9 +103,10 @@ Twiddle table
 Both twiddle copies hold the same 512 words. Word *i* holds {sin, cos} with
 sin in bits 31:16 and cos in bits 15:0, where cos = round(32767 cos(2 pi i /
 1024)) and sin = round(32767 sin(2 pi i / 1024)) (round half away from zero).
-Software loads the table; the block does not check it. For a twiddle index
-*m* (0 to 1,023), the block reads entry *m* mod 512 and negates both parts when
-*m* is 512 or more.
+Software loads the table, and the block does not check it. For a twiddle
+index *m* (0 to 1,023), the block reads entry *m* mod 512 and negates both
+parts when *m* is 512 or more. Full scale is 32,767 so that the negation
+cannot overflow.
 
 Datapath
 --------
@@ -105,18 +121,23 @@ code chips as +1 or -1. The correlation at lag *L* is
 
 The search covers the 256 lags L = (*s* + *j*) mod 1024, *j* = 0 to 255, where
 *s* is the descriptor's window start. The hardware runs ceil(256 / LAGS)
-passes; pass *q* covers *j* = *q* LAGS to *q* LAGS + LAGS - 1 and lags with *j*
-of 256 or more are not searched. Accumulators are 28 bits, which cannot
-overflow (|R| < 2^22).
+passes. Pass *q* covers *j* = *q* LAGS to *q* LAGS + LAGS - 1, and lags with
+*j* of 256 or more are not searched. Accumulators are 28 bits, which cannot
+overflow (\|R\| < 2^22).
 
-The peak is the lag with the largest |R(L)|. On a tie the smaller *j* wins.
+The peak is the lag with the largest \|R(L)\|. On a tie the smaller *j* wins.
 The correlator returns the peak lag *p* = (*s* + *j*) mod 1024 and the
-magnitude |R(p)|.
+magnitude \|R(p)\|.
 
 Each word contributes to lag L through its two chips: word *w* adds
 x[2w] c[(2w - L) mod 1024] + x[2w+1] c[(2w + 1 - L) mod 1024], which is +/-(s0 + s1)
 when the two chips are equal and +/-(s0 - s1) when they differ. The ring
 word order within a pass is free, because the sum is exact.
+
+The search is circular, so a lag is exact only while the 1,024 captured
+samples are a cyclic shift of the frame. That holds when the capture opens
+inside the burst's cyclic prefix, which is why a window start beyond PREFIX
+gives the window-error flag (see `Slots and pairing`_).
 
 Transform
 ~~~~~~~~~
@@ -131,9 +152,10 @@ above. Products are exact (12 x 16 bits, 28-bit result) and the sums are held
 in 40-bit accumulators, which cannot overflow. The sums are exact integers,
 independent of the order of accumulation.
 
-Pass *t* (0 to 15) computes bins 2 *t* (bin A) and 2 *t* + 1 (bin B). At the end
-of a pass each accumulator is stored in the bin store as acc >>> 8, truncated
-to 32 bits:
+Pass *t* (0 to 15) computes bins 2 *t* (bin A) and 2 *t* + 1 (bin B). Bin A
+reads port 0 of both twiddle copies and bin B reads port 1, so the four twiddle
+reads of a cycle each have their own port. At the end of a pass each
+accumulator is stored in the bin store as acc >>> 8, truncated to 32 bits:
 
 ==============  ================================
 Bin store word  Contents
@@ -150,24 +172,24 @@ Phase fit
 Pass 1, CORDIC. For each bin, with X = Re >>> 8 and Y = Im >>> 8 as stored
 (32 bits), extended to 34 bits:
 
-1. If X < 0, set X = -X, Y = -Y and z = 32,768; else z = 0.
+1. If X < 0, set X = -X, Y = -Y and z = 32,768. Otherwise z = 0.
 2. For i = 0 to 15, with a_i = round(65536 atan(2^-i) / (2 pi)):
    if Y >= 0: X, Y, z = X + (Y >>> i), Y - (X >>> i), z + a_i;
    else: X, Y, z = X - (Y >>> i), Y + (X >>> i), z - a_i
    (both updates use the X and Y from before the step).
 3. theta = wrap16(z) and m = X (34 bits, kept as its low 32 bits, which
-   cannot overflow because |X| <= 1.65 * 2^29.5).
+   cannot overflow because \|X\| <= 1.65 * 2^29.5).
 
 The a_i table is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3,
 1, 1, 0. Pass 1 also finds the largest magnitude m_max.
 
 Pass 2, mask, unwrap and first sums. Bin *i* is used when 8 m_i >= m_max
 (computed without overflow). The residual phase is r_i = wrap16(theta_i -
-phi_i). Used bins are unwrapped in table order, skipping masked bins: the first
-used bin has u = r; each later used bin has u = u_prev + wrap16(r - r_prev),
-where r_prev and u_prev belong to the previous used bin. With *N* used bins,
-the sums are Sx = sum k_i, Sy = sum u_i, Sxx = sum k_i^2 and Sxy = sum k_i
-u_i over used bins.
+phi_i). Used bins are unwrapped in table order, skipping masked bins. The
+first used bin has u = r, and each later used bin has u = u_prev + wrap16(r -
+r_prev), where r_prev and u_prev belong to the previous used bin. With *N*
+used bins, the sums are Sx = sum k_i, Sy = sum u_i, Sxx = sum k_i^2 and Sxy =
+sum k_i u_i over used bins.
 
 Pass 3, slope and correction. If *N* < 4, or D = N Sxx - Sx^2 is zero, the
 result has the fit-error flag and fraction 0, and passes 3 and 4 are skipped.
@@ -227,7 +249,7 @@ The coarse count of a window is the sample index of its first sample. The
 block latches it at the second rising edge of ``clk_adc`` after the edge that
 launches the first window word (falling-edge capture, rising-edge retime,
 latch), with the pipeline offset subtracted, so the latency is fixed and the
-value is exact.
+value is exact. No synchronizer lies in that path.
 
 Windows
 ~~~~~~~
@@ -236,9 +258,9 @@ The sample port presents one word per ``clk_adc`` cycle. A window starts with
 the first word that has ``adc_window`` high after a word with ``adc_window``
 low. After ``rst_adc_n`` is released, samples are ignored until a word with
 ``adc_window`` low has been seen, so a window already in progress at the
-release is never taken. A window is the first 512 words from its start; words
-beyond 512 while ``adc_window`` stays high are ignored. A window whose
-``adc_window`` falls before its 512th word is short: it completes its
+release is never taken. A window is the first 512 words from its start, and
+words beyond 512 while ``adc_window`` stays high are ignored. A window whose
+``adc_window`` falls before its 512th word is short, and it completes its
 descriptor with the aborted flag.
 
 Frames and descriptors
@@ -249,19 +271,21 @@ Slots and pairing
 
 The ring has four slots. Each accepted descriptor reserves one slot, and the
 slot is freed when the descriptor's result has been taken. Results leave in
-the order in which the descriptors were accepted.
+the order in which the descriptors were accepted. Because a descriptor is
+accepted only with a slot reserved, the ring never overflows.
 
-At most one descriptor is armed at a time: accepted and waiting for its
-window. ``desc_ready`` is high only while no descriptor is armed, a slot is
-free, ``CTRL.enable`` is 1 and no reset or flush is in progress. It is never
+At most one descriptor is armed at a time, that is, accepted and waiting for
+its window. ``desc_ready`` is high only while no descriptor is armed, a slot
+is free, ``CTRL.enable`` is 1 and no reset or flush is in progress. It is never
 high in two consecutive cycles. The framer must offer each burst's descriptor
 after the previous burst's window has started and at least 32 ``clk_core``
 cycles before its own window's first word reaches the pin.
 
-When a window starts:
+A window starts inside the block when its first word leaves the FIFO. When a
+window starts:
 
 * with a descriptor armed, the window fills that descriptor's slot and the
-  descriptor is no longer armed;
+  descriptor is no longer armed.
 * with none armed, the window is discarded and counted in WINDOW_DISCARDS. If
   a descriptor is being offered at that moment (``desc_valid`` high and not
   yet accepted), that descriptor completes with the no-window flag when it is
@@ -272,9 +296,13 @@ WINDOW_TIMEOUT ``clk_core`` cycles of acceptance completes with the no-window
 flag if its window never started, or with the aborted flag if it started.
 
 The window-error rule is checked at acceptance against the PREFIX value
-latched with the descriptor: when window start + 255 > PREFIX, the descriptor
+latched with the descriptor. When window start + 255 > PREFIX, the descriptor
 still takes its window (so that pairing is kept) and then completes with the
 window-error flag without running the engine.
+
+The pairing state is therefore bounded by the four slots. A missing window
+costs one flagged result, an extra window is discarded and counted, and
+neither shifts later pairs.
 
 Processing
 ~~~~~~~~~~
@@ -284,8 +312,136 @@ fit. A frame at LAGS = 32 takes about 13,300 ``clk_core`` cycles. The
 registers of the correlator, the transform and the fit are clock-gated while
 the unit is idle.
 
-``CTRL.enable`` at 0 stops acceptance of new descriptors; accepted descriptors
-still complete. WINDOW_TIMEOUT and PREFIX are latched with each descriptor.
+``CTRL.enable`` at 0 stops acceptance of new descriptors, and accepted
+descriptors still complete. WINDOW_TIMEOUT and PREFIX are latched with each
+descriptor.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A correlation pass reads the 512 words of the slot, shifts its LAGS
+accumulators through the magnitude comparator in LAGS cycles, and adds 8
+cycles of pipeline. A transform pass reads the slot once and adds 16
+cycles. The fit and the result take about 400 cycles. A frame therefore takes
+
+    ceil(256 / LAGS) x (512 + LAGS + 8) + 16 x (512 + 16) + about 400
+
+``clk_core`` cycles. The sustained workload measures the mean interval between
+results over at least four frames processed back to back, and the limit is
+18,000 cycles.
+
+====  ======  ===========  =========  ============  =========  ==============
+LAGS  Passes  Correlation  Transform  Fit, result   Total      Frames per s
+====  ======  ===========  =========  ============  =========  ==============
+16    16      8,576        8,448      about 400     17,424     4,735
+24    11      5,984        8,448      about 400     14,832     5,562
+32    8       4,416        8,448      about 400     13,264     6,220
+40    7       3,920        8,448      about 400     12,768     6,461
+48    6       3,408        8,448      about 400     12,256     6,731
+====  ======  ===========  =========  ============  =========  ==============
+
+At 16 lags the frame is within 3.2% of the limit. At 24, 40 and 48 lags the
+last pass runs past the 256-lag window (264, 280 and 288 lags), and the extra
+lags are excluded from the search.
+
+Clocking
+--------
+
+=========  ==========================  =========================================  ================================
+Clock      Period                      Source                                     Logic
+=========  ==========================  =========================================  ================================
+clk_core   12.121 ns (82.5 MHz)        modem PLL                                  engine, ring, sequencer, FIFO read
+clk_cfg    24.242 ns (41.25 MHz)       clock unit, the PLL output divided by 2    registers, AXI4-Lite
+clk_adc    16.0 ns (62.5 MHz)          forwarded by the ADC deserializer          capture, timebase, FIFO write
+scan_clk   40.0 ns (25 MHz)            pin                                        every flop in scan shift
+=========  ==========================  =========================================  ================================
+
+The block has two modes, functional (``func``) and scan shift (``shift``),
+each with its own constraints. Every clock is taken at a 50% duty cycle,
+because the SRAM reads and the sample port use the falling edge.
+
+clk_core and clk_cfg
+~~~~~~~~~~~~~~~~~~~~
+
+The clock unit divides the same PLL output that gives ``clk_core``, so every
+rising edge of ``clk_cfg`` comes with a rising edge of ``clk_core``, and the
+paths between the two are timed. The divider's own delay places the
+``clk_cfg`` pin edge between 0.2 ns before and 0.8 ns after the ``clk_core``
+pin edge at every corner. The constraints define ``clk_cfg`` on its port as a
+clock generated from ``clk_core`` by division by 2, with an early source
+latency of -0.2 ns and a late one of +0.8 ns, and every path between the two
+clocks closes at both ends of that window.
+
+Paths in both directions are timed at one ``clk_core`` period, the nearest
+edge pair of the two clocks. The window costs ``clk_cfg`` to ``clk_core`` paths
+up to 0.8 ns of setup and adds up to 0.2 ns to their hold requirement. In the
+other direction it costs 0.2 ns of setup and adds up to 0.8 ns of hold. Hold
+buffers that these paths need are reported under the cause crossing.
+
+Because ``clk_cfg`` samples at only every second ``clk_core`` edge, a
+``clk_core`` signal that ``clk_cfg`` logic reads is held for two ``clk_core``
+cycles. The core learns the phase of ``clk_cfg`` from a ``clk_cfg`` toggle
+register, which is a timed path. Registers whose outputs cross between the two
+domains are reset synchronously, so that a reset changes them only on their
+own clock edge.
+
+clk_adc
+~~~~~~~
+
+``clk_adc`` is asynchronous to both other clocks. Its only crossings are:
+
+* the FIFO, whose Gray pointers pass two-stage synchronizers (``sync_cell``)
+  and whose words are qualified by the synchronized write pointer,
+* the coarse count, held from the first window sample until the FIFO delivers
+  that sample, so that it is qualified by the same pointer,
+* the resets.
+
+The constraints bound every path of these crossings with
+``set_max_delay -ignore_clock_latency`` at 12.121 ns and remove only their hold
+check. The bound is no longer than either clock's period, so the bits of a
+Gray pointer are skewed by less than one step of the count, and the coarse
+count is stable before the pointer that qualifies it leaves its synchronizer.
+
+Scan clock and clock muxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's clock passes a ``clock_mux`` that selects ``scan_clk`` while
+``scan_mode`` is high. The muxes switch only with every clock stopped (see
+`Scan`_), because a switch with clocks running can cut a pulse shorter than
+the SRAMs' minimum pulse width. In shift mode ``scan_clk`` clocks every flop of
+the three domains as one clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+The registers of the correlator, the transform and the fit are clocked through
+a ``clock_gate`` (a ``sky130_fd_sc_hd__sdlclkp`` cell) that is closed while the
+unit is idle. ``scan_en`` opens every gate on its SCE pin, so that shift
+reaches every flop. The gates serve registers only. SRAM clock pins are never
+gated, because AXI table accesses and other units reach the memories while
+their owner is idle. The gating checks are timed at each gate.
+
+Clock trees
+~~~~~~~~~~~
+
+=========  ================================  ==========================================  ================
+Clock      Root                              Sinks                                       Insertion target
+=========  ================================  ==========================================  ================
+clk_core   south pin, east region            about 5,000 flops and 16 SRAM clock pins    3.5 ns at most
+clk_cfg    south pin, beside clk_core        about 500 flops in the north-east           3.5 ns at most
+clk_adc    south pin of the west strip       about 700 flops in the west strip           3.0 ns at most
+=========  ================================  ==========================================  ================
+
+Both clock pins of every SRAM are sinks: the twiddle copies read on both
+ports, and the wrappers clock port 1 of the six single-port macros as well.
+Each macro's clock pins join the register tree, so that a macro and the
+registers that drive and capture its pins see the same latency within the
+skew limit.
+
+Skew is held to 0.6 ns in each domain, and across ``clk_core`` and ``clk_cfg``
+together. The ``clk_cfg`` tree is therefore delayed at its root to the mean
+latency of ``clk_core``. Insertion, skew, hold buffers by cause and
+utilization are measured by the project's own scripts at the slow corner.
 
 Resets
 ------
@@ -296,6 +452,12 @@ synchronized on both edges (assertion and release) and every register that it
 clears is reset synchronously, so that no register, and in particular no SRAM
 pin register, changes between clock edges. In ``clk_adc``, resets are asserted
 asynchronously and released through a synchronizer.
+
+Each reset is synchronized in every domain that it clears: ``rst_core_n`` in
+``clk_core`` and ``clk_adc``, ``rst_adc_n`` in ``clk_adc`` and ``clk_core``,
+and ``rst_cfg_n`` in ``clk_cfg``. Each side of the FIFO is flushed by its own
+synchronized reset, so no release needs the other side's clock, and a stopped
+``clk_adc`` cannot hold the core in reset.
 
 ==============  ==========================================================
 Reset           Effect
@@ -315,6 +477,39 @@ rst_cfg_n       Returns the registers to their reset values (``CTRL.enable``
                 finishes and accepted descriptors complete.
 ==============  ==========================================================
 
+The ``rst_adc_n`` flush does not end with the release. It continues until
+every descriptor accepted before the assertion has completed with the aborted
+flag and its result has been taken, since only then are all slots free.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+In each domain a reset must pass its synchronizer and then reach the registers
+at one more clock edge. In ``clk_core`` and ``clk_cfg`` that takes two
+synchronizer stages and one edge, three cycles. In ``clk_adc`` the assertion
+acts at once. The slowest clock, ``clk_cfg``, sets the length.
+
+==========  =========  ==================  =====================================================
+Domain      Period     200 ns in cycles    What the reset must cover
+==========  =========  ==================  =====================================================
+clk_cfg     24.242 ns  8.25                ``rst_cfg_n`` passes two synchronizer stages and one
+                                           edge, 72.7 ns, plus the 0.8 ns edge window. The
+                                           table access logic must also see ``rst_core_n``
+                                           at a ``clk_cfg`` edge
+clk_adc     16.0 ns    12.5                ``rst_adc_n`` and ``rst_core_n`` act at once on the
+                                           capture registers and the FIFO write side. The
+                                           release passes two stages, 32 ns
+clk_core    12.121 ns  16.5                ``rst_core_n`` and ``rst_adc_n``: two synchronizer
+                                           stages and one edge, 36.4 ns, before the engine,
+                                           the SRAM pin registers and the FIFO read side clear
+==========  =========  ==================  =====================================================
+
+A handshake between clocks that a reset meets, such as a table access between
+``clk_cfg`` and ``clk_core``, sees the reset at its next edge on each side,
+within the same three cycles. The longest need is 72.7 ns in ``clk_cfg``. The 200 ns minimum is 2.75 times
+that, which leaves margin for a reset source whose edges bear no relation to
+any clock, and it gives the three resets one common rule.
+
 Scan
 ----
 
@@ -322,4 +517,234 @@ In ``scan_mode`` each ``clock_mux`` selects ``scan_clk``, resets are held
 released, clock gates are opened by ``scan_en`` on their SCE pins, and SRAMs
 are deselected. ``scan_mode`` changes only with every clock stopped, and all
 three resets are asserted before it falls and held for their minimum length
-after it.
+after it, so that the block leaves scan in its reset state.
+
+Eight chains, stitched by placement, run through all three domains. A lockup
+latch (``sky130_fd_sc_hd__dlxtn_1``) sits at every change of domain in a chain,
+and the falling-edge sample registers start their chain. No chain ends on a
+synchronizer's first stage. Scan flops replace plain ones after the
+floorplan, and the chains are stitched after global placement.
+
+Port timing
+-----------
+
+The sample port is timed at the pin, because ``clk_adc`` is forwarded with the
+data. Every other budget counts from the mean clock arrival at the registers.
+Setup uncertainty is 3% of each period (0.364 ns on ``clk_core``, 0.728 ns on
+``clk_cfg``, 0.48 ns on ``clk_adc`` and 1.2 ns on ``scan_clk``), and hold
+uncertainty is 50 ps.
+
+==================================  =====  =======================================  ====================
+Ports                               Mode   Input min, max                           Output min, max
+==================================  =====  =======================================  ====================
+adc_data, adc_window                func   1.0, 7.2 ns after the clk_adc pin edge
+desc_*, res_*                       func   0.3, 7.9 ns                              0.0, 7.9 ns
+s_axi_*, irq                        func   0, 40% of clk_cfg (9.697 ns)             0, 9.697 ns
+scan_in, scan_en, scan_out          shift  0.0, 16.0 ns                             0.0, 16.0 ns
+==================================  =====  =======================================  ====================
+
+The AXI and scan minimums are not given by the requirements, so hold is
+checked there from zero.
+
+Sample port
+~~~~~~~~~~~
+
+A word is valid at the pin from 7.2 ns after its ``clk_adc`` edge until the
+next word starts changing at 16.0 + 1.0 = 17.0 ns, an eye of 9.8 ns centred at
+12.1 ns. The input registers capture on the falling edge, at 8.0 ns at the pin,
+which reaches them at about 11.0 ns behind the 3.0 ns tree. That is close to
+the middle of the eye. It leaves 11.0 - 7.2 = 3.8 ns, less 0.48 ns of
+uncertainty, for the input wire and setup, and 17.0 - 11.0 = 6.0 ns of hold.
+A rising-edge capture behind the same tree would sample at 19.0 ns, after the
+next word has started at 17.0 ns, and would need about 2 ns of hold delay on
+25 inputs.
+
+Framer port
+~~~~~~~~~~~
+
+The framer sits beyond the line DSP with no flops between, so 7.9 ns, 65% of
+the period, is used outside. Inside, 12.121 - 7.9 - 0.364 = 3.857 ns remain,
+less about 0.6 ns for derates and the skew of the port registers against the
+mean arrival. About 3.2 ns is enough for a flop and a buffer but not for
+logic, so every framer output comes straight from a flip-flop, and every
+framer input but ``res_ready`` goes into a flip-flop with no logic ahead of it.
+``desc_ready`` is computed one cycle ahead. ``res_ready`` is the one input
+with logic behind it. It drives only the next state of ``res_valid``
+(``res_valid`` stays set while ``res_ready`` is low), which takes about 2.3 ns
+of the 3.2 ns at ss, and ``res_data`` loads only while ``res_valid`` is 0, so a
+result is presented until taken and taken once. The 0.3 ns input minimum
+meets the port registers' hold at ff with hold buffers, reported under I/O.
+
+AXI4-Lite and scan
+~~~~~~~~~~~~~~~~~~
+
+The AXI budget leaves 24.242 - 9.697 - 0.728 = 13.817 ns inside the block, so
+the register logic needs no special structure. The scan budget leaves 40.0 -
+16.0 - 1.2 = 22.8 ns inside.
+
+SRAM timing
+-----------
+
+The macros have Liberty models at the typical corner only (tt, 1.80 V, 25 C),
+so every figure in this section is an estimate. The constraints scale the
+macros' delays and timing checks to each corner with factors derived from the
+standard cells. At the middle point of the delay tables (input slew 0.12 ns,
+load 9.5 fF), the ss/tt delay ratio of 24 common sky130hd cells (inverters,
+buffers, NAND, NOR, AND, OR, XOR, XNOR, AOI and OAI gates, multiplexers,
+adders, flip-flops, a delay cell and a clock buffer) lies between 1.46 and
+2.69, and the ff/tt ratio between 0.46 and 0.88. The factors take the ends of
+these ranges, rounded outward, for the side that each check loses on, and at
+least the sign-off's 10% for a typical-only view elsewhere.
+
+=============  ==================================  ===============================
+Corner         Early factor (hold paths, checks)   Late factor (setup paths, checks)
+=============  ==================================  ===============================
+ss_100C_1v60   0.9                                 2.7
+tt_025C_1v80   0.9                                 1.1
+ff_n40C_1v95   0.45                                1.1
+=============  ==================================  ===============================
+
+Writes and addresses
+  The wrapper's pin registers launch at the rising edge and the macro samples
+  at the next one, a full period ahead. The macro's setup check of 0.103 ns
+  becomes 0.28 ns at ss. Hold at ff is the closer case. The macro's hold check
+  of -0.056 ns becomes -0.025 ns, against the pin register's clock-to-output
+  and the skew between the register and the macro, so these pins may take hold
+  buffers, reported under macro.
+
+Reads
+  The macro drives ``dout`` after the falling edge, 0.38 to 0.53 ns later for
+  the 512 x 32 macro and 0.34 to 0.48 ns for the 256 x 32, and the capture
+  register takes it at the next rising edge, half a period, 6.06 ns, later. At
+  ss the delay becomes at most 1.43 ns. With 0.364 ns of uncertainty and up to
+  0.6 ns of skew between the macro and the register, about 3.6 ns remain for
+  the wire and the register's setup, so every ``dout`` goes into a register
+  next to the macro before any logic. Hold is not at risk, since the data
+  changes half a period after the capturing edge.
+
+Clock pulse
+  The minimum pulse width of 0.978 ns (512 x 32) and 0.896 ns (256 x 32)
+  becomes 2.64 ns at ss, against 6.06 ns high and low phases of ``clk_core``.
+  A clock mux switched with clocks running could cut a shorter pulse, which is
+  why the muxes switch only with clocks stopped.
+
+Floorplan
+---------
+
+The floorplan is laid out from the data flow. Samples enter on the west
+edge, pass the ring macros to the correlator and the transform in the middle,
+and results leave on the east edge. The figures below are the plan's until
+RTL freeze, when the outline is fixed from the synthesized cell area.
+
+Size
+~~~~
+
+Utilization counts the macros with the standard cells, as the flow's
+``CORE_UTILIZATION`` and the sign-off both do. The 45% is taken at the
+floorplan on the synthesized netlist and the macros, before taps and scan
+flops are added. The project's own check also reports the placed figure with
+taps and scan flops, which reads about two points higher.
+
+=======================  ========  ===================  =================
+Macro                    Count     Size (LEF)           Area
+=======================  ========  ===================  =================
+32 x 512 (2 kbyte)       6         683.10 x 416.54 um   1.707 mm2
+32 x 256 (1 kbyte)       2         479.78 x 397.50 um   0.381 mm2
+total                    8                              2.089 mm2
+=======================  ========  ===================  =================
+
+With about 0.5 mm2 of standard cells, 45% needs (2.089 + 0.5) / 0.45 =
+5.75 mm2 of core. At 1.5:1, long east to west, that is a core of 2,940 x
+1,960 um (5.76 mm2, 44.9%). The cells then cover about 14% of the area between
+the macros, so the placement density target of about 0.6 keeps logic packed
+beside the macros that it talks to. The die keeps 10 um outside the core on
+every side, 2,960 x 1,980 um, because port 1 of the six single-port macros
+faces the core edge and its tie-offs must be reached from outside the core.
+
+Macros
+~~~~~~
+
+The flow places the macros by script and by name. Positions are lower-left
+corners in the core, in um.
+
+=========================================  =================================  ===========  ===========================
+Macros                                     Position                           Orientation  Pins
+=========================================  =================================  ===========  ===========================
+ring 0, ring 1, bin store (south row)      (180, 0), (923, 0), (1,666, 0)     MX           port 0 faces north
+ring 2, ring 3, code table (north row)     (180, 1,543), (923, 1,543),        R0           port 0 faces south
+                                           (1,666, 1,562)
+twiddle 0, twiddle 1 (middle band)         (757, 772), (1,500, 772)           R0           port 0 south, port 1 north
+=========================================  =================================  ===========  ===========================
+
+The rows sit flush with the south and north core edges. Neighbouring macros
+are 60 um apart (59.9 um at the whole-micron positions above), and each keeps
+a 40 um halo. The twiddle pair, 2 x 683.1 + 60 = 1,426 um wide, is centred in
+the 2,940 um core. Between the rows and the pair the channels are 355 um
+high, 275 um once the halos are taken off.
+
+Regions
+~~~~~~~
+
+West strip
+  x below 180 um. The ``clk_adc`` domain (capture, timebase, FIFO write side)
+  beside the sample pins.
+
+Middle band
+  The ring controller and the correlator west of the twiddle pair (x 180 to
+  717 um), bin A's datapath in the channel below the pair next to port 0, and
+  bin B's in the channel above next to port 1.
+
+East region
+  x from 2,146 um, the end of the two rows, to 2,940 um, free of macros except
+  that twiddle 1 reaches 37 um into it at mid-height. It holds the fit, the
+  sequencer, the framer registers at the east edge, and the AXI registers in
+  its north part under their pins.
+
+Pins
+~~~~
+
+===========================  ============================================  =====
+Edge                         Ports                                         Pins
+===========================  ============================================  =====
+west                         adc_data, adc_window                          25
+south, west strip            clk_adc, rst_adc_n                            2
+east                         desc_*, res_*                                 128
+north, east region           s_axi_*, irq                                  107
+south, east region           clk_core, clk_cfg, scan_clk, rst_core_n,      23
+                             rst_cfg_n, scan_mode, scan_en, scan_in,
+                             scan_out
+===========================  ============================================  =====
+
+The clock, reset and scan pins sit on the south edge of the east region and
+of the west strip, since the macro rows cover the rest of that edge. The 107
+AXI pins take 794 um of the north edge, a pitch of 7.4 um.
+
+Power grid
+~~~~~~~~~~
+
+Signals and the grid use met1 to met5. The grid has met1 rails along the rows,
+vertical met4 straps and horizontal met5 straps. Each SRAM's met4 supply ring
+is joined to the met5 straps by a macro grid. The supplies are ``vccd1`` and
+``vssd1``. The block is fed at the west and east ends of its met5 straps,
+where the chip grid joins it, and these feed points are the sources of the
+static IR analysis. The analysis takes 6 mW for each SRAM, 48 mW for the
+eight, on top of the cells' power from the workload's activity, and the drop
+is held to 3% of the supply on each rail.
+
+Targets
+-------
+
+=========================  ==================================================================
+Target                     Value
+=========================  ==================================================================
+setup                      met at ss_100C_1v60 (1.60 V, 100 C)
+hold                       met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+uncertainty                3% of the period for setup, 50 ps for hold
+skew                       0.6 ns in each domain, clk_core and clk_cfg taken together
+insertion delay            3.5 ns on clk_core and clk_cfg, 3.0 ns on clk_adc
+hold buffers               under 8% of the standard-cell area, reported by cause
+                           (crossing, macro, scan, I/O)
+static IR drop             3% of the supply on each rail, with 6 mW for each SRAM
+utilization                45% at the floorplan, macros counted
+throughput                 18,000 clk_core cycles a frame at most, sustained
+=========================  ==================================================================
