@@ -36,7 +36,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=results",
+      "+test=tables",
+      "+test=pairing",
+      "+test=prefix",
+      "+test=adc_reset",
+      "+test=reset_phase",
+      "+test=reset_random +seed=3",
+      "+test=cfg_early +cfg_offset_ps=-200",
+      "+test=cfg_late +cfg_offset_ps=800",
+      "+test=fit",
+      "+test=enable"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pignut_model.py",

@@ -1,0 +1,1149 @@
+// PIGNUT-TDE testbench runs
+
+    // status fields
+    localparam logic [31:0] STATUS_OPEN = 32'h01;
+    localparam logic [31:0] STATUS_BUSY = 32'h02;
+    localparam logic [31:0] STATUS_ARMED = 32'h04;
+    localparam logic [31:0] STATUS_PENDING = 32'h08;
+    localparam logic [31:0] STATUS_SLOTS = 32'h70;
+    localparam logic [31:0] STATUS_FLUSH = 32'h80;
+
+    bit software_running = 1'b0;
+    logic [1:0] response_unused;
+    int software_services = 0;
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic wait_until_cycle(input longint cycle);
+        while (core_cycle < cycle) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    // poll STATUS until the tables open
+    task automatic wait_tables_open(input string what);
+        logic [31:0] status;
+        for (int i = 0; i < 40; i++) begin
+            reg_read(REG_STATUS, status);
+            if (status[0] === 1'b1) begin
+                return;
+            end
+        end
+        miss($sformatf("%s: STATUS %h, tables never opened", what, status));
+    endtask
+
+    // spec formula for one twiddle word
+    function automatic logic [31:0] twiddle_formula(input int index);
+        real angle;
+        real c;
+        real s;
+        int  ci;
+        int  si;
+        angle = 2.0 * 3.14159265358979323846 * index / 1024.0;
+        c = 32767.0 * $cos(angle);
+        s = 32767.0 * $sin(angle);
+        ci = c >= 0.0 ? int'($floor(c + 0.5)) : -int'($floor(-c + 0.5));
+        si = s >= 0.0 ? int'($floor(s + 0.5)) : -int'($floor(-s + 0.5));
+        return {16'(si), 16'(ci)};
+    endfunction
+
+    // a descriptor whose window is cut short
+    task automatic burst_short(output int number, output int tag);
+        tag = new_tag();
+        offer(KIND_ABORTED, 0, new_id(), 10'(random_word()), 2'(random_word()), tag, 1'b0, number);
+        wait_accepted(number);
+        wait_cycles(random_range(40, 80));
+        launch_window(-1, random_range(20, 500), tag, 1);
+        wait_window_launched(tag);
+    endtask
+
+    // a descriptor that never gets a window
+    task automatic burst_missing(output int number);
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'h000, 2'(random_word()), -1, 1'b1, number);
+        wait_accepted(number);
+        set_latest(number, accept_cycle_of[number] + timeout_value + 64);
+    endtask
+
+    // every record of a case file, each with its own PREFIX
+    task automatic run_records(input int base, input string name);
+        int number;
+        int tag;
+        int record;
+        for (int k = 0; k < record_count(base); k++) begin
+            record = record_base(base, k);
+            if (int'(case_words[record + 1][10:0]) != prefix_value) begin
+                set_prefix(int'(case_words[record + 1][10:0]));
+            end
+            $display("FRAME %s %0d of %0d: id %h, window start %0d, PREFIX %0d", name, k + 1, record_count(base),
+                     case_words[record][31:16], case_words[record][9:0], prefix_value);
+            burst_record(record, case_words[record][31:16], number, tag);
+        end
+    endtask
+
+    // interrupt service as software would run it
+    task automatic irq_service();
+        logic [31:0] status;
+        while (software_running) begin
+            @(posedge clk_cfg);
+            if (irq === 1'b1) begin
+                reg_read(REG_IRQ_STATUS, status);
+                if ((status[2:0] & irq_enable_value) == 3'b000) begin
+                    miss($sformatf("irq high with IRQ_STATUS %h and IRQ_ENABLE %b", status, irq_enable_value));
+                end
+                if (status[2:1] != 2'b00) begin
+                    miss($sformatf("workload: IRQ_STATUS %h reports a discard or a flagged result", status));
+                end
+                reg_write(REG_IRQ_STATUS, status);
+                reg_read(REG_STATUS, status);
+                software_services++;
+            end
+        end
+    endtask
+
+    // sustained workload
+    task automatic test_workload();
+        int     number;
+        int     tag;
+        int     first;
+        int     prefix;
+        int     record;
+        int     tags [$];
+        longint total;
+        int     back_to_back;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b1);
+
+        // one PREFIX that covers every frame
+        prefix = 256;
+        for (int k = 0; k < record_count(BASE_WORKLOAD); k++) begin
+            record = record_base(BASE_WORKLOAD, k);
+            if (int'(case_words[record + 1][10:0]) > prefix) begin
+                prefix = int'(case_words[record + 1][10:0]);
+            end
+        end
+        set_prefix(prefix);
+        set_timeout(4000);
+        set_irq_enable(3'b111);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        software_running = 1'b1;
+        fork
+            irq_service();
+        join_none
+
+        // frames back to back
+        first = results_seen;
+        for (int k = 0; k < record_count(BASE_WORKLOAD); k++) begin
+            record = record_base(BASE_WORKLOAD, k);
+            $display("FRAME workload %0d of %0d: id %h, window start %0d, code %0d", k + 1, record_count(BASE_WORKLOAD),
+                     case_words[record][31:16], case_words[record][9:0], case_words[record][13:12]);
+            burst_record(record, case_words[record][31:16], number, tag);
+            tags.push_back(tag);
+        end
+        drain("workload");
+        software_running = 1'b0;
+        wait (!axi_lock);
+
+        // throughput over the frames whose window was in before the previous result
+        total = 0;
+        back_to_back = 0;
+        for (int k = first + 1; k < result_cycles.size(); k++) begin
+            $display("INTERVAL result %0d to %0d: %0d cycles", k, k + 1, result_cycles[k] - result_cycles[k - 1]);
+            if (window_end_cycle[tags[k - first]] + 600 < result_cycles[k - 1]) begin
+                total += result_cycles[k] - result_cycles[k - 1];
+                back_to_back++;
+            end
+        end
+        if (back_to_back < 4) begin
+            miss($sformatf("only %0d intervals were back to back", back_to_back));
+        end else begin
+            $display("FIGURE frame_cycles %0d", (total + back_to_back / 2) / back_to_back);
+        end
+        if (software_services == 0) begin
+            miss("irq never rose for a delivered result");
+        end
+        reg_expect(REG_WINDOW_DISCARDS, 32'h0, 32'hFFFF_FFFF, "workload discards");
+    endtask
+
+    // four flagged results held behind a stalled result port
+    task automatic pile_up_flagged(input string what);
+        int number;
+        int tag;
+        $display("PILE %s: window error, window error, short window, missing window", what);
+        burst_probe(number, tag);
+        burst_probe(number, tag);
+        burst_short(number, tag);
+        burst_missing(number);
+        wait_until_cycle(accept_cycle_of[number] + timeout_value + 40);
+    endtask
+
+    // result port: toggling, held high, random and stalled across many windows
+    task automatic test_results();
+        int number;
+        int tag;
+        int waiting;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b1);
+        set_timeout(2000);
+        set_irq_enable(3'b111);
+        set_enable(1'b1);
+
+        // flagged results leave with res_ready toggling every cycle
+        ready_mode = READY_LOW;
+        pile_up_flagged("toggle");
+        reg_expect(REG_STATUS, (4 << 4) | STATUS_PENDING, 32'hFF, "four results waiting");
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "nothing delivered yet");
+        if (irq !== 1'b0) begin
+            miss("irq high before any event");
+        end
+        ready_mode = READY_TOGGLE;
+        drain("toggling ready");
+        repeat (4) @(posedge clk_cfg);
+        reg_expect(REG_IRQ_STATUS, 32'h5, 32'h7, "results and flagged results delivered");
+        if (irq !== 1'b1) begin
+            miss("irq low with IRQ_STATUS set and enabled");
+        end
+        reg_write(REG_IRQ_STATUS, 32'h4);
+        reg_expect(REG_IRQ_STATUS, 32'h1, 32'h7, "bit 2 cleared alone");
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "all cleared");
+        repeat (2) @(posedge clk_cfg);
+        if (irq !== 1'b0) begin
+            miss("irq still high after IRQ_STATUS was cleared");
+        end
+
+        // held high after a pile-up, so results leave back to back
+        ready_mode = READY_LOW;
+        pile_up_flagged("held");
+        ready_mode = READY_HIGH;
+        drain("held ready");
+
+        // random ready
+        ready_mode = READY_RANDOM;
+        pile_up_flagged("random");
+        drain("random ready");
+
+        // stall across sixty windows
+        reg_write(REG_WINDOW_DISCARDS, 32'h0);
+        discards_expected = 0;
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        ready_mode = READY_LOW;
+        $display("STALL four slots filled, then sixty windows with no slot free");
+        burst_record(record_base(BASE_WORKLOAD, 0), new_id(), number, tag);
+        burst_record(record_base(BASE_WORKLOAD, 1), new_id(), number, tag);
+        burst_probe(number, tag);
+        burst_short(number, tag);
+        wait_cycles(64);
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'h000, 2'(random_word()), -1, 1'b0, waiting);
+        wait_cycles(random_range(40, 80));
+        for (int w = 0; w < 60; w++) begin
+            launch_window(-1, 512, new_tag(), 16);
+            discards_expected++;
+            if (w == 30) begin
+                wait_windows_idle();
+                reg_expect(REG_STATUS, (4 << 4) | STATUS_PENDING, STATUS_SLOTS | STATUS_PENDING | STATUS_ARMED,
+                           "stalled with four slots");
+                reg_expect(REG_WINDOW_DISCARDS, 31, 32'hFFFF_FFFF, "discards during the stall");
+            end
+        end
+        wait_windows_idle();
+        wait_cycles(64);
+        if (accepted_flag[waiting]) begin
+            miss("a descriptor was accepted with every slot in use");
+        end
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "discards after the stall");
+        reg_expect(REG_IRQ_STATUS, 32'h2, 32'h7, "window discarded");
+        ready_mode = READY_HIGH;
+        drain("stall");
+
+        // correct pairing again, with ready toggling
+        ready_mode = READY_TOGGLE;
+        set_prefix(int'(case_words[record_base(BASE_WORKLOAD, 2) + 1][10:0]));
+        burst_record(record_base(BASE_WORKLOAD, 2), new_id(), number, tag);
+        drain("after stall");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "discards at the end");
+    endtask
+
+    // table load, read-back and access rules
+    task automatic test_tables();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          done;
+        int          number;
+        int          tag;
+        int          record;
+        int          wrong;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b0);
+
+        // reset values
+        reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
+        reg_expect(REG_STATUS, STATUS_OPEN, 32'hFFFF_FFFF, "STATUS reset");
+        reg_expect(REG_PREFIX, 32'h100, 32'hFFFF_FFFF, "PREFIX reset");
+        reg_expect(REG_WINDOW_TIMEOUT, 32'hFFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT reset");
+        reg_expect(REG_WINDOW_DISCARDS, 32'h0, 32'hFFFF_FFFF, "WINDOW_DISCARDS reset");
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
+        reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+
+        // unused offsets
+        for (int i = 0; i < 4; i++) begin
+            logic [11:0] address;
+            address = i == 0 ? 12'h020 : i == 1 ? 12'h024 : i == 2 ? 12'h100 : 12'h3FC;
+            reg_write(address, random_word());
+            reg_expect(address, 32'h0, 32'hFFFF_FFFF, "unused offset");
+        end
+
+        // write strobes and unused bits
+        axi_write(REG_PREFIX, 32'hFFFF_FF55, 4'b0001, response, done);
+        reg_expect(REG_PREFIX, 32'h155, 32'hFFFF_FFFF, "PREFIX byte 0 alone");
+        axi_write(REG_PREFIX, 32'hFFFF_06FF, 4'b0010, response, done);
+        reg_expect(REG_PREFIX, 32'h655, 32'hFFFF_FFFF, "PREFIX byte 1 alone");
+        reg_write(REG_PREFIX, 32'hFFFF_FFFF);
+        reg_expect(REG_PREFIX, 32'h7FF, 32'hFFFF_FFFF, "PREFIX width");
+        reg_write(REG_PREFIX, 32'h100);
+        reg_write(REG_WINDOW_TIMEOUT, 32'hFFFF_FFFF);
+        reg_expect(REG_WINDOW_TIMEOUT, 32'hFF_FFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT width");
+        axi_write(REG_WINDOW_TIMEOUT, 32'h0012_0000, 4'b0100, response, done);
+        reg_expect(REG_WINDOW_TIMEOUT, 32'h12_FFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT byte 2 alone");
+        reg_write(REG_WINDOW_TIMEOUT, 32'hFFFF);
+        reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        reg_expect(REG_IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE width");
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        reg_write(REG_CTRL, 32'hFFFF_FFFE);
+        reg_expect(REG_CTRL, 32'h100, 32'hFFFF_FFFF, "CTRL width");
+        reg_write(REG_CTRL, 32'h0);
+        reg_write(REG_ID, 32'h0);
+        reg_expect(REG_ID, {16'h5444, 8'h00, 8'(lags)}, 32'hFFFF_FFFF, "ID is read-only");
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_expect(REG_STATUS, STATUS_OPEN, 32'hFFFF_FFFF, "STATUS is read-only");
+
+        // the twiddle file against the formula
+        wrong = 0;
+        for (int i = 0; i < 512; i++) begin
+            if (twiddle_image[i] !== twiddle_formula(i)) begin
+                wrong++;
+                if (wrong <= 4) begin
+                    miss($sformatf("twiddle.hex word %0d is %h, the formula gives %h", i, twiddle_image[i], twiddle_formula(i)));
+                end
+            end
+        end
+        $display("TABLES twiddle extremes: word 0 %h, 128 %h, 256 %h, 384 %h, 511 %h",
+                 twiddle_formula(0), twiddle_formula(128), twiddle_formula(256), twiddle_formula(384), twiddle_formula(511));
+        if (twiddle_formula(0) !== 32'h0000_7FFF || twiddle_formula(256) !== 32'h7FFF_0000) begin
+            miss("bench: twiddle formula");
+        end
+
+        // load and read back
+        load_tables();
+        check_code_table("after load");
+        check_twiddle_copy(1'b0);
+        check_twiddle_copy(1'b1);
+        reg_write(REG_CTRL, 32'h100);
+        for (int i = 0; i < 512; i += 128) begin
+            table_read(TWIDDLE_TABLE + 12'(4 * i), EXPECT_OKAY, data, response);
+            if (data !== twiddle_formula(i)) begin
+                miss($sformatf("twiddle copy 1 word %0d reads %h, the formula gives %h", i, data, twiddle_formula(i)));
+            end
+        end
+        table_read(TWIDDLE_TABLE + 12'(4 * 511), EXPECT_OKAY, data, response);
+        if (data !== twiddle_formula(511)) begin
+            miss($sformatf("twiddle copy 1 word 511 reads %h, the formula gives %h", data, twiddle_formula(511)));
+        end
+        reg_write(REG_CTRL, 32'h0);
+
+        // table writes take the whole word
+        axi_write(CODE_TABLE + 12'd20, ~code_image[5], 4'b0001, response, done);
+        if (response !== RESP_OKAY) begin
+            miss("table write with one strobe bit refused");
+        end
+        table_read(CODE_TABLE + 12'd20, EXPECT_OKAY, data, response);
+        if (data !== ~code_image[5]) begin
+            miss($sformatf("table write with one strobe bit: reads %h, expected %h", data, ~code_image[5]));
+        end
+        table_write(CODE_TABLE + 12'd20, code_image[5], EXPECT_OKAY, response);
+
+        // closed while enabled
+        set_enable(1'b1);
+        reg_expect(REG_STATUS, 32'h0, STATUS_OPEN, "tables closed while enabled");
+        table_write(CODE_TABLE + 12'd28, ~code_image[7], EXPECT_SLVERR, response);
+        table_read(CODE_TABLE + 12'd28, EXPECT_SLVERR, data, response);
+        table_write(TWIDDLE_TABLE + 12'd36, ~twiddle_image[9], EXPECT_SLVERR, response);
+        table_read(TWIDDLE_TABLE + 12'd36, EXPECT_SLVERR, data, response);
+
+        // closed while a descriptor is accepted and while the engine is busy
+        record = record_base(BASE_WORKLOAD, 3);
+        set_prefix(int'(case_words[record + 1][10:0]));
+        ready_mode = READY_HIGH;
+        tag = new_tag();
+        offer(KIND_CASE, record, case_words[record][31:16], case_words[record][9:0], case_words[record][13:12], tag,
+              1'b0, number);
+        wait_accepted(number);
+        set_enable(1'b0);
+        reg_expect(REG_STATUS, STATUS_ARMED | (1 << 4), 32'hFF, "descriptor armed");
+        table_write(CODE_TABLE + 12'd28, ~code_image[7], EXPECT_SLVERR, response);
+        launch_window(record + 8, 512, tag, 1);
+        wait_window_finished(tag);
+        wait_cycles(100);
+        reg_expect(REG_STATUS, STATUS_BUSY | (1 << 4), 32'hFF, "engine busy");
+        table_read(TWIDDLE_TABLE + 12'd36, EXPECT_SLVERR, data, response);
+        table_write(TWIDDLE_TABLE + 12'd36, ~twiddle_image[9], EXPECT_SLVERR, response);
+        table_read(CODE_TABLE + 12'd28, EXPECT_SLVERR, data, response);
+        drain("table frame");
+        wait_tables_open("after the frame");
+        reg_expect(REG_STATUS, STATUS_OPEN, 32'hFF, "idle after the frame");
+
+        // nothing changed by refused writes or by the frame
+        table_read(CODE_TABLE + 12'd28, EXPECT_OKAY, data, response);
+        if (data !== code_image[7]) begin
+            miss($sformatf("refused code write took effect: %h", data));
+        end
+        table_read(TWIDDLE_TABLE + 12'd36, EXPECT_OKAY, data, response);
+        if (data !== twiddle_image[9]) begin
+            miss($sformatf("refused twiddle write took effect: %h", data));
+        end
+        check_code_table("after the frame");
+    endtask
+
+    // pairing rules
+    task automatic test_pairing();
+        int number;
+        int waiting;
+        int tag;
+        int extra;
+        int late;
+        int record;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b1);
+        set_timeout(3000);
+        set_irq_enable(3'b010);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+
+        // skipped descriptor
+        $display("PAIRING skipped descriptor");
+        tag = new_tag();
+        launch_window(-1, 512, tag, 1);
+        discards_expected++;
+        wait_window_finished(tag);
+        wait_cycles(64);
+        burst_probe(number, tag);
+        drain("skipped descriptor");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "skipped descriptor");
+
+        // extra window ahead of the armed descriptor's own window
+        $display("PAIRING extra window");
+        record = record_base(BASE_WORKLOAD, 0);
+        extra = new_tag();
+        late = new_tag();
+        offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], extra, 1'b0, number);
+        wait_accepted(number);
+        wait_cycles(random_range(40, 80));
+        launch_window(record + 8, 512, extra, 1);
+        launch_window(record + 8, 512, late, 20);
+        discards_expected++;
+        wait_window_launched(late);
+        wait_cycles(64);
+        burst_probe(number, tag);
+        drain("extra window");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "extra window");
+
+        // missing window
+        $display("PAIRING missing window");
+        burst_missing(number);
+        wait_cycles(100);
+        burst_probe(number, tag);
+        drain("missing window");
+
+        // a window passes while its descriptor waits for desc_ready
+        $display("PAIRING window passes while the descriptor waits");
+        ready_mode = READY_LOW;
+        for (int k = 0; k < 4; k++) begin
+            burst_probe(number, tag);
+        end
+        wait_cycles(64);
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'h000, 2'(random_word()), -1, 1'b0, waiting);
+        wait_cycles(random_range(40, 80));
+        tag = new_tag();
+        launch_window(-1, 512, tag, 1);
+        discards_expected++;
+        wait_window_finished(tag);
+        wait_cycles(64);
+        if (accepted_flag[waiting]) begin
+            miss("a descriptor was accepted with every slot in use");
+        end
+        reg_expect(REG_STATUS, (4 << 4) | STATUS_PENDING, 32'hFF, "four slots in use");
+        ready_mode = READY_HIGH;
+        wait_accepted(waiting);
+        burst_probe(number, tag);
+        drain("window passed");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "window passed");
+
+        // short window
+        $display("PAIRING short window");
+        burst_short(number, tag);
+        wait_window_finished(tag);
+        wait_cycles(64);
+        burst_probe(number, tag);
+        drain("short window");
+
+        // a window that starts but whose 512th word comes after the timeout
+        $display("PAIRING window late for its timeout");
+        tag = new_tag();
+        offer(KIND_ABORTED, 0, new_id(), 10'h001, 2'(random_word()), tag, 1'b0, number);
+        wait_accepted(number);
+        wait_until_cycle(accept_cycle_of[number] + timeout_value - 300);
+        launch_window(-1, 512, tag, 1);
+        wait_window_launched(tag);
+        wait_cycles(64);
+        burst_probe(number, tag);
+        drain("late window");
+
+        // window already in progress when rst_adc_n is released
+        $display("PAIRING window in progress at the sample-port reset release");
+        wait_windows_idle();
+        assert_resets(1'b0, 1'b0, 1'b1);
+        tag = new_tag();
+        launch_window(-1, 1500, tag, 1);
+        wait_window_launched(tag);
+        #(200.0);
+        release_adc_reset(random_range(500, 15500) / 1000.0);
+        record = record_base(BASE_WORKLOAD, 1);
+        extra = new_tag();
+        offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], extra, 1'b0, number);
+        wait_accepted(number);
+        if (window_finished[tag]) begin
+            miss("bench: the window in progress ended before the descriptor was accepted");
+        end
+        wait_window_finished(tag);
+        wait_cycles(random_range(40, 80));
+        launch_window(record + 8, 512, extra, 1);
+        drain("window in progress at release");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "window in progress at release");
+        reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "discards raise IRQ_STATUS bit 1");
+        if (irq !== 1'b1) begin
+            miss("irq low with a discard pending");
+        end
+    endtask
+
+    // cyclic-prefix rule
+    task automatic test_prefix();
+        read_tables();
+        read_cases("prefix", BASE_PREFIX);
+        watchdog_ns = 2.0e6;
+        start_block(1'b1);
+        set_timeout(4000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        run_records(BASE_PREFIX, "prefix");
+        drain("prefix");
+    endtask
+
+    // fit cases
+    task automatic test_fit();
+        read_tables();
+        read_cases("unwrap", BASE_UNWRAP);
+        read_cases("tone", BASE_TONE);
+        read_cases("extremes", BASE_EXTREMES);
+        watchdog_ns = 3.0e6;
+        start_block(1'b1);
+        set_timeout(4000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        run_records(BASE_UNWRAP, "unwrap");
+        run_records(BASE_TONE, "tone");
+        run_records(BASE_EXTREMES, "extremes");
+        drain("fit");
+    endtask
+
+    // sample-port reset during correlation, transform and fit
+    task automatic test_adc_reset();
+        int     number;
+        int     tag;
+        int     first;
+        int     second;
+        int     armed;
+        int     offered;
+        int     offered_tag;
+        int     offered_record;
+        longint processing;
+        longint offset;
+        longint release_cycle;
+        string  stage;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 4.0e6;
+        start_block(1'b1);
+        set_prefix(1280);
+        set_timeout(30000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+
+        // frame length from the last word at the pin to the result
+        burst_record(record_base(BASE_WORKLOAD, 0), new_id(), number, tag);
+        wait_window_finished(tag);
+        drain("calibration frame");
+        processing = result_cycles[result_cycles.size() - 1] - window_end_cycle[tag];
+        $display("ADC RESET frame takes %0d cycles from its last word to its result", processing);
+
+        for (int s = 0; s < 3; s++) begin
+            stage = s == 0 ? "correlation" : s == 1 ? "transform" : "fit";
+            offset = s == 0 ? processing * 15 / 100 : s == 1 ? processing * 60 / 100 : processing - 100;
+
+            // a frame in process, a stored frame and an armed descriptor
+            burst_record(record_base(BASE_WORKLOAD, 1 + s), new_id(), first, tag);
+            wait_window_finished(tag);
+            burst_record(record_base(BASE_WORKLOAD, 4 + s), new_id(), second, number);
+            wait_window_finished(number);
+            offer(KIND_CASE, record_base(BASE_WORKLOAD, 7), new_id(), case_words[record_base(BASE_WORKLOAD, 7)][9:0],
+                  case_words[record_base(BASE_WORKLOAD, 7)][13:12], new_tag(), 1'b0, armed);
+            wait_accepted(armed);
+
+            // a descriptor offered in every reset cycle
+            offered_record = record_base(BASE_WORKLOAD, (3 * s + 2) % 8);
+            offered_tag = new_tag();
+            offer(KIND_CASE, offered_record, new_id(), case_words[offered_record][9:0],
+                  case_words[offered_record][13:12], offered_tag, 1'b0, offered);
+            if (core_cycle > window_end_cycle[tag] + offset - 20) begin
+                miss($sformatf("bench: the %s stage came before the queue was set up", stage));
+            end
+            wait_until_cycle(window_end_cycle[tag] + offset);
+
+            // none of the three can finish inside the synchronizer allowance, so only the aborted flag passes
+            set_expectation(first, KIND_ABORTED, -1);
+            set_expectation(second, KIND_ABORTED, -1);
+            set_expectation(armed, KIND_ABORTED, -1);
+            $display("ADC RESET during the %s at cycle %0d", stage, core_cycle);
+            pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
+            release_cycle = core_cycle;
+
+            // a new window 1 us after the release
+            #(1000.0);
+            launch_window(offered_record + 8, 512, offered_tag, 1);
+            wait_window_launched(offered_tag);
+            wait_accepted(offered);
+            if (accept_cycle_of[offered] + 32 > window_pin_cycle[offered_tag]) begin
+                if (accept_cycle_of[offered] > window_pin_cycle[offered_tag] + 16) begin
+                    set_expectation(offered, KIND_NO_WINDOW, -1);
+                end else begin
+                    set_expectation(offered, KIND_CASE, KIND_NO_WINDOW);
+                end
+                $display("ADC RESET the offered descriptor was accepted %0d cycles after the release, with the window at %0d",
+                         accept_cycle_of[offered] - release_cycle, window_pin_cycle[offered_tag] - release_cycle);
+            end
+            drain(stage);
+        end
+    endtask
+
+    // enable and register reset in mid-frame
+    task automatic test_enable();
+        logic [31:0] data;
+        logic [1:0]  response;
+        int          first;
+        int          second;
+        int          waiting;
+        int          number;
+        int          tag;
+        int          second_tag;
+        int          record;
+        int          count;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 4.0e6;
+        start_block(1'b1);
+        set_prefix(1280);
+        set_timeout(20000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+
+        // CTRL.enable cleared with descriptors accepted
+        $display("ENABLE cleared with two descriptors accepted");
+        burst_record(record_base(BASE_WORKLOAD, 5), new_id(), first, tag);
+        record = record_base(BASE_WORKLOAD, 6);
+        second_tag = new_tag();
+        offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], second_tag, 1'b0, second);
+        wait_accepted(second);
+        set_enable(1'b0);
+        reg_expect(REG_STATUS, 32'h0, STATUS_OPEN, "tables closed with descriptors accepted");
+        table_write(CODE_TABLE + 12'd44, ~code_image[11], EXPECT_SLVERR, response);
+        tag = new_tag();
+        offer(KIND_ABORTED, 0, new_id(), 10'd0, 2'(random_word()), tag, 1'b0, waiting);
+        wait_cycles(random_range(40, 80));
+        launch_window(record + 8, 512, second_tag, 1);
+        wait_window_finished(second_tag);
+        wait_cycles(200);
+        table_read(CODE_TABLE + 12'd44, EXPECT_SLVERR, data, response);
+        wait (results_seen > 0 && expect_queue.size() == 1);
+        wait_cycles(2000);
+        reg_expect(REG_STATUS, STATUS_BUSY | (1 << 4), 32'hFF, "second frame in process");
+        table_write(TWIDDLE_TABLE + 12'd44, ~twiddle_image[11], EXPECT_SLVERR, response);
+        wait (expect_queue.size() == 0);
+        wait_tables_open("after the last descriptor completed");
+        table_read(CODE_TABLE + 12'd44, EXPECT_OKAY, data, response);
+        if (data !== code_image[11]) begin
+            miss($sformatf("refused code write took effect: %h", data));
+        end
+        table_read(TWIDDLE_TABLE + 12'd44, EXPECT_OKAY, data, response);
+        if (data !== twiddle_image[11]) begin
+            miss($sformatf("refused twiddle write took effect: %h", data));
+        end
+        if (accepted_flag[waiting]) begin
+            miss("a descriptor was accepted while CTRL.enable was 0");
+        end
+
+        // the waiting descriptor goes in once enabled
+        set_enable(1'b1);
+        wait_accepted(waiting);
+        wait_cycles(random_range(40, 80));
+        launch_window(-1, 100, tag, 1);
+        drain("enable");
+
+        // rst_cfg_n with a frame in process and a descriptor armed
+        $display("ENABLE register reset in mid-frame");
+        burst_record(record_base(BASE_WORKLOAD, 4), new_id(), first, tag);
+        wait_window_finished(tag);
+        wait_cycles(4000);
+        set_timeout(3000);
+        record = record_base(BASE_WORKLOAD, 3);
+        second_tag = new_tag();
+        offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], second_tag, 1'b0, second);
+        wait_accepted(second);
+        wait_cycles(200);
+        pulse_resets(1'b0, 1'b1, 1'b0, 200.0);
+        repeat (4) @(posedge clk_cfg);
+        reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_cfg_n");
+        reg_expect(REG_PREFIX, 32'h100, 32'hFFFF_FFFF, "PREFIX after rst_cfg_n");
+        reg_expect(REG_WINDOW_TIMEOUT, 32'hFFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT after rst_cfg_n");
+        reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after rst_cfg_n");
+        reg_expect(REG_WINDOW_DISCARDS, 32'h0, 32'hFFFF_FFFF, "WINDOW_DISCARDS after rst_cfg_n");
+        wait_until_cycle(accept_cycle_of[second] + 600);
+        launch_window(record + 8, 512, second_tag, 1);
+        wait_window_launched(second_tag);
+        wait_cycles(64);
+
+        // a missing window after another register reset completes at its latched timeout
+        set_enable(1'b1);
+        set_timeout(2500);
+        burst_missing(number);
+        wait_cycles(100);
+        pulse_resets(1'b0, 1'b1, 1'b0, 200.0);
+        wait (expect_queue.size() == 0);
+        count = result_cycles.size();
+        if (result_cycles[count - 1] - result_cycles[count - 2] > 64) begin
+            miss($sformatf("no-window result came %0d cycles after the one ahead of it; WINDOW_TIMEOUT was not latched",
+                           result_cycles[count - 1] - result_cycles[count - 2]));
+        end
+        drain("register reset");
+    endtask
+
+    // clk_cfg at one end of its window
+    task automatic test_cfg_window();
+        logic [31:0] data;
+        logic [31:0] value;
+        int          number;
+        int          tag;
+        int          record;
+        bit          busy_seen;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b0);
+
+        // register traffic
+        for (int i = 0; i < 40; i++) begin
+            value = random_word();
+            case (i % 3)
+                0: begin
+                    reg_write(REG_PREFIX, value);
+                    reg_expect(REG_PREFIX, value & 32'h7FF, 32'hFFFF_FFFF, "PREFIX traffic");
+                end
+                1: begin
+                    reg_write(REG_WINDOW_TIMEOUT, value);
+                    reg_expect(REG_WINDOW_TIMEOUT, value & 32'hFF_FFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT traffic");
+                end
+                default: begin
+                    reg_write(REG_IRQ_ENABLE, value);
+                    reg_expect(REG_IRQ_ENABLE, value & 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE traffic");
+                end
+            endcase
+        end
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        reg_expect(REG_STATUS, STATUS_OPEN, 32'hFF, "idle");
+
+        // table traffic
+        load_tables();
+        check_code_table("clk_cfg offset");
+        check_twiddle_copy(1'b0);
+        check_twiddle_copy(1'b1);
+
+        // one frame with register polling
+        record = record_base(BASE_WORKLOAD, test_name == "cfg_early" ? 6 : 7);
+        set_prefix(int'(case_words[record + 1][10:0]));
+        set_timeout(4000);
+        set_irq_enable(3'b001);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        burst_record(record, new_id(), number, tag);
+        busy_seen = 1'b0;
+        while (expect_queue.size() > 0) begin
+            reg_read(REG_STATUS, data);
+            busy_seen |= data[1];
+            reg_expect(REG_PREFIX, prefix_value, 32'hFFFF_FFFF, "PREFIX during the frame");
+            table_read(CODE_TABLE + 12'(4 * random_range(0, 255)), EXPECT_SLVERR, data, response_unused);
+        end
+        if (!busy_seen) begin
+            miss("STATUS never showed the engine busy during a frame");
+        end
+        drain("clk_cfg offset frame");
+        repeat (4) @(posedge clk_cfg);
+        reg_expect(REG_IRQ_STATUS, 32'h1, 32'h7, "result delivered");
+        if (irq !== 1'b1) begin
+            miss("irq low after a delivered result");
+        end
+    endtask
+
+    // probes after a reset
+    task automatic probe(input string what);
+        int number;
+        int tag;
+        burst_probe(number, tag);
+        drain(what);
+    endtask
+
+    // next clk_core edge at which the clk_adc phase lies in one 1 ns step
+    function automatic realtime release_time(input realtime earliest, input int step);
+        realtime core_period;
+        realtime moment;
+        real     phase;
+        longint  index;
+        core_period = core_period_ps / 1000.0;
+        index = longint'((earliest - 10.0) / core_period) + 1;
+        for (int k = 0; k < 200; k++) begin
+            moment = 10.0 + (index + k) * core_period + 1.5;
+            phase = moment - adc_last_rise;
+            phase = phase - 16.0 * $floor(phase / 16.0);
+            if (phase >= step && phase < step + 1 && phase > 0.3 && phase < 15.7) begin
+                return moment;
+            end
+        end
+        return earliest;
+    endfunction
+
+    // release one reset at a phase step, then use the port in the first cycle after
+    task automatic phase_release(input int which, input int step);
+        realtime     release_at;
+        logic [31:0] data;
+        logic [1:0]  response;
+        int          number;
+        int          tag;
+        wait_windows_idle();
+        drain("before a phase step");
+        if (which == 0) begin
+            // 200 ns is 12.5 clk_adc periods, so the assertion goes half a period off the release phase
+            @(posedge clk_adc);
+            #(step + 0.5 + 8.0 - (step + 0.5 + 8.0 >= 16.0 ? 16.0 : 0.0));
+            rst_adc_n = 1'b0;
+            #(200.0);
+            rst_adc_n = 1'b1;
+            burst_probe(number, tag);
+        end else begin
+            if (which == 1 && step % 2 == 0) begin
+                set_enable(1'b0);
+            end
+            #(random_range(300, 5000) / 1000.0);
+            release_at = release_time($realtime + 200.0, step);
+            if (which == 1) begin
+                rst_core_n = 1'b0;
+            end else begin
+                rst_cfg_n = 1'b0;
+            end
+            #(release_at - $realtime);
+            if (which == 1) begin
+                rst_core_n = 1'b1;
+            end else begin
+                rst_cfg_n = 1'b1;
+            end
+            if (which == 1 && step % 2 == 0) begin
+                table_read(CODE_TABLE + 12'(4 * step), EXPECT_EITHER, data, response);
+                if (response === RESP_OKAY && data !== code_image[step]) begin
+                    miss($sformatf("code word %0d read in the first cycle after rst_core_n: %h", step, data));
+                end
+                set_enable(1'b1);
+            end else if (which == 1) begin
+                burst_probe(number, tag);
+            end else begin
+                reg_expect(step % 2 == 0 ? REG_CTRL : REG_PREFIX, step % 2 == 0 ? 32'h0 : 32'h100, 32'hFFFF_FFFF,
+                           "first access after rst_cfg_n");
+                set_enable(1'b1);
+            end
+            if (which != 1 || step % 2 == 0) begin
+                burst_probe(number, tag);
+            end
+        end
+        drain("phase step");
+    endtask
+
+    // a reset asserted in one cycle of a descriptor transfer
+    task automatic descriptor_cycle_reset(input int which, input int cycle);
+        int  number;
+        int  tag;
+        bit  lost;
+        wait_windows_idle();
+        drain("before a descriptor-cycle reset");
+        @(posedge clk_core);
+        tag = new_tag();
+        offer(KIND_WINDOW_ERROR, 0, new_id(), 10'(random_range(300, 1023)), 2'(random_word()), tag, 1'b0, number);
+        repeat (cycle) @(posedge clk_core);
+        #(random_range(500, 6000) / 1000.0);
+        pulse_resets(which == 1, which == 2, which == 0, 200.0);
+        wait_cycles(2 * CORE_GRACE + 4);
+        lost = 1'b0;
+        if (accepted_flag[number]) begin
+            if (which == 1 && accept_cycle_of[number] <= core_reset_cycle + CORE_GRACE) begin
+                lost = 1'b1;
+            end
+            if (which == 0 && accept_cycle_of[number] <= adc_reset_cycle + CORE_GRACE) begin
+                lost = 1'b1;
+            end
+        end
+        if (which == 2) begin
+            set_enable(1'b1);
+        end
+        if (!lost) begin
+            wait_accepted(number);
+            wait_cycles(random_range(40, 80));
+            launch_window(-1, 512, tag, 1);
+        end
+        $display("RESET %s in cycle %0d of a descriptor transfer: %s", which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_cfg_n",
+                 cycle, lost ? "accepted before the reset" : "accepted after the reset");
+        drain("descriptor-cycle reset");
+    endtask
+
+    // a reset asserted or released in one cycle of a table write
+    task automatic table_cycle_reset(input int which, input int cycle, input bit at_release);
+        int          word;
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          done;
+        realtime     release_moment;
+        word = random_range(0, 255);
+        release_moment = 0.0;
+        value = random_word();
+        if (at_release) begin
+            assert_resets(which == 1, which == 2, which == 0);
+            #(230.0);
+        end
+        fork
+            axi_write(CODE_TABLE + 12'(4 * word), value, 4'hF, response, done);
+            begin
+                @(posedge clk_cfg);
+                repeat (cycle) @(posedge clk_cfg);
+                #(random_range(500, 6000) / 1000.0);
+                if (at_release) begin
+                    if (which == 0) begin
+                        release_adc_reset(random_range(500, 15500) / 1000.0);
+                    end
+                    release_moment = $realtime;
+                    rst_core_n = 1'b1;
+                    rst_cfg_n = 1'b1;
+                end else begin
+                    pulse_resets(which == 1, which == 2, which == 0, 200.0);
+                end
+            end
+        join
+        wait (rst_core_n === 1'b1 && rst_cfg_n === 1'b1 && rst_adc_n === 1'b1);
+        if (at_release && which == 1 && done && write_response_time < release_moment && response !== RESP_SLVERR) begin
+            miss($sformatf("table write answered %b while rst_core_n was asserted, not SLVERR", response));
+        end
+        wait_cycles(2 * CORE_GRACE + 4);
+        wait_tables_open("after a table-cycle reset");
+        table_read(CODE_TABLE + 12'(4 * word), EXPECT_OKAY, data, response);
+        if (done && response === RESP_OKAY && data !== value) begin
+            miss($sformatf("table write answered OKAY around a reset, but word %0d reads %h, not %h", word, data, value));
+        end else if (done && response !== RESP_OKAY && data !== code_image[word]) begin
+            miss($sformatf("table write answered %b around a reset, but word %0d reads %h, not %h", response, word, data,
+                           code_image[word]));
+        end else if (!done && data !== value && data !== code_image[word]) begin
+            miss($sformatf("table write lost in a reset left word %0d at %h", word, data));
+        end
+        $display("RESET %s %s in cycle %0d of a table write: %s",
+                 which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_cfg_n", at_release ? "released" : "asserted",
+                 cycle, !done ? "no response" : response === RESP_OKAY ? "OKAY" : "SLVERR");
+        table_write(CODE_TABLE + 12'(4 * word), code_image[word], EXPECT_OKAY, response);
+    endtask
+
+    // reset release phases, transfer cycles and a stopped clk_adc
+    task automatic test_reset_phase();
+        int number;
+        int tag;
+        int armed;
+        int polls;
+        read_tables();
+        watchdog_ns = 6.0e6;
+        start_block(1'b1);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+
+        // sixteen release phases of each reset
+        for (int which = 0; which < 3; which++) begin
+            for (int step = 0; step < 16; step++) begin
+                phase_release(which, step);
+            end
+            $display("RESET %s released at 16 phases: %0d results so far, %0d misses",
+                     which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_cfg_n", results_seen, misses);
+        end
+
+        // each cycle of a descriptor transfer
+        for (int which = 0; which < 3; which++) begin
+            for (int cycle = 0; cycle < 5; cycle++) begin
+                descriptor_cycle_reset(which, cycle);
+            end
+        end
+
+        // each cycle of a table write
+        wait_windows_idle();
+        drain("before table-cycle resets");
+        set_enable(1'b0);
+        for (int which = 0; which < 3; which++) begin
+            for (int cycle = 0; cycle < 8; cycle++) begin
+                table_cycle_reset(which, cycle, 1'b0);
+            end
+        end
+        for (int which = 0; which < 2; which++) begin
+            for (int cycle = 0; cycle < 6; cycle++) begin
+                table_cycle_reset(which, cycle, 1'b1);
+            end
+        end
+        check_code_table("after table-cycle resets");
+
+        // clk_adc stopped through rst_adc_n
+        $display("RESET rst_adc_n with clk_adc stopped");
+        set_enable(1'b1);
+        offer(KIND_WINDOW_ERROR, 0, new_id(), 10'd900, 2'(random_word()), new_tag(), 1'b0, armed);
+        wait_accepted(armed);
+        adc_clock_running = 1'b0;
+        #(40.0);
+        assert_resets(1'b0, 1'b0, 1'b1);
+        #(300.0);
+        rst_adc_n = 1'b1;
+        polls = 0;
+        while (expect_queue.size() > 0 && polls < 400) begin
+            @(posedge clk_core);
+            polls++;
+        end
+        if (expect_queue.size() > 0) begin
+            miss("an armed descriptor did not complete aborted while clk_adc was stopped");
+        end
+        tag = new_tag();
+        offer(KIND_WINDOW_ERROR, 0, new_id(), 10'd901, 2'(random_word()), tag, 1'b0, number);
+        polls = 0;
+        while (!accepted_flag[number] && polls < 400) begin
+            @(posedge clk_core);
+            polls++;
+        end
+        if (!accepted_flag[number]) begin
+            miss("no descriptor accepted after rst_adc_n while clk_adc was stopped");
+        end
+        #(500.0);
+        adc_clock_running = 1'b1;
+        wait_accepted(number);
+        wait_cycles(random_range(40, 80));
+        launch_window(-1, 512, tag, 1);
+        drain("clk_adc stopped");
+    endtask
+
+    // random traffic for a while
+    task automatic random_traffic(input int cycles);
+        longint      stop;
+        int          number;
+        int          tag;
+        int          record;
+        logic [31:0] data;
+        stop = core_cycle + cycles;
+        while (core_cycle < stop) begin
+            ready_mode = random_range(1, 3);
+            case (random_range(0, 9))
+                0, 1, 2: begin
+                    record = record_base(BASE_WORKLOAD, random_range(0, 7));
+                    burst_record(record, new_id(), number, tag);
+                end
+                3, 4: burst_probe(number, tag);
+                5: burst_short(number, tag);
+                6: begin
+                    // the framer knows this burst has no window, so it sends nothing until the timeout
+                    burst_missing(number);
+                    wait_until_cycle(accept_cycle_of[number] + timeout_value + 40);
+                end
+                7: begin
+                    wait_cycles(64);
+                    launch_window(-1, random_range(100, 700), new_tag(), 4);
+                    wait_windows_idle();
+                    wait_cycles(64);
+                end
+                default: begin
+                    reg_read(REG_STATUS, data);
+                    reg_read(REG_WINDOW_DISCARDS, data);
+                end
+            endcase
+        end
+    endtask
+
+    // all resets at minimum length from random states
+    task automatic test_reset_random();
+        logic [31:0] data;
+        int          number;
+        int          tag;
+        int          core;
+        int          cfg;
+        int          adc;
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 6.0e6;
+        start_block(1'b1);
+        set_prefix(1024);
+        set_timeout(3000);
+        set_enable(1'b1);
+
+        for (int round = 0; round < 5; round++) begin
+            core = round == 0 || round >= 3;
+            cfg = round == 1 || round >= 3;
+            adc = round == 2 || round >= 3;
+            random_traffic(random_range(1000, 12000));
+            $display("RESET round %0d from a random state: core %0d, cfg %0d, adc %0d at cycle %0d, %0d outstanding",
+                     round, core, cfg, adc, core_cycle, expect_queue.size());
+            pulse_resets(core, cfg, adc, 200.0);
+            wait_cycles(2 * CORE_GRACE + 4);
+            wait_windows_idle();
+            wait_cycles(64);
+            ready_mode = READY_HIGH;
+            wait (expect_queue.size() == 0);
+            if (cfg) begin
+                reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_cfg_n");
+                reg_expect(REG_PREFIX, 32'h100, 32'hFFFF_FFFF, "PREFIX after rst_cfg_n");
+                reg_expect(REG_WINDOW_TIMEOUT, 32'hFFFF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT after rst_cfg_n");
+                reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after rst_cfg_n");
+            end
+            if (core || adc) begin
+                wait_cycles(8);
+                reg_expect(REG_STATUS, cfg ? STATUS_OPEN : 32'h0, 32'hFF, "idle after the reset");
+            end
+            set_prefix(1024);
+            set_timeout(3000);
+            set_enable(1'b1);
+            burst_probe(number, tag);
+            if (round >= 2) begin
+                burst_record(record_base(BASE_WORKLOAD, random_range(0, 7)), new_id(), number, tag);
+            end
+            drain("after a reset round");
+        end
+    endtask
