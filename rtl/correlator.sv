@@ -160,14 +160,20 @@ module correlator #(
         end
     end
 
-    // stream chips two per cycle
+    // Stream the chips two per cycle. They are cleared at the start so that the
+    // words before the first sample add exact zeros, also in four-state simulation.
     always_ff @(posedge gated_clk) begin
-        if (code_valid & code_pending[2]) begin
-            code_word <= code_data;
+        if (start) begin
+            code_word <= '0;
+            chips     <= '0;
         end else begin
-            code_word <= {2'b00, code_word[31:2]};
+            if (code_valid & code_pending[2]) begin
+                code_word <= code_data;
+            end else begin
+                code_word <= {2'b00, code_word[31:2]};
+            end
+            chips <= {chips[CHIPS-3:0], code_word[0], code_word[1]};
         end
-        chips <= {chips[CHIPS-3:0], code_word[0], code_word[1]};
     end
 
     // capture samples
