@@ -374,7 +374,7 @@ module bin_transform (
     end
 
     // Encode the samples and register the twiddles. Bins A and B get their own
-    // copy of the digits to bound the fan-out; keep stops synthesis merging them.
+    // copy of the digits to bound the fan-out, and keep stops synthesis merging them.
     for (genvar copy = 0; copy < 2; copy++) begin : g_digits
         logic [17:0] even_digits;
         logic [17:0] odd_digits;

@@ -1,8 +1,6 @@
 // Frame sequencer
 
-module frame_sequencer #(
-    parameter int LAGS = 32
-) (
+module frame_sequencer (
     input  logic        clk,
     input  logic        reset,
     input  logic        adc_reset,
@@ -556,9 +554,10 @@ module frame_sequencer #(
         end
     end
 
-    // tables open only with acceptance off and nothing in flight
+    // Open the tables only with acceptance off and nothing in flight. rst_adc_n and its flush
+    // do not close them by themselves, because with no slot in use there is nothing to abort.
     assign tables_open = ~cfg_enable & (slot_count == 3'd0) & ~accept & ~desc_ready & ~armed
-                         & (engine_state == ENGINE_IDLE) & ~flush_now;
+                         & (engine_state == ENGINE_IDLE);
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -1,7 +1,7 @@
 // PIGNUT-TDE burst ranging delay estimator
 
 module pignut_tde #(
-    parameter int LAGS = 32
+    parameter int LAGS = 16
 ) (
     // clocks, resets and scan
     input  logic        clk_core,
@@ -285,9 +285,7 @@ module pignut_tde #(
     logic        event_discard;
     logic        event_flagged;
 
-    frame_sequencer #(
-        .LAGS (LAGS)
-    ) u_seq (
+    frame_sequencer u_seq (
         .clk                (core_clk),
         .reset              (core_reset),
         .adc_reset          (core_adc_reset),

@@ -934,6 +934,7 @@
         logic [31:0] value;
         logic [31:0] data;
         logic [1:0]  response;
+        logic [1:0]  read_response;
         bit          done;
         realtime     release_moment;
         word = random_range(0, 255);
@@ -967,10 +968,15 @@
         end
         wait_cycles(2 * CORE_GRACE + 4);
         wait_tables_open("after a table-cycle reset");
-        table_read(CODE_TABLE + 12'(4 * word), EXPECT_OKAY, data, response);
+        table_read(CODE_TABLE + 12'(4 * word), EXPECT_OKAY, data, read_response);
+
+        // A write that meets the assertion of rst_core_n answers SLVERR and happens completely or not at all.
         if (done && response === RESP_OKAY && data !== value) begin
             miss($sformatf("table write answered OKAY around a reset, but word %0d reads %h, not %h", word, data, value));
-        end else if (done && response !== RESP_OKAY && data !== code_image[word]) begin
+        end else if (done && response !== RESP_OKAY && which == 1 && !at_release && data !== value && data !== code_image[word]) begin
+            miss($sformatf("table write that met rst_core_n left word %0d at %h, neither %h nor %h", word, data, value,
+                           code_image[word]));
+        end else if (done && response !== RESP_OKAY && !(which == 1 && !at_release) && data !== code_image[word]) begin
             miss($sformatf("table write answered %b around a reset, but word %0d reads %h, not %h", response, word, data,
                            code_image[word]));
         end else if (!done && data !== value && data !== code_image[word]) begin
