@@ -325,7 +325,9 @@ module bin_transform (
 
     // Bin A reads port 0 of both copies and bin B port 1, even sample from copy 0
     // and odd sample from copy 1. Table accesses use port 0 while the unit is idle.
-    sram_512x32 u_twiddle0 (
+    sram_512x32 #(
+        .DUAL_PORT (1'b1)
+    ) u_twiddle0 (
         .clk           (clk),
         .reset         (reset),
         .scan_mode     (scan_mode),
@@ -342,7 +344,9 @@ module bin_transform (
         .port1_valid   (twiddle0_valid1)
     );
 
-    sram_512x32 u_twiddle1 (
+    sram_512x32 #(
+        .DUAL_PORT (1'b1)
+    ) u_twiddle1 (
         .clk           (clk),
         .reset         (reset),
         .scan_mode     (scan_mode),

@@ -1,6 +1,8 @@
 // 512 x 32 SRAM wrapper
 
-module sram_512x32 (
+module sram_512x32 #(
+    parameter bit DUAL_PORT = 1'b0
+) (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_mode,
@@ -35,10 +37,8 @@ module sram_512x32 (
     always_ff @(posedge clk) begin
         if (reset) begin
             port0_csb_q <= 1'b1;
-            port1_csb_q <= 1'b1;
         end else begin
             port0_csb_q <= ~port0_select;
-            port1_csb_q <= ~port1_select;
         end
     end
 
@@ -47,21 +47,16 @@ module sram_512x32 (
         port0_mask_q    <= port0_mask;
         port0_address_q <= port0_address;
         port0_wdata_q   <= port0_wdata;
-        port1_address_q <= port1_address;
     end
 
     // track reads to the output registers
     always_ff @(posedge clk) begin
         if (reset) begin
             port0_reading <= 1'b0;
-            port1_reading <= 1'b0;
             port0_valid   <= 1'b0;
-            port1_valid   <= 1'b0;
         end else begin
             port0_reading <= ~port0_csb_q & port0_web_q & ~scan_mode;
-            port1_reading <= ~port1_csb_q & ~scan_mode;
             port0_valid   <= port0_reading;
-            port1_valid   <= port1_reading;
         end
     end
 
@@ -70,9 +65,52 @@ module sram_512x32 (
         if (port0_reading) begin
             port0_rdata <= port0_dout;
         end
-        if (port1_reading) begin
-            port1_rdata <= port1_dout;
+    end
+
+    // Port 1 of a single-port memory is tied off: deselected, with its clock pin held low, so that
+    // it adds no clock sink and no read path.
+    logic       port1_clk;
+    logic [8:0] port1_address_pin;
+
+    if (DUAL_PORT) begin : g_port1
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                port1_csb_q <= 1'b1;
+            end else begin
+                port1_csb_q <= ~port1_select;
+            end
         end
+
+        always_ff @(posedge clk) begin
+            port1_address_q <= port1_address;
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                port1_reading <= 1'b0;
+                port1_valid   <= 1'b0;
+            end else begin
+                port1_reading <= ~port1_csb_q & ~scan_mode;
+                port1_valid   <= port1_reading;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (port1_reading) begin
+                port1_rdata <= port1_dout;
+            end
+        end
+
+        assign port1_clk         = clk;
+        assign port1_address_pin = port1_address_q;
+    end else begin : g_port1_tied
+        assign port1_csb_q       = 1'b1;
+        assign port1_reading     = 1'b0;
+        assign port1_valid       = 1'b0;
+        assign port1_rdata       = 32'h00000000;
+        assign port1_address_q   = '0;
+        assign port1_clk         = 1'b0;
+        assign port1_address_pin = '0;
     end
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
@@ -83,9 +121,9 @@ module sram_512x32 (
         .addr0  (port0_address_q),
         .din0   (port0_wdata_q),
         .dout0  (port0_dout),
-        .clk1   (clk),
+        .clk1   (port1_clk),
         .csb1   (port1_csb_q | scan_mode),
-        .addr1  (port1_address_q),
+        .addr1  (port1_address_pin),
         .dout1  (port1_dout)
     );
 
