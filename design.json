@@ -22,7 +22,7 @@
     {"port": "clk_core", "period_ns": 12.121, "target_ns": 12.121},
     {"port": "clk_cfg", "period_ns": 24.242, "target_ns": 24.242},
     {"port": "clk_adc", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

@@ -265,6 +265,34 @@ def extreme_cases(tables, chips, generator):
     return scenario
 
 
+def lane_cases(tables, chips, generator):
+    scenario = Scenario("lanes", tables)
+
+    # Two paths, the stronger at search offset 72 (lag position 8 of 16 and of 32)
+    # The weaker path at 0.7 of its level overtakes it if that lane adds the wrong term.
+    code_set = 1
+    window_start = 100
+    offset = 72
+    echo = 37
+    path = delayed_frame(chips[code_set], 0.14)
+    frame = scaled(path + 0.7 * np.roll(path, echo), 1100)
+    samples = capture(frame, 512, window_start + offset, 20, generator)
+    assert np.max(np.abs(samples)) < FULL_SCALE
+    outcome = scenario.add(0x0601, code_set, window_start, 512, samples,
+                           f"paths at offsets {offset} and {offset + echo}, the second at 0.7")
+    assert outcome["peak"] == window_start + offset
+    weaker = abs(model.correlation([int(value) for value in samples], model.code_chips(tables[0], code_set),
+                                   window_start + offset + echo))
+    print(f"  second path |R| {weaker}, {weaker / outcome['magnitude']:.3f} of the peak")
+    assert 0.55 < weaker / outcome["magnitude"] < 0.9
+
+    # Full-scale chips at search offset 43 (lag position 11), for an abort inside that pass
+    samples = capture(delayed_frame(chips[0], 0.0) * 4096, 256, 43, 0, generator)
+    outcome = scenario.add(0x0602, 0, 0, 256, samples, "full-scale chips at offset 43")
+    assert outcome["peak"] == 43
+    return scenario
+
+
 def main():
     directory = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     directory.mkdir(parents=True, exist_ok=True)
@@ -279,7 +307,7 @@ def main():
 
     # Write the scenarios
     generator = np.random.RandomState(NOISE_SEED)
-    for build in (workload, prefix_cases, unwrap_cases, tone_cases, extreme_cases):
+    for build in (workload, prefix_cases, unwrap_cases, tone_cases, extreme_cases, lane_cases):
         build(tables, chips, generator).write(directory)
     return 0
 

@@ -41,6 +41,7 @@ module pignut_tde_tb;
     localparam int BASE_UNWRAP = 16384;
     localparam int BASE_TONE = 24576;
     localparam int BASE_EXTREMES = 32768;
+    localparam int BASE_LANES = 40960;
     localparam int RECORD_WORDS = 520;
     localparam int MAX_TAGS = 4096;
 
@@ -96,7 +97,7 @@ module pignut_tde_tb;
     // tables and cases
     logic [31:0] code_image [0:255];
     logic [31:0] twiddle_image [0:511];
-    logic [31:0] case_words [0:40959];
+    logic [31:0] case_words [0:49151];
 
     // run state
     int          misses = 0;
@@ -111,6 +112,8 @@ module pignut_tde_tb;
     longint      core_period_ps = 12121;
     real         adc_phase_ns = 3.0;
     bit          adc_clock_running = 1'b1;
+    bit          core_clocks_running = 1'b1;
+    bit          cfg_phase = 1'b0;
     realtime     adc_last_rise = 0.0;
 
     // miss report
@@ -140,8 +143,9 @@ module pignut_tde_tb;
         fork
             begin
                 #(10.0);
+                // a stopped clock is held low and keeps its phase
                 forever begin
-                    clk_core = 1'b1;
+                    clk_core = core_clocks_running;
                     #((core_period_ps / 2) / 1000.0);
                     clk_core = 1'b0;
                     #((core_period_ps - core_period_ps / 2) / 1000.0);
@@ -151,7 +155,8 @@ module pignut_tde_tb;
                 // clk_cfg rises with every other clk_core edge, moved by the divider's offset
                 #(10.0 + cfg_offset_ps / 1000.0);
                 forever begin
-                    clk_cfg = ~clk_cfg;
+                    cfg_phase = ~cfg_phase;
+                    clk_cfg = cfg_phase & core_clocks_running;
                     #(core_period_ps / 1000.0);
                 end
             end

@@ -96,6 +96,7 @@
 
     // AXI state
     bit          axi_lock = 1'b0;
+    bit          axi_shared = 1'b0;
     logic        last_bvalid = 1'b0;
     logic        last_bready = 1'b0;
     logic [1:0]  last_bresp = 2'b00;
@@ -151,8 +152,9 @@
                 adc_edges = 0;
             end
 
-            // start a requested window after enough low words
-            if (!window_active && window_queue.size() > 0 && low_words >= window_queue[0].gap) begin
+            // start a requested window after enough low words, or at one edge after rst_adc_n (a negative gap)
+            if (!window_active && window_queue.size() > 0
+                && (window_queue[0].gap >= 0 ? low_words >= window_queue[0].gap : adc_edges == -window_queue[0].gap)) begin
                 window_now = window_queue.pop_front();
                 window_active = 1'b1;
                 window_index = 0;
@@ -675,7 +677,9 @@
         bit  address_fire;
         bit  data_fire;
         bit  response_fire;
-        axi_acquire();
+        if (!axi_shared) begin
+            axi_acquire();
+        end
         if (rst_cfg_n !== 1'b1) begin
             wait (rst_cfg_n === 1'b1);
         end
@@ -693,7 +697,7 @@
         @(posedge clk_cfg);
         #(axi_delay_ns);
         if (cfg_resets != resets_at_start) begin
-            axi_lock = 1'b0;
+            axi_lock = axi_shared;
             return;
         end
         if (order != 2) begin
@@ -766,7 +770,7 @@
             s_axi_wvalid = 1'b0;
             s_axi_bready = 1'b0;
         end
-        axi_lock = 1'b0;
+        axi_lock = axi_shared;
     endtask
 
     task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -777,7 +781,9 @@
         bit  address_taken;
         bit  address_fire;
         bit  data_fire;
-        axi_acquire();
+        if (!axi_shared) begin
+            axi_acquire();
+        end
         if (rst_cfg_n !== 1'b1) begin
             wait (rst_cfg_n === 1'b1);
         end
@@ -793,7 +799,7 @@
         @(posedge clk_cfg);
         #(axi_delay_ns);
         if (cfg_resets != resets_at_start) begin
-            axi_lock = 1'b0;
+            axi_lock = axi_shared;
             return;
         end
         s_axi_araddr = address;
@@ -843,7 +849,7 @@
             s_axi_arvalid = 1'b0;
             s_axi_rready = 1'b0;
         end
-        axi_lock = 1'b0;
+        axi_lock = axi_shared;
     endtask
 
     // register access
@@ -1106,6 +1112,7 @@
             "prefix": $readmemh("tests/cases/prefix.hex", case_words, base);
             "unwrap": $readmemh("tests/cases/unwrap.hex", case_words, base);
             "tone": $readmemh("tests/cases/tone.hex", case_words, base);
+            "lanes": $readmemh("tests/cases/lanes.hex", case_words, base);
             default: $readmemh("tests/cases/extremes.hex", case_words, base);
         endcase
         if (case_words[base] === 32'hDEAD_BEEF || case_words[base] > 15) begin

@@ -270,6 +270,300 @@
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "discards at the end");
     endtask
 
+    // wait for one write-channel handshake
+    task automatic cfg_handshake(input int channel, input bit address_closed, input string what, output bit fired,
+                                 output logic [1:0] response);
+        bit seen;
+        fired = 1'b0;
+        response = 2'bxx;
+        for (int i = 0; i < 60 && !fired; i++) begin
+            @(negedge clk_cfg);
+            case (channel)
+                0: seen = s_axi_awvalid && s_axi_awready === 1'b1;
+                1: seen = s_axi_wvalid && s_axi_wready === 1'b1;
+                default: seen = s_axi_bready && s_axi_bvalid === 1'b1;
+            endcase
+            if (address_closed && s_axi_awvalid && s_axi_awready === 1'b1) begin
+                miss($sformatf("%s: a write address was taken before the previous response was transferred", what));
+            end
+            if (seen && channel == 2) begin
+                response = s_axi_bresp;
+            end
+            @(posedge clk_cfg);
+            #(axi_delay_ns);
+            fired = seen;
+        end
+        if (!fired) begin
+            miss($sformatf("%s: no handshake", what));
+        end
+    endtask
+
+    // the next write address arrives while the previous write still waits for its data
+    task automatic axi_address_ahead();
+        logic [31:0] first_value;
+        logic [31:0] second_value;
+        logic [1:0]  response;
+        bit          fired;
+        first_value = 32'h0000_0300 | 32'(random_range(0, 255));
+        second_value = 32'h0000_2000 | 32'(random_range(0, 4095));
+        $display("AXI second write address offered while the first write waits for its data");
+        axi_acquire();
+        @(posedge clk_cfg);
+        #(axi_delay_ns);
+        s_axi_awaddr = REG_PREFIX;
+        s_axi_awvalid = 1'b1;
+        s_axi_bready = 1'b1;
+        cfg_handshake(0, 1'b0, "first write address", fired, response);
+
+        // hold the second address through the first write's data and response
+        s_axi_awaddr = REG_WINDOW_TIMEOUT;
+        repeat (4) begin
+            @(negedge clk_cfg);
+            if (s_axi_awready === 1'b1) begin
+                miss("second write address taken while the first write is outstanding");
+            end
+            @(posedge clk_cfg);
+            #(axi_delay_ns);
+        end
+        s_axi_wdata = first_value;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        cfg_handshake(1, 1'b1, "first write data", fired, response);
+        s_axi_wvalid = 1'b0;
+        cfg_handshake(2, 1'b1, "first write response", fired, response);
+        if (response !== RESP_OKAY) begin
+            miss($sformatf("first write of an overlapped pair answered %b", response));
+        end
+
+        // then the second write
+        cfg_handshake(0, 1'b0, "second write address", fired, response);
+        s_axi_awvalid = 1'b0;
+        s_axi_wdata = second_value;
+        s_axi_wvalid = 1'b1;
+        cfg_handshake(1, 1'b0, "second write data", fired, response);
+        s_axi_wvalid = 1'b0;
+        cfg_handshake(2, 1'b0, "second write response", fired, response);
+        s_axi_bready = 1'b0;
+        axi_lock = 1'b0;
+        reg_expect(REG_PREFIX, first_value & 32'h7FF, 32'hFFFF_FFFF, "write whose next address came early");
+        reg_expect(REG_WINDOW_TIMEOUT, second_value, 32'hFFFF_FFFF, "write whose address waited");
+        reg_write(REG_PREFIX, prefix_value);
+        reg_write(REG_WINDOW_TIMEOUT, timeout_value);
+    endtask
+
+    // a code table read and a code table write in progress together
+    task automatic table_read_write_together(input int delay);
+        int          read_word;
+        int          write_word;
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [31:0] written;
+        logic [1:0]  read_response;
+        logic [1:0]  write_response;
+        bit          read_done;
+        bit          write_done;
+        read_word = random_range(0, 255);
+        write_word = (read_word + random_range(1, 255)) % 256;
+        value = ~code_image[write_word];
+        axi_acquire();
+        axi_shared = 1'b1;
+        fork
+            axi_read(CODE_TABLE + 12'(4 * read_word), data, read_response, read_done);
+            begin
+                repeat (delay) @(posedge clk_cfg);
+                axi_write(CODE_TABLE + 12'(4 * write_word), value, 4'hF, write_response, write_done);
+            end
+        join
+        axi_shared = 1'b0;
+        axi_lock = 1'b0;
+        if (!read_done || read_response !== RESP_OKAY || data !== code_image[read_word]) begin
+            miss($sformatf("code read of word %0d beside a write %0d cycles later: done %b response %b data %h, expected %h",
+                           read_word, delay, read_done, read_response, data, code_image[read_word]));
+        end
+        if (!write_done || write_response !== RESP_OKAY) begin
+            miss($sformatf("code write of word %0d beside a read: done %b response %b", write_word, write_done, write_response));
+        end
+        table_read(CODE_TABLE + 12'(4 * write_word), EXPECT_OKAY, written, write_response);
+        if (written !== value) begin
+            miss($sformatf("code write of word %0d beside a read left %h, not %h", write_word, written, value));
+        end
+        table_write(CODE_TABLE + 12'(4 * write_word), code_image[write_word], EXPECT_OKAY, write_response);
+    endtask
+
+    // a twiddle read that reaches the core as rst_core_n ends, after a twiddle read
+    task automatic twiddle_read_at_core_release(input int step);
+        int          earlier_word;
+        int          later_word;
+        logic [31:0] data;
+        logic [1:0]  response;
+        earlier_word = random_range(0, 511);
+        later_word = (earlier_word + random_range(1, 511)) % 512;
+        if (twiddle_image[later_word] === twiddle_image[earlier_word]) begin
+            later_word = (later_word + 1) % 512;
+        end
+        table_read(TWIDDLE_TABLE + 12'(4 * earlier_word), EXPECT_OKAY, data, response);
+        @(posedge clk_cfg);
+        #(random_range(500, 6000) / 1000.0);
+        rst_core_n = 1'b0;
+        fork
+            begin
+                #(200.0);
+                rst_core_n = 1'b1;
+            end
+            begin
+                #(140.0 + 12.0 * step);
+                table_read(TWIDDLE_TABLE + 12'(4 * later_word), EXPECT_EITHER, data, response);
+                if (response === RESP_OKAY && data !== twiddle_image[later_word]) begin
+                    miss($sformatf("twiddle word %0d read %0.0f ns from the rst_core_n release: %h, expected %h",
+                                   later_word, 12.0 * step - 60.0, data, twiddle_image[later_word]));
+                end
+            end
+        join
+        wait_cycles(2 * CORE_GRACE + 4);
+        wait_tables_open("later_word a twiddle read at the rst_core_n release");
+    endtask
+
+    // AXI access on scan_clk
+    task automatic scan_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                               output logic [31:0] data, output logic [1:0] response, output bit done);
+        bit address_fire;
+        bit data_fire;
+        bit response_fire;
+        done = 1'b0;
+        data = 32'hxxxx_xxxx;
+        response = 2'bxx;
+        @(posedge scan_clk);
+        #(5.0);
+        if (write) begin
+            s_axi_awaddr = address;
+            s_axi_awvalid = 1'b1;
+            s_axi_wdata = value;
+            s_axi_wstrb = 4'hF;
+            s_axi_wvalid = 1'b1;
+            s_axi_bready = 1'b1;
+        end else begin
+            s_axi_araddr = address;
+            s_axi_arvalid = 1'b1;
+            s_axi_rready = 1'b1;
+        end
+        for (int i = 0; i < 64 && !done; i++) begin
+            @(negedge scan_clk);
+            if (write) begin
+                address_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+                data_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+                response_fire = s_axi_bvalid === 1'b1;
+                response = s_axi_bresp;
+            end else begin
+                address_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+                data_fire = 1'b0;
+                response_fire = s_axi_rvalid === 1'b1;
+                response = s_axi_rresp;
+                data = s_axi_rdata;
+            end
+            @(posedge scan_clk);
+            #(5.0);
+            if (address_fire) begin
+                s_axi_awvalid = 1'b0;
+                s_axi_arvalid = 1'b0;
+            end
+            if (data_fire) begin
+                s_axi_wvalid = 1'b0;
+            end
+            done = response_fire;
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        if (!done) begin
+            miss($sformatf("scan mode: AXI %s of %h got no response on scan_clk", write ? "write" : "read", address));
+        end
+    endtask
+
+    // capture cycles in scan mode
+    task automatic scan_capture();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          done;
+        bit          ready_seen;
+        int          word;
+        $display("SCAN capture cycles on scan_clk at 40 ns with every reset asserted");
+        wait_tables_open("before scan");
+        word = random_range(0, 255);
+        axi_acquire();
+
+        // stop the functional clocks, then enter scan mode and assert every reset
+        @(posedge clk_core);
+        #(2.0);
+        core_clocks_running = 1'b0;
+        adc_clock_running = 1'b0;
+        #(60.0);
+        scan_mode = 1'b1;
+        #(20.0);
+        rst_core_n = 1'b0;
+        rst_cfg_n = 1'b0;
+        rst_adc_n = 1'b0;
+        #(20.0);
+        fork
+            begin
+                while (scan_mode) begin
+                    scan_clk = 1'b1;
+                    #(20.0);
+                    scan_clk = 1'b0;
+                    #(20.0);
+                end
+            end
+        join_none
+
+        // registers and core state answer on scan_clk
+        scan_access(1'b0, REG_ID, 32'h0, data, response, done);
+        if (done && (response !== RESP_OKAY || data !== {16'h5444, 8'h00, 8'(lags)})) begin
+            miss($sformatf("scan mode: ID reads %h with response %b", data, response));
+        end
+        scan_access(1'b0, REG_STATUS, 32'h0, data, response, done);
+        if (done && (response !== RESP_OKAY || data[7:0] !== 8'h01)) begin
+            miss($sformatf("scan mode: STATUS reads %h with every reset held released, expected 01", data));
+        end
+        scan_access(1'b1, CODE_TABLE + 12'(4 * word), ~code_image[word], data, response, done);
+        scan_access(1'b1, REG_CTRL, 32'h1, data, response, done);
+        ready_seen = 1'b0;
+        repeat (16) begin
+            @(negedge scan_clk);
+            ready_seen |= desc_ready === 1'b1;
+        end
+        if (!ready_seen) begin
+            miss("scan mode: desc_ready stayed low with CTRL.enable 1 and every reset held released");
+        end
+        scan_access(1'b1, REG_CTRL, 32'h0, data, response, done);
+
+        // leave scan with the resets asserted and hold them with the functional clocks running
+        @(negedge scan_clk);
+        scan_mode = 1'b0;
+        #(40.0);
+        core_clocks_running = 1'b1;
+        adc_clock_running = 1'b1;
+        #(300.0);
+        release_adc_reset(random_range(500, 15500) / 1000.0);
+        rst_core_n = 1'b1;
+        rst_cfg_n = 1'b1;
+        axi_lock = 1'b0;
+        wait_cycles(2 * CORE_GRACE + 4);
+
+        // the block left scan in its reset state, with its tables kept
+        reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after scan");
+        reg_expect(REG_PREFIX, 32'h100, 32'hFFFF_FFFF, "PREFIX after scan");
+        wait_tables_open("after scan");
+        reg_expect(REG_STATUS, STATUS_OPEN, 32'hFF, "STATUS after scan");
+        table_read(CODE_TABLE + 12'(4 * word), EXPECT_OKAY, data, response);
+        if (data !== code_image[word]) begin
+            miss($sformatf("code word %0d written in scan mode reads %h, not %h: the SRAM was selected", word, data,
+                           code_image[word]));
+        end
+        set_enable(1'b1);
+        probe("after scan");
+    endtask
+
     // table load, read-back and access rules
     task automatic test_tables();
         logic [31:0] data;
@@ -410,6 +704,21 @@
             miss($sformatf("refused twiddle write took effect: %h", data));
         end
         check_code_table("after the frame");
+
+        // overlapped AXI requests
+        axi_address_ahead();
+        for (int delay = 0; delay < 6; delay++) begin
+            table_read_write_together(delay);
+        end
+
+        // twiddle reads around the rst_core_n release, from -60 ns to +48 ns
+        for (int step = 0; step < 10; step++) begin
+            twiddle_read_at_core_release(step);
+        end
+        check_twiddle_copy(1'b0);
+
+        // scan mode
+        scan_capture();
     endtask
 
     // pairing rules
@@ -533,6 +842,51 @@
         if (irq !== 1'b1) begin
             miss("irq low with a discard pending");
         end
+
+        // a short window completes when adc_window falls, well before its timeout
+        $display("PAIRING short window with nothing after it");
+        burst_short(number, tag);
+        wait_window_finished(tag);
+        set_latest(number, window_end_cycle[tag] + 200);
+        drain("short window alone");
+
+        // window whose first word reaches the pin while rst_core_n is asserted
+        $display("PAIRING window starting inside rst_core_n");
+        wait_windows_idle();
+        drain("before a window inside rst_core_n");
+        tag = new_tag();
+        assert_resets(1'b1, 1'b0, 1'b0);
+        #(40.0);
+        launch_window(-1, 512, tag, 1);
+        #(160.0);
+        rst_core_n = 1'b1;
+        burst_probe(number, extra);
+        drain("window inside rst_core_n");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "window in progress at the rst_core_n release");
+
+        // Sample 0 is the first sample after rst_adc_n, so a window that starts there has no low word before it.
+        // clk_adc stops through the reset, so the capture registers see no edge until after the release.
+        $display("PAIRING window starting at sample 0 after the sample-port reset, clk_adc stopped");
+        wait_windows_idle();
+        drain("before a window at sample 0");
+        adc_clock_running = 1'b0;
+        #(40.0);
+        assert_resets(1'b0, 1'b0, 1'b1);
+        tag = new_tag();
+        launch_window(-1, 512, tag, -3);
+        #(200.0);
+        release_adc_reset(0.0);
+        #(random_range(1000, 40000) / 1000.0);
+        adc_clock_running = 1'b1;
+        wait_window_launched(tag);
+        if (window_coarse[tag] != 0) begin
+            miss($sformatf("bench: the window started at sample %0d, not 0", window_coarse[tag]));
+        end
+        wait_window_finished(tag);
+        wait_cycles(64);
+        burst_probe(number, extra);
+        drain("window at sample 0");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "window at sample 0 after rst_adc_n");
     endtask
 
     // cyclic-prefix rule
@@ -545,6 +899,10 @@
         set_enable(1'b1);
         ready_mode = READY_HIGH;
         run_records(BASE_PREFIX, "prefix");
+
+        // The fourth descriptor since reset takes slot 3, so this fit error reports its time from that slot.
+        read_cases("tone", BASE_TONE);
+        run_records(BASE_TONE, "tone in slot 3");
         drain("prefix");
     endtask
 
@@ -642,6 +1000,19 @@
             end
             drain(stage);
         end
+
+        // abort the full-scale frame inside the pass that holds its peak, then run the two-path frame
+        read_cases("lanes", BASE_LANES);
+        burst_record(record_base(BASE_LANES, 1), new_id(), first, tag);
+        wait_window_finished(tag);
+        offset = 12 + (43 / lags) * (512 + lags + 8) + 270;
+        wait_until_cycle(window_end_cycle[tag] + offset);
+        set_expectation(first, KIND_ABORTED, -1);
+        $display("ADC RESET during correlation pass %0d, %0d cycles after the last word", 43 / lags, offset);
+        pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
+        #(1000.0);
+        burst_record(record_base(BASE_LANES, 0), new_id(), second, number);
+        drain("abort inside a pass");
     endtask
 
     // enable and register reset in mid-frame
