@@ -1,0 +1,114 @@
+# PIGNUT-TDE build
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(CURDIR)
+FLOW_DIR    := build/flow
+RESULTS     := $(FLOW_DIR)/results/sky130hd/pignut_tde/base
+LOGS        := $(FLOW_DIR)/logs/sky130hd/pignut_tde/base
+REPORTS     := $(FLOW_DIR)/reports/sky130hd/pignut_tde/base
+MACRO_VIEWS := $(FLOW_DIR)/macros
+NUM_CORES   := 8
+
+SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+RTL         := $(sort $(wildcard rtl/*.sv))
+SDC_FLOW    := constraints/pignut_tde_flow.sdc
+
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+            WORK_HOME=$(PROJECT_DIR)/$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES)
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %e s, %M kB' env \
+           PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
+           SDC_FLOW=$(SDC_FLOW)
+
+.PHONY: all synth floorplan place ci-flow check-design check-floorplan report-place image macro-views
+
+all: place
+
+# run-time SRAM views
+# The Liberty loses the 0.04 ns slew limit on address and mask pins, and each LEF input pin gets antenna gate area.
+macro-views: $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m).lib $(MACRO_VIEWS)/$(m).lef)
+
+$(MACRO_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+
+$(MACRO_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/scripts/antenna_lef.tcl
+	mkdir -p $(@D)
+	tclsh flow/scripts/antenna_lef.tcl $< $@
+
+# synthesis
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m).lib $(MACRO_VIEWS)/$(m).lef)
+	mkdir -p $(LOGS)
+	/usr/bin/time -f 'STAGE synth %e s, %M kB' $(ORFS) $(PROJECT_DIR)/$@ 2>&1 | tee $(LOGS)/synth.log | grep -E 'STAGE|Error|ERROR' || true
+	test -s $@ && grep -q 'STAGE synth' $(LOGS)/synth.log
+	touch $@
+	tclsh flow/scripts/synth_units.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
+
+# own stages
+# Each stage reads the previous stage's database and writes its own, and is redone only when its inputs change.
+SETUP   := flow/scripts/setup.tcl $(SDC_FLOW) constraints/pignut_tde_func.sdc
+RUN_TCL = $(STAGE) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log | grep -v -E '^\[INFO|^$$' ; test -s $@
+
+floorplan: $(RESULTS)/2_3_pdn.odb
+
+$(RESULTS)/2_1_floorplan.odb: flow/scripts/floorplan.tcl $(RESULTS)/1_2_yosys.v $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/2_2_scan.odb: flow/scripts/scan.tcl $(RESULTS)/2_1_floorplan.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/2_3_pdn.odb: flow/scripts/pdn.tcl $(RESULTS)/2_2_scan.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+place: $(RESULTS)/3_3_place.odb
+
+$(RESULTS)/3_1_global_place.odb: flow/scripts/global_place.tcl $(RESULTS)/2_3_pdn.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/3_2_detail_place.odb: flow/scripts/detail_place.tcl $(RESULTS)/3_1_global_place.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/3_3_place.odb: flow/scripts/repair.tcl $(RESULTS)/3_2_detail_place.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+# placement report
+report-place: $(REPORTS)/3_place_timing.rpt
+
+$(REPORTS)/3_place_timing.rpt: flow/scripts/report_place.tcl $(RESULTS)/3_3_place.odb $(SETUP) constraints/pignut_tde_func.sdc
+	$(call RUN_TCL,$<)
+	grep -h '^STAGE' $(LOGS)/*.log | tee $(REPORTS)/stage_times.txt
+
+# layout picture
+image: $(REPORTS)/pignut_tde_placed.png
+
+$(REPORTS)/pignut_tde_placed.png: scripts/layout_image.py $(RESULTS)/3_3_place.odb
+	$(STAGE) $(OPENROAD) flow/scripts/write_def.tcl > $(LOGS)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd placed=$(RESULTS)/3_3_place.def \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(MACRO_VIEWS)/*.lef)" \
+	    -rd out=$@ >> $(LOGS)/image.log 2>&1
+	test -s $@
+
+# checks
+# CI runs the flow through global placement and its legalization, and holds the result to the constraints,
+# the macro rules, the supplies and the floorplan and scan targets. CHECK_ODB names another database to check.
+CHECK_ODB ?= $(RESULTS)/3_2_detail_place.odb
+MODE_SDCS := constraints/pignut_tde_func.sdc constraints/pignut_tde_shift.sdc
+CHECK    := MACRO_VIEWS=$(MACRO_VIEWS) DESIGN_ODB=$(CHECK_ODB)
+
+check-design: $(CHECK_ODB)
+	$(CHECK) SDC=$(SDC_FLOW) $(OPENROAD) scripts/check_design.tcl 2>&1 | grep -v '^\[INFO ODB'
+	for sdc in $(MODE_SDCS); do \
+	    $(CHECK) SDC=$$sdc ONE_MODE=1 $(OPENROAD) scripts/check_design.tcl 2>&1 | grep -v '^\[INFO ODB'; \
+	done
+
+check-floorplan: $(CHECK_ODB) $(RESULTS)/2_1_floorplan.odb
+	FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb DESIGN_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+ci-flow: $(RESULTS)/3_2_detail_place.odb
+	$(MAKE) --no-print-directory check-design check-floorplan CHECK_ODB=$<

@@ -1,0 +1,38 @@
+# PIGNUT-TDE flow constraints
+
+# functional mode
+source [file join [file dirname [info script]] pignut_tde_func.sdc]
+
+# leave scan free
+# The flow repairs the functional and shift paths together, so scan mode and scan enable are
+# released here and scan_clk joins the functional clocks on every clock mux.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# scan_clk
+set scan_period 40.0
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# propagate scan_clk once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+}
+
+# separate scan and functional clocks
+# A clock mux passes either scan_clk or a functional clock, never both, so their paths never meet.
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_cfg clk_adc}]
+
+# scan port budgets
+set scan_clock [at_mean_arrival scan_clk]
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+set_output_delay {*}$scan_clock -max 16.0 $scan_outputs
+set_output_delay {*}$scan_clock -min 0.0 $scan_outputs
+
+# scan mode
+# Scan mode changes only while every clock is stopped, so it starts no timed path.
+set_false_path -from [get_ports scan_mode]
