@@ -79,8 +79,12 @@ Descriptors
 ``desc_ready`` comes straight from a flip-flop and does not depend on
 ``desc_valid`` in the same cycle. It is high only while no descriptor is armed,
 a slot is free, ``CTRL.enable`` is 1 and no reset or flush is in progress, and
-it is never high in two consecutive cycles. Each transfer accepts one
-descriptor and reserves one of the four ring slots for it.
+it is never high in two consecutive cycles. It is set from the state of the
+previous cycle, so while acceptance is allowed it alternates high and low, and
+it can stay high for one cycle after ``CTRL.enable`` falls or after the core
+first sees ``rst_adc_n``. A descriptor transferred in that cycle is accepted,
+and it completes with the aborted flag if the flush has started. Each transfer
+accepts one descriptor and reserves one of the four ring slots for it.
 
 Every accepted descriptor gives exactly one result, unless ``rst_core_n`` is
 asserted before that result is taken.
@@ -91,8 +95,9 @@ Results
 ``res_valid`` and ``res_data`` come straight from flip-flops. ``res_valid``
 rises with ``res_data``, and both hold until the transfer, so a result is
 transferred exactly once. ``res_valid`` does not depend on ``res_ready`` in the
-same cycle. A new result is presented at the earliest in the cycle after a
-transfer. Results leave in the order in which their descriptors were
+same cycle. With ``res_ready`` held high, ``res_valid`` is low for exactly one
+cycle between results, so at most one result leaves every other cycle.
+Results leave in the order in which their descriptors were
 accepted, and each transfer frees that descriptor's slot.
 
 =================  =============================================  ======================  ======
@@ -143,8 +148,9 @@ Descriptors and windows
 -----------------------
 
 A window starts inside the block when its first word leaves the FIFO, a
-short, unspecified time after that word reaches the pin. The pairing rules
-are given in the specification, section *Slots and pairing*. At the ports they
+few cycles after that word reaches the pin (see the specification, section
+*Windows*). The pairing rules are given in the specification, section *Slots
+and pairing*. At the ports they
 give these outcomes.
 
 .. list-table::
@@ -190,7 +196,9 @@ give these outcomes.
 Registers
 ---------
 
-Offsets are byte addresses, and address bits 1:0 are ignored. Registers are
+Offsets are byte addresses, and address bits 1:0 are ignored. Table words
+are selected by address bits 9:2 in the code table and 10:2 in the twiddle
+table. Registers are
 32 bits wide. Unused bits read as zero and ignore writes. Writes honour
 ``s_axi_wstrb`` for registers, and table writes ignore it and write the whole
 word. Writes to STATUS and ID are ignored. Offsets below 0x400 that the table
@@ -221,7 +229,8 @@ OKAY.
      - twiddle_copy
      - RW
      - 0
-     - twiddle copy (0 or 1) that table reads return
+     - twiddle copy (0 or 1) that table reads return, sampled when a table
+       read starts
    * - 0x004
      - STATUS
      - 0
@@ -286,7 +295,7 @@ OKAY.
      - RW
      - 0
      - windows with no armed descriptor, saturating at 0xFFFF. Any write
-       clears it.
+       clears it, whatever its strobes.
    * - 0x014
      - IRQ_STATUS
      - 0
@@ -350,16 +359,18 @@ table* and *Twiddle table*. Word *i* of a table is at the table's offset plus
 
 STATUS reads 0x0000_0001 once the core is out of reset, with ``CTRL.enable`` 0
 and nothing accepted.
-It is a copy of the core's state taken across to ``clk_cfg``, so it follows
-the framer port a few ``clk_cfg`` cycles late. The exact lag is not specified.
-While ``rst_core_n`` holds the core in reset, STATUS reads 0. The flush bit is
-set from the assertion of ``rst_adc_n`` until the reset is released and every
-slot is free again.
+It is a ``clk_core`` register that holds the core's state one ``clk_core``
+cycle late, and it reads all zero while ``rst_core_n`` holds the core in
+reset. Bit 0 is 1 when the core's ``CTRL.enable`` is 0, no slot is in use, no
+descriptor transfer is being registered, ``desc_ready`` is low, nothing is
+armed and the engine is idle. The flush bit is set from the assertion of
+``rst_adc_n`` until the reset is released and every slot is free again.
 
-IRQ_STATUS bit 0 is set for every result transferred, and bit 2 as well when
-the result's QUAL has a flag. Writing 1 to a bit clears it, and an event in the
-cycle of that write leaves the bit set. ``irq`` is high while any bit of
-IRQ_STATUS AND IRQ_ENABLE is set.
+IRQ_STATUS bit 0 is set on every result transfer, bit 1 on every discarded
+window, and bit 2 on every transfer of a result whose QUAL has a flag. Writing
+1 to a bit with ``s_axi_wstrb[0]`` set clears it, and an event in the cycle of
+that write leaves the bit set. ``irq`` is registered, and it is high one ``clk_cfg``
+cycle after any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 AXI4-Lite
 ---------
@@ -371,9 +382,13 @@ Writes are taken one at a time. The write address and the write data may
 arrive in either order, or together, and the response follows once both have
 been taken. No new address or data is taken until that response has been
 transferred. Reads are also taken one at a time, and no new read address is
-taken until the read data has been transferred. A read and a write can be in
-progress together. They take effect in an order that is free, so a read of a
-location that is being written returns the old or the new value.
+taken until the read data has been transferred. A register access is answered
+two ``clk_cfg`` cycles after its address and data (for a read, its address)
+have been taken. A read and a write can be in progress together. They take
+effect in an order that is free, so a read of a location that is being
+written returns the old or the new value. Only one table access is passed to
+the core at a time, and when a table write and a table read are both waiting,
+the write goes first.
 
 A valid output holds its payload until the transfer, so a response, once
 presented, does not change. Every register access completes with OKAY. Only a
@@ -383,12 +398,12 @@ Table access
 ------------
 
 A table access (a read or write at 0x400 to 0xFFF) is allowed only while
-STATUS bit 0 is 1: ``CTRL.enable`` is 0, the engine is idle, no descriptor is
-armed, in process or waiting for its result to be taken, and the core is out
-of ``rst_core_n``. The core checks each access once, when the access
-reaches it, and an access that passes completes with its full effect. Any
-other table access completes with SLVERR and no effect, and a read returns zero
-data.
+STATUS bit 0 is 1, that is, with acceptance off, nothing accepted or in
+process and the core out of ``rst_core_n`` (see `Registers`_). The core
+checks each access once, when the access reaches it, against bit 0 as it was
+in the cycle before, and an access that passes completes with its full
+effect. Any other table access completes with
+SLVERR and no effect, and a read returns zero data.
 
 To load the tables, you write ``CTRL.enable`` to 0, read STATUS until bit 0
 is 1, make the accesses, and write ``CTRL.enable`` to 1. Between the write of
@@ -418,18 +433,19 @@ Requests that meet
    * - Write of PREFIX or WINDOW_TIMEOUT and the acceptance of a descriptor
      - The order is free. The descriptor latches the old or the new value.
    * - Write to WINDOW_DISCARDS and a discarded window
-     - The order is free. The register reads 0 or 1 afterwards.
+     - The register reads 0 or 1 afterwards, and 1 when the discard is
+       counted in the cycle of the write.
    * - Write of 1 to an IRQ_STATUS bit and an event on that bit
      - The bit stays set.
    * - ``rst_core_n`` asserted in any cycle of a table access, from the
        transfer of its address (for a write, the later of address and data)
        until its response is presented
-     - SLVERR, and a read returns zero data. A write to the SRAM happens
-       completely or not at all, because the SRAM pin registers are reset
-       synchronously. An assertion in the last few ``clk_cfg`` cycles before
-       the response, too late to pass the core's synchronizer in time, may
-       leave the access with OKAY, in which case it has had its full effect.
-       The exact number of cycles is not specified.
+     - SLVERR with zero data, as soon as the ``clk_cfg`` side sees the core
+       reset. A write already issued to the SRAM before the core reset's edge
+       still completes whole, and none is issued after it, so a write
+       answered with SLVERR may have landed whole or not at all, never in
+       part. An access whose response is presented before that side sees the
+       reset keeps OKAY and has had its full effect.
    * - Table access while the core is in reset, or after its release until
        STATUS bit 0 reads 1 again
      - SLVERR, no effect.
@@ -445,8 +461,7 @@ Requests that meet
        aborted flag.
    * - Result that has completed but is not yet presented when ``rst_adc_n``
        is asserted
-     - Not settled. It leaves either with its estimate or with the aborted
-       flag.
+     - It leaves with the aborted flag.
    * - Result presented on the port and ``rst_core_n`` asserted
      - ``res_valid`` falls and the result is lost.
    * - Descriptor offered and a window starting
@@ -457,11 +472,13 @@ Resets
 
 Each reset is active low, may be asserted at any time, and must stay asserted
 for at least 200 ns. In ``clk_core`` and ``clk_cfg`` a reset passes a two-stage
-synchronizer on assertion and on release, so its effects at those ports begin
-within four rising edges of the port's clock after the pin changes (two
-stages, the output register's own edge, and one edge for an assertion that
-misses the first). No port accepts a transfer while the logic behind it is in
-reset.
+synchronizer on assertion and on release, so it asserts and releases two
+rising edges after the pin changes, and its effects at those ports begin
+within four rising edges of the port's clock (two stages, the output
+register's own edge, and one edge for an assertion that misses the first). In
+``clk_adc`` a reset asserts at once, even with ``clk_adc`` stopped, and
+releases at the second rising edge of ``clk_adc``. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +490,14 @@ reset.
      - ``rst_cfg_n`` alone
    * - ``desc_ready``
      - Low until after the release.
-     - Low from the assertion until the flush ends, that is, until the reset
-       is released and every slot is free.
+     - Low, after at most one cycle (see `Descriptors`_), until the flush
+       ends, that is, until the core sees the release and every slot is
+       free.
      - Low, because ``CTRL.enable`` returns to 0.
    * - ``res_valid``, ``res_data``
      - Low, and the result on the port is lost.
-     - The presented result stays until taken. Then every descriptor accepted
-       before the assertion returns, in order, with the aborted flag.
+     - The presented result stays until taken. Then every other accepted
+       descriptor returns, in order, with the aborted flag.
      - Unaffected.
    * - Accepted descriptors
      - Lost, with no result.
@@ -492,8 +510,8 @@ reset.
    * - AXI ready and valid outputs
      - Unaffected. Table accesses complete with SLVERR, as in `Requests that
        meet`_.
-     - Unaffected. Table accesses are refused while a descriptor accepted
-       before the assertion remains.
+     - Unaffected. Table accesses are refused while an accepted descriptor
+       remains.
      - Low. An access in progress is abandoned with no response.
    * - Registers, ``irq``
      - Kept. STATUS reads 0.
@@ -523,8 +541,10 @@ Scan mode
 ---------
 
 While ``scan_mode`` is high, ``scan_clk`` clocks every flop, ``scan_en``
-selects shift, and the SRAMs are deselected. The framer and AXI outputs then
-carry shifted state and must be ignored. ``scan_mode`` changes only with every
-clock stopped. All three resets are asserted before it falls and held for at
+selects shift, and the SRAMs are deselected. In shift the framer and AXI
+outputs carry shifted state and must be ignored. In the capture cycles, with
+``scan_en`` low, the resets are held released, so AXI register accesses work
+on ``scan_clk``, but table contents are not changed. ``scan_mode`` changes
+only with every clock stopped. All three resets are asserted before it falls and held for at
 least 200 ns after it with the functional clocks running, so that the block
 leaves scan in its reset state.

@@ -71,7 +71,8 @@ Number formats
 --------------
 
 All signed values are two's complement. ``>>>`` is an arithmetic shift right
-(rounding toward minus infinity). Division truncates toward zero. Phases are
+(rounding toward minus infinity). Division truncates toward zero, so a / b =
+sign(a) floor(\|a\| / b) for a positive divisor b. Phases are
 16-bit binary angles: one unit is 2 pi / 65,536 radians, and a 16-bit phase
 wraps modulo 65,536 into the signed range -32,768 to 32,767 (the function
 ``wrap16``).
@@ -97,6 +98,9 @@ starts at word 64 *c*:
   *k_i* (0 to 1,023) in bits 25:16 and the reference phase *phi_i* (16-bit
   binary angle) in bits 15:0. Bits 31:26 are ignored.
 
+As an example of a valid table, the test cases use k_i = 8 + 16 *i*, with
+phi_i the quantized phase of the code's own spectrum at that bin.
+
 Twiddle table
 ~~~~~~~~~~~~~
 
@@ -106,7 +110,8 @@ sin in bits 31:16 and cos in bits 15:0, where cos = round(32767 cos(2 pi i /
 Software loads the table, and the block does not check it. For a twiddle
 index *m* (0 to 1,023), the block reads entry *m* mod 512 and negates both
 parts when *m* is 512 or more. Full scale is 32,767 so that the negation
-cannot overflow.
+cannot overflow. The negation is exact even for a loaded -32,768, which
+then multiplies as +32,768 with a 29-bit product.
 
 Datapath
 --------
@@ -127,7 +132,8 @@ overflow (\|R\| < 2^22).
 
 The peak is the lag with the largest \|R(L)\|. On a tie the smaller *j* wins.
 The correlator returns the peak lag *p* = (*s* + *j*) mod 1024 and the
-magnitude \|R(p)\|.
+magnitude \|R(p)\|. A window of zeros therefore returns *p* = *s* with
+magnitude 0.
 
 Each word contributes to lag L through its two chips: word *w* adds
 x[2w] c[(2w - L) mod 1024] + x[2w+1] c[(2w + 1 - L) mod 1024], which is +/-(s0 + s1)
@@ -177,23 +183,25 @@ Pass 1, CORDIC. For each bin, with X = Re >>> 8 and Y = Im >>> 8 as stored
    if Y >= 0: X, Y, z = X + (Y >>> i), Y - (X >>> i), z + a_i;
    else: X, Y, z = X - (Y >>> i), Y + (X >>> i), z - a_i
    (both updates use the X and Y from before the step).
-3. theta = wrap16(z) and m = X (34 bits, kept as its low 32 bits, which
-   cannot overflow because \|X\| <= 1.65 * 2^29.5).
+3. theta = wrap16(z), and m is the low 32 bits of the final X, read as
+   unsigned. The magnitude cannot overflow, because \|X\| <= 1.65 * 2^29.5.
 
-The a_i table is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3,
-1, 1, 0. Pass 1 also finds the largest magnitude m_max.
+X and Y wrap modulo 2^34, which 32-bit inputs never reach. The test Y >= 0
+is the sign bit of Y being 0, so (0, 0) takes the Y >= 0 branch in every
+step. The a_i table is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5, 3, 1, 1, 0. Pass 1 also finds the largest magnitude m_max over all 32 bins.
 
-Pass 2, mask, unwrap and first sums. Bin *i* is used when 8 m_i >= m_max
-(computed without overflow). The residual phase is r_i = wrap16(theta_i -
+Pass 2, mask, unwrap and first sums. Bin *i* is used when 8 m_i >= m_max,
+compared as exact unsigned values. The residual phase is r_i = wrap16(theta_i -
 phi_i). Used bins are unwrapped in table order, skipping masked bins. The
 first used bin has u = r, and each later used bin has u = u_prev + wrap16(r -
 r_prev), where r_prev and u_prev belong to the previous used bin. With *N*
 used bins, the sums are Sx = sum k_i, Sy = sum u_i, Sxx = sum k_i^2 and Sxy =
 sum k_i u_i over used bins.
 
-Pass 3, slope and correction. If *N* < 4, or D = N Sxx - Sx^2 is zero, the
-result has the fit-error flag and fraction 0, and passes 3 and 4 are skipped.
-Otherwise:
+Pass 3, slope and correction. If *N* < 4, or else D = N Sxx - Sx^2 is zero,
+the result has the fit-error flag and fraction 0, and passes 3 and 4 are
+skipped. Otherwise both divisors are positive (D > 0, N >= 4):
 
 * q1 = ((N Sxy - Sx Sy) * 1024) / D,
 * B1 = (Sy * 1024 - q1 Sx) / N,
@@ -202,13 +210,13 @@ Otherwise:
 * q2 = ((N Skw - Sx Sw) * 1024) / D.
 
 Pass 4, quality. B2 = (Sw * 1024 - q2 Sx) / N, and the residual sum is E = sum
-over used bins of | w_i * 1024 - q2 k_i - B2 | >>> 10. The metric is min(4095,
-E >>> 5).
+over used bins of (\|w_i * 1024 - q2 k_i - B2\| >>> 10), each term shifted
+before the sum. The metric is min(4095, E >>> 5).
 
 The slope of the phase in units of 2 pi / 65,536 per bin index is (q1 + q2) /
 1024. A delay of d samples turns the phase by -64 *k* *d* units at bin *k*, so
-the fraction in units of 2^-16 sample is F = -(q1 + q2), saturated to the
-range -2^23 to 2^23 - 1.
+the fraction in units of 2^-16 sample is F = -(q1 + q2), computed on the exact
+integers and then saturated to the range -2^23 to 2^23 - 1.
 
 Result
 ~~~~~~
@@ -242,14 +250,21 @@ Timebase and coarse count
 The timebase counts samples, two for each ``clk_adc`` cycle, in 48 bits that
 wrap. Sample index 0 is the earlier sample of the word that the ADC launches on
 the third rising edge of ``clk_adc`` at which ``rst_adc_n`` is high (the first
-being the first edge at which the released reset meets setup). ``rst_core_n``
-and ``rst_cfg_n`` do not affect the timebase.
+being the first edge at which the released reset meets setup). The reset
+synchronizer takes the released pin at the first edge and releases at the
+second, and the timebase counts from the third. The words launched at the
+first two edges are ignored entirely, also by the rule that a word with
+``adc_window`` low must be seen first (see `Windows`_), so the earliest window
+start is sample index 2. ``rst_core_n`` and ``rst_cfg_n`` do not affect the
+timebase.
 
 The coarse count of a window is the sample index of its first sample. The
 block latches it at the second rising edge of ``clk_adc`` after the edge that
 launches the first window word (falling-edge capture, rising-edge retime,
 latch), with the pipeline offset subtracted, so the latency is fixed and the
-value is exact. No synchronizer lies in that path.
+value is exact. No synchronizer lies in that path. A short window's coarse
+count can be overwritten by a window that follows within about eight words.
+This is harmless, because an aborted result carries TIME 0.
 
 Windows
 ~~~~~~~
@@ -258,10 +273,19 @@ The sample port presents one word per ``clk_adc`` cycle. A window starts with
 the first word that has ``adc_window`` high after a word with ``adc_window``
 low. After ``rst_adc_n`` is released, samples are ignored until a word with
 ``adc_window`` low has been seen, so a window already in progress at the
-release is never taken. A window is the first 512 words from its start, and
-words beyond 512 while ``adc_window`` stays high are ignored. A window whose
-``adc_window`` falls before its 512th word is short, and it completes its
-descriptor with the aborted flag.
+release is never taken. A window is the first 512 words from its start (words
+0 to 511). Word 511 ends the window even while ``adc_window`` stays high, and
+the words after it are ignored.
+
+The first word of a window is written into the FIFO at the third rising edge
+of ``clk_adc`` after the edge that launches it, and it can leave the FIFO 3 to
+4 ``clk_core`` cycles later.
+
+A window is short when its last word, or the first word of a new window,
+reaches the slot before the 512th word, as when ``adc_window`` falls early. A
+short window completes its descriptor's slot with the aborted flag and counts
+no discard. When the engine is idle, the aborted result follows within about
+200 ``clk_core`` cycles, not at the timeout.
 
 Frames and descriptors
 ----------------------
@@ -275,9 +299,8 @@ the order in which the descriptors were accepted. Because a descriptor is
 accepted only with a slot reserved, the ring never overflows.
 
 At most one descriptor is armed at a time, that is, accepted and waiting for
-its window. ``desc_ready`` is high only while no descriptor is armed, a slot
-is free, ``CTRL.enable`` is 1 and no reset or flush is in progress. It is never
-high in two consecutive cycles. The framer must offer each burst's descriptor
+its window. The rule for ``desc_ready`` is given in *PIGNUT-TDE interface*,
+section *Descriptors*. The framer must offer each burst's descriptor
 after the previous burst's window has started and at least 32 ``clk_core``
 cycles before its own window's first word reaches the pin.
 
@@ -287,18 +310,30 @@ window starts:
 * with a descriptor armed, the window fills that descriptor's slot and the
   descriptor is no longer armed.
 * with none armed, the window is discarded and counted in WINDOW_DISCARDS. If
-  a descriptor is being offered at that moment (``desc_valid`` high and not
-  yet accepted), that descriptor completes with the no-window flag when it is
-  accepted, because its window has passed.
+  ``desc_valid``, as registered at the port, is high and the descriptor is not
+  being accepted in the cycle in which the window's first word is handled,
+  that descriptor is marked as missed. It completes with the no-window flag
+  when it is accepted, because its window has passed. The mark clears if
+  ``desc_valid`` falls without a transfer.
 
 An armed descriptor whose slot has not received its 512th word within
 WINDOW_TIMEOUT ``clk_core`` cycles of acceptance completes with the no-window
-flag if its window never started, or with the aborted flag if it started.
+flag if its window never started, or with the aborted flag if it started. The
+core sees the acceptance in the cycle after the transfer edge, cycle *a*, and
+the descriptor times out in cycle *a* + 1 + WINDOW_TIMEOUT, so a
+WINDOW_TIMEOUT of 0 times out one cycle after acceptance. A timeout wins over
+a window start or a 512th word in the same cycle. The window is then
+discarded and counted, or the slot completes with the aborted flag.
 
 The window-error rule is checked at acceptance against the PREFIX value
 latched with the descriptor. When window start + 255 > PREFIX, the descriptor
 still takes its window (so that pairing is kept) and then completes with the
-window-error flag without running the engine.
+window-error flag without running the engine. That result is issued when the
+512th word is stored. If the window is short, or the slot times out after the
+window started, the result carries the aborted flag instead, and if no window
+comes it carries the no-window flag. PREFIX may exceed 1,024, as when the
+prefix repeats the whole frame. From 1,278 up, no window start gives the
+window-error flag.
 
 The pairing state is therefore bounded by the four slots. A missing window
 costs one flagged result, an extra window is discarded and counted, and
@@ -468,9 +503,12 @@ rst_core_n      Clears the engine, ring state, descriptors and the result
                 descriptors are lost. Table accesses complete with SLVERR.
 rst_adc_n       Stops capture, restarts the timebase at zero and flushes the
                 FIFO. In the core it aborts the frame in process, discards
-                stored frames, and completes every accepted descriptor with
-                the aborted flag, in order, before any slot is freed.
-                ``desc_ready`` is low from the assertion until all slots are
+                stored frames, and completes with the aborted flag, in order,
+                every accepted descriptor whose result is not yet on
+                ``res_data``, estimates already finished and waiting
+                included. The result already presented is delivered
+                unchanged. ``desc_ready`` stays low, after at most one
+                cycle, until the core sees the release and every slot is
                 free again.
 rst_cfg_n       Returns the registers to their reset values (``CTRL.enable``
                 0), holds every AXI ready and valid low. A frame in process
@@ -479,7 +517,8 @@ rst_cfg_n       Returns the registers to their reset values (``CTRL.enable``
 
 The ``rst_adc_n`` flush does not end with the release. It continues until
 every descriptor accepted before the assertion has completed with the aborted
-flag and its result has been taken, since only then are all slots free.
+flag and its result has been taken, since only then are all slots free. A
+descriptor accepted during the flush also completes with the aborted flag.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -72,16 +72,16 @@ def twiddle_table_words():
 
 
 def twiddle_lookup(twiddle_table):
-    # Negate the 16-bit parts modulo 2^16 for indices 512 and up, so that a
-    # software-loaded -32768 stays -32768 as a 16-bit negation would leave it.
+    # Negate both parts exactly for indices 512 and up. A software-loaded
+    # -32768 then becomes +32768, and the product is still exact.
     lookup = []
     for index in range(WINDOW):
         word = twiddle_table[index % TWIDDLE_WORDS]
         cosine = signed(word, 16)
         sine = signed(word >> 16, 16)
         if index >= TWIDDLE_WORDS:
-            cosine = signed(-cosine, 16)
-            sine = signed(-sine, 16)
+            cosine = -cosine
+            sine = -sine
         lookup.append((cosine, sine))
     return lookup
 
