@@ -24,7 +24,7 @@ STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW)
 
-.PHONY: all synth floorplan place ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place ci-flow check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -45,8 +45,8 @@ synth: $(RESULTS)/1_2_yosys.v
 
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m).lib $(MACRO_VIEWS)/$(m).lef)
 	mkdir -p $(LOGS)
-	/usr/bin/time -f 'STAGE synth %e s, %M kB' $(ORFS) $(PROJECT_DIR)/$@ 2>&1 | tee $(LOGS)/synth.log | grep -E 'STAGE|Error|ERROR' || true
-	test -s $@ && grep -q 'STAGE synth' $(LOGS)/synth.log
+	/usr/bin/time -f 'STAGE synth %e s, %M kB' $(ORFS) $(PROJECT_DIR)/$@ 2>&1 | tee $(LOGS)/synth.log | grep -E 'STAGE|Error|ERROR'
+	test -s $@
 	touch $@
 	tclsh flow/scripts/synth_units.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
 
@@ -87,11 +87,9 @@ $(REPORTS)/3_place_timing.rpt: flow/scripts/report_place.tcl $(RESULTS)/3_3_plac
 # layout picture
 image: $(REPORTS)/pignut_tde_placed.png
 
-$(REPORTS)/pignut_tde_placed.png: scripts/layout_image.py $(RESULTS)/3_3_place.odb
-	$(STAGE) $(OPENROAD) flow/scripts/write_def.tcl > $(LOGS)/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd placed=$(RESULTS)/3_3_place.def \
-	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(MACRO_VIEWS)/*.lef)" \
-	    -rd out=$@ >> $(LOGS)/image.log 2>&1
+$(REPORTS)/pignut_tde_placed.png: scripts/layout_image.py flow/scripts/placement_boxes.tcl $(RESULTS)/3_3_place.odb
+	$(STAGE) $(OPENROAD) flow/scripts/placement_boxes.tcl > $(LOGS)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd out=$@ >> $(LOGS)/image.log 2>&1
 	test -s $@
 
 # checks
@@ -112,3 +110,14 @@ check-floorplan: $(CHECK_ODB) $(RESULTS)/2_1_floorplan.odb
 
 ci-flow: $(RESULTS)/3_2_detail_place.odb
 	$(MAKE) --no-print-directory check-design check-floorplan CHECK_ODB=$<
+
+# continuous integration
+# The README names this target as the test command. It checks the bench with its mutants, the
+# model's cases and the four-state reset simulation, then the flow through placement legalization
+# with its own checks, and the early sign-off on the legalized database.
+ci:
+	signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants
+	python3 model/pignut_model.py --check
+	bash scripts/four_state.sh
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/pignut_tde.toml --early $(RESULTS)/3_2_detail_place.odb

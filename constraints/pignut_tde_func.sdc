@@ -44,6 +44,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# limit slews
+# The SRAM views are characterized up to 0.04 ns of input slew, which no cell meets at the slow corner,
+# and OpenSTA takes a limit on the design but not on pins. Every net is held to 0.75 ns, half the cells'
+# own limit, so that the SRAM pins stay near their tables.
+set_max_transition 0.75 [current_design]
+
 # derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -17,7 +17,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # size the core
 # Utilization counts the synthesized cells and the macros, before taps and scan flops, as the
-# specification takes it. The core is 1.5 times as wide as it is high.
+# specification takes it. The planned core is 1.5 times as wide as it is high.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -30,6 +30,13 @@ repair_timing -setup -repair_tns 100
 # macro, where no row is. Such a buffer may move up to 600 um, the height of a macro and its halo.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {600 600}
+
+# repair what legalization moved
+# Moved cells lengthen some wires, such as those from the SRAM outputs to their capture flops across
+# the halo, past a slew or capacitance limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 
 write_stage 3_3_place

@@ -1,4 +1,4 @@
-# Libraries and estimates
+# PIGNUT-TDE flow setup
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
