@@ -12,27 +12,59 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Placed block](doc/images/pignut_tde_placed.png)
 
-The picture is the placed database of run 002 (see runs/).
+The picture is the placed database of run 002 (see runs/): SRAM macros in
+dark blue, the transform's two bin datapaths (blue) above and below the
+twiddle pair, the correlator (green), the phase fit (magenta), the
+sequencer (brown), the registers (teal) in the north-east, and capture and
+FIFO (red, orange) at the west edge.
 
 ## Status
 
 The RTL is complete at full size (`LAGS` = 16) and passes its testbench and
 the mutant bars. The flow runs through floorplan, scan flop replacement,
 power grid, global and detailed placement and placement timing repair.
-Clock trees, routing, GDS and the whole sign-off run are not done yet, so the
-design is **not signed off**.
+Clock trees, scan stitching, routing, GDS and the whole sign-off run are not
+done yet, so the design is **not signed off**. RTL is not frozen.
+
+Figures come from commit `7476233` and later commits of the same RTL: the
+testbench and mutants from `signoff run --only lock,design,bench,mutants`,
+synthesis from run 001 and placement from run 002 (see runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_frame_cycles`) | 18,000 at most | 17,329 | bench at commit of run 001 |
-| testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
-| mutants, all and control | 85% and 70% | see runs/ | `signoff run --only ...,mutants` |
-| synthesized cells | about 38,000 (ceiling 76,000) | 59,989 | run 001 |
-| placed setup slack, `clk_core`, ss_100C_1v60, func | about -0.6 ns or better | see runs/ | run 002 |
-| setup and hold at every corner, both modes | 0 | not run | |
-| skew, insertion delay, hold buffers | 0.6 ns, 3.5/3.0 ns, 8% | not run (no clock tree yet) | |
+| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | bench, workload run |
+| testbench runs | all pass | 12 of 12 | bench |
+| mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 70% (14 of 20) | mutants |
+| four-state reset simulation | no unknown control output | 0 unknown in 991 checks | `scripts/four_state.sh` |
+| synthesized cells | about 38,000 (ceiling 76,000) | 59,989 | 001 |
+| utilization at the floorplan | 45% | 45.00% (47.69% placed) | 002 |
+| core outline | 1.5:1 | 1.46:1 (2,840.5 x 1,942.1 um) | 002 |
+| placed setup slack, `clk_core`, ss, func | about -0.6 ns or better | -0.087 ns (TNS -0.522 ns) | 002 |
+| placed setup slack, `clk_cfg` / `clk_adc` | | +5.465 ns / -0.200 ns (ideal clock) | 002 |
+| setup and hold at ss, tt and ff, both modes | no negative slack | not run | |
+| skew, insertion delay | 0.6 ns; 3.5 / 3.5 / 3.0 ns | not run (no clock tree) | |
+| hold buffers | under 8% of cell area | not run | |
 | static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run (no routing yet) | |
+| DRC, LVS, antennas | clean | not run (no routing) | |
+
+Open items:
+
+* The synthesized cell count is 58% over the planned 38,000. ABC's area
+  script, which maps for delay, is needed for the phase fit's timing and
+  nearly doubles the count; at `LAGS` = 16 it is still the count nearest
+  38,000 (run 001).
+* The core is 1.46:1 instead of 1.5:1, so that both macro rows keep their
+  routing-grid alignment at 45% (run 002).
+* The correlator is placed north-east of the twiddle pair, not west of it
+  as planned; no placement region holds it yet.
+* 14 `clk_core` endpoints in the phase fit's multiplier miss by up to
+  0.087 ns at placement; the 25 `adc_*` input misses are an ideal-clock
+  effect that the clock tree should remove, not yet shown.
+* Scan chains are not stitched, so `scan_out` is tied low and no scan shift
+  simulation exists yet.
+* The SRAM corner factors in the constraints rest on the standard cells'
+  corner ratios, because the macros have a typical view only; every SRAM
+  timing figure is an estimate.
 
 ## Building
 
