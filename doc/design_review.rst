@@ -145,8 +145,9 @@ testbench, selected with ``+test=NAME``.
      - The clock plan counted one clock pin per SRAM, though the twiddle copies
        read on both ports.
      - minor
-     - The tree counts both clock pins of every macro, 16 in all, since the
-       wrappers clock port 1 of the single-port macros too.
+     - The tree counts both clock pins of each twiddle copy and port 0 of the
+       other six macros, 10 in all. The wrappers hold the unused port-1 clock
+       pins low.
      - sign-off timing at ss/tt/ff
    * - R17
      - The middle of the south edge lies under ring 1, so clock pins placed

@@ -38,8 +38,8 @@ u_regs        axi_regs            clk_cfg     AXI4-Lite slave, registers, interr
 ============  ==================  ==========  ==============================================
 
 LAGS, the number of correlator lags, is a multiple of 8 from 16 to 48. It is
-planned at 32 and set at the first synthesis to bring the cell count nearest
-38,000, since each lag costs about 280 cells.
+set at the first synthesis to bring the cell count nearest 38,000. The
+first synthesis gave about 760 cells a lag, and LAGS is 16.
 
 SRAM macro instances are named ``u_macro`` inside their wrappers:
 ``u_ring/u_slot0`` to ``u_slot3`` (ring 0 to 3),
@@ -343,7 +343,7 @@ Processing
 ~~~~~~~~~~
 
 Filled slots are processed one at a time, in order: correlation, transform,
-fit. A frame at LAGS = 32 takes about 13,300 ``clk_core`` cycles. The
+fit. A frame at LAGS = 16 takes about 17,400 ``clk_core`` cycles. The
 registers of the correlator, the transform and the fit are clock-gated while
 the unit is idle.
 
@@ -462,14 +462,14 @@ Clock trees
 =========  ================================  ==========================================  ================
 Clock      Root                              Sinks                                       Insertion target
 =========  ================================  ==========================================  ================
-clk_core   south pin, east region            about 5,000 flops and 16 SRAM clock pins    3.5 ns at most
+clk_core   south pin, east region            about 5,000 flops and 10 SRAM clock pins    3.5 ns at most
 clk_cfg    south pin, beside clk_core        about 500 flops in the north-east           3.5 ns at most
 clk_adc    south pin of the west strip       about 700 flops in the west strip           3.0 ns at most
 =========  ================================  ==========================================  ================
 
-Both clock pins of every SRAM are sinks: the twiddle copies read on both
-ports, and the wrappers clock port 1 of the six single-port macros as well.
-Each macro's clock pins join the register tree, so that a macro and the
+The twiddle copies read on both ports, so both of their clock pins are
+sinks. The wrappers hold the port-1 clock pin of the six single-port macros
+low, so each of those adds one sink. Each macro's clock pins join the register tree, so that a macro and the
 registers that drive and capture its pins see the same latency within the
 skew limit.
 
