@@ -73,7 +73,12 @@ Not done or deviating
 * The core is 1.46:1, not 1.5:1: the north and south macro edges must sit on
   the 6.9 um routing rule and the core on the 2.72 um row grid, at 45%.
 * The placer put the correlator north-east of the twiddle pair instead of
-  west of it, as the floorplan plans. No region holds it there yet.
+  west of it, as the floorplan plans. One attempt put the correlator's
+  12,137 cells into an inclusive region spanning the middle band west of
+  the twiddle pair, inside the halos. Global placement then diverged
+  (``GPL-0305 RePlAce diverged during gradient descent``) at overflow 1.23,
+  so the region is not in the flow. The next try should keep the region
+  clear of the halo blockages and give the correlator a lower local density.
 * The cell count, 67,696 placed, is well over the planned 38,000 (see run
   record 001).
 * Clock trees, hold, routing, GDS and the whole sign-off run are not done.
