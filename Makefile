@@ -24,7 +24,7 @@ STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW)
 
-.PHONY: all ci synth floorplan place ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place cts ci-flow check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -75,6 +75,12 @@ $(RESULTS)/3_2_detail_place.odb: flow/scripts/detail_place.tcl $(RESULTS)/3_1_gl
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/3_3_place.odb: flow/scripts/repair.tcl $(RESULTS)/3_2_detail_place.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+# clock trees
+cts: $(RESULTS)/4_1_cts.odb
+
+$(RESULTS)/4_1_cts.odb: flow/scripts/cts.tcl $(RESULTS)/3_3_place.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 # placement report

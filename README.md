@@ -42,7 +42,7 @@ synthesis from run 001 and placement from run 002 (see runs/).
 | placed setup slack, `clk_core`, ss, func | about -0.6 ns or better | -0.087 ns (TNS -0.522 ns) | 002 |
 | placed setup slack, `clk_cfg` / `clk_adc` | | +5.465 ns / -0.200 ns (ideal clock) | 002 |
 | setup and hold at ss, tt and ff, both modes | no negative slack | not run | |
-| skew, insertion delay | 0.6 ns; 3.5 / 3.5 / 3.0 ns | not run (no clock tree) | |
+| skew, insertion delay | 0.6 ns; 3.5 / 3.5 / 3.0 ns | stock tree: up to 7.75 ns insertion, about 3.3 ns spread on `clk_core` (not measured by a script yet) | 004 |
 | hold buffers | under 8% of cell area | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run (no routing) | |
@@ -79,6 +79,7 @@ the project's sign-off and is not part of this repository.
 | `make synth` | ORFS synthesis with the SRAM views copied at run time |
 | `make place` | floorplan, macros, pins, scan flops, power grid, placement and repair |
 | `make report-place` | placed timing at the slow corner, per clock |
+| `make cts` | a first clock tree with setup and hold repair (not yet the sign-off stage) |
 | `make image` | the placed layout picture |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
