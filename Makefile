@@ -22,9 +22,9 @@ ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %e s, %M kB' env \
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
-           SDC_FLOW=$(SDC_FLOW)
+           SDC_FLOW=$(SDC_FLOW) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: all ci synth floorplan place cts ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place cts route final ci-flow check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -53,7 +53,7 @@ $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(foreach m,$(MACROS),$(MACRO_VIEW
 # own stages
 # Each stage reads the previous stage's database and writes its own, and is redone only when its inputs change.
 SETUP   := flow/scripts/setup.tcl $(SDC_FLOW) constraints/pignut_tde_func.sdc
-RUN_TCL = $(STAGE) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log | grep -v -E '^\[INFO|^$$' ; test -s $@
+RUN_TCL = $(STAGE) $(2) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log | grep -v -E '^\[INFO|^$$' ; test -s $@
 
 floorplan: $(RESULTS)/2_3_pdn.odb
 
@@ -71,17 +71,47 @@ place: $(RESULTS)/3_3_place.odb
 $(RESULTS)/3_1_global_place.odb: flow/scripts/global_place.tcl $(RESULTS)/2_3_pdn.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
-$(RESULTS)/3_2_detail_place.odb: flow/scripts/detail_place.tcl $(RESULTS)/3_1_global_place.odb $(SETUP)
+$(RESULTS)/3_1_stitched.odb: flow/scripts/stitch.tcl $(RESULTS)/3_1_global_place.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/3_2_detail_place.odb: flow/scripts/detail_place.tcl $(RESULTS)/3_1_stitched.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/3_3_place.odb: flow/scripts/repair.tcl $(RESULTS)/3_2_detail_place.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 # clock trees
-cts: $(RESULTS)/4_1_cts.odb
+# The trees are built and repaired at the slow corner, then hold is repaired at the fast one. The hold
+# margin is the flow's own, beyond the SDC's 50 ps uncertainty.
+HOLD_MARGIN := 0.1
+cts: $(RESULTS)/4_2_hold.odb
 
 $(RESULTS)/4_1_cts.odb: flow/scripts/cts.tcl $(RESULTS)/3_3_place.odb $(SETUP)
 	$(call RUN_TCL,$<)
+
+$(RESULTS)/4_2_hold.odb: flow/scripts/hold_fast.tcl $(RESULTS)/4_1_cts.odb $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=fast)
+
+# routing
+route: $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl $(RESULTS)/4_2_hold.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+# final database and GDS
+# ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_2_route.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	rm -f $@ $(RESULTS)/6_1_merged.gds
+	/usr/bin/time -f 'STAGE gds %e s, %M kB' $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_gds.log | grep -E 'STAGE|Error|ERROR' || true
+	test -s $@
 
 # placement report
 report-place: $(REPORTS)/3_place_timing.rpt

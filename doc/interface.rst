@@ -544,7 +544,9 @@ While ``scan_mode`` is high, ``scan_clk`` clocks every flop, ``scan_en``
 selects shift, and the SRAMs are deselected. In shift the framer and AXI
 outputs carry shifted state and must be ignored. In the capture cycles, with
 ``scan_en`` low, the resets are held released, so AXI register accesses work
-on ``scan_clk``, but table contents are not changed. ``scan_mode`` changes
+on ``scan_clk``, but table contents are not changed. ``scan_en`` changes only
+while ``scan_clk`` is stopped, at least one ``scan_clk`` period before its next
+rising edge. ``scan_mode`` changes
 only with every clock stopped. All three resets are asserted before it falls and held for at
 least 200 ns after it with the functional clocks running, so that the block
 leaves scan in its reset state.

@@ -18,6 +18,8 @@ export ADDITIONAL_LEFS = $(MACRO_VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
                          $(MACRO_VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 export ADDITIONAL_LIBS = $(MACRO_VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                          $(MACRO_VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                         $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
 # keep module names on the cells
 export SYNTH_HIERARCHICAL = 1

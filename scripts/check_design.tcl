@@ -38,7 +38,8 @@ foreach line [split $log \n] {
 }
 
 # find unconstrained endpoints
-# Scan inputs and enables that nothing drives yet are left out: the chains are stitched after global placement.
+# Scan inputs and enables that nothing drives yet are left out only when SCAN_UNSTITCHED is set, for a
+# database from before the chains are stitched after global placement.
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -loops -generated_clocks -verbose
 set log [sta::redirect_string_end]
@@ -47,7 +48,7 @@ set findings {}
 foreach line [split $log \n] {
     if {[regexp {^\s+(\S+)/(SCD|SCE)$} $line -> instance pin]} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
-        if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
+        if {[info exists ::env(SCAN_UNSTITCHED)] && $inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
             incr unstitched
             continue
         }

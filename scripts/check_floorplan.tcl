@@ -269,13 +269,14 @@ foreach net_name {VDD VSS} {
 }
 
 # check the scan flops
-# Every flop is a scan flop. The chains are stitched after global placement.
-set scan_flops 0
+# Every flop is a scan flop. The chains are stitched after global placement, so a database from before
+# then passes only with SCAN_UNSTITCHED set.
+set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {__s(e)?df} $master]} {
-        incr scan_flops
+        lappend scan_flops $inst
     } elseif {[regexp {__(e)?df} $master]} {
         lappend plain_flops [$inst getName]
     }
@@ -283,10 +284,115 @@ foreach inst [$block getInsts] {
 if {[llength $plain_flops]} {
     fail "[llength $plain_flops] flops have no scan twin, such as [lindex $plain_flops 0]"
 }
-if {$scan_flops == 0} {
+if {![llength $scan_flops]} {
     fail "the design has no scan flops"
 }
-puts "scan flops: $scan_flops, plain flops: [llength $plain_flops]"
+puts "scan flops: [llength $scan_flops], plain flops: [llength $plain_flops]"
+
+# find the next chain element
+# Buffers and inverters that repair put on a chain are passed. The element is the one scan input,
+# lockup latch input or scan_out port reached from the net.
+proc next_scan_element {net} {
+    set reached {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend reached [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+                lappend reached $inst
+            } elseif {$pin eq "A" && [regexp {__(clk)?(buf|inv)_|__dlygate|__dlymetal|__clkdlybuf} [[$inst getMaster] getName]]} {
+                set output [$inst findITerm X]
+                if {$output eq "NULL"} {
+                    set output [$inst findITerm Y]
+                }
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $reached
+}
+
+# check the chains
+# Eight chains run from scan_in[i] to scan_out[i], hold every scan flop once, and differ in length by a few flops.
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]]} {
+        incr stitched
+    }
+}
+if {$stitched == 0 && [info exists ::env(SCAN_UNSTITCHED)] && $::env(SCAN_UNSTITCHED)} {
+    puts "scan chains: not stitched yet, as SCAN_UNSTITCHED allows"
+} else {
+    set chained {}
+    set lengths {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            fail "port scan_in\[$chain\] is missing or open"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        set lockups 0
+        while 1 {
+            set reached [next_scan_element $net]
+            if {[llength $reached] != 1} {
+                fail "scan chain $chain reaches [llength $reached] elements after $length flops"
+                break
+            }
+            set element [lindex $reached 0]
+            if {[string match scan_out* $element]} {
+                if {$element ne "scan_out\[$chain\]"} {
+                    fail "scan chain $chain ends on $element"
+                }
+                break
+            }
+            if {[string match scan_lockup_* [$element getName]]} {
+                incr lockups
+            } elseif {[dict exists $chained $element]} {
+                fail "scan chain $chain meets [$element getName] a second time"
+                break
+            } else {
+                dict set chained $element $chain
+                incr length
+            }
+            set net [[$element findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                fail "scan chain $chain stops at [$element getName], whose Q is open"
+                break
+            }
+        }
+        lappend lengths $length
+        puts "scan chain $chain: $length flops, $lockups lockup latches"
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $chained]}]
+    if {$missing} {
+        fail "$missing scan flops are in no chain"
+    }
+    set lengths [lsort -integer $lengths]
+    if {[llength $lengths] && [lindex $lengths end] - [lindex $lengths 0] > 4} {
+        fail "scan chain lengths run from [lindex $lengths 0] to [lindex $lengths end], more than 4 apart"
+    }
+}
 
 # report the placed utilization
 set placed 0.0

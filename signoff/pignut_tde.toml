@@ -1,18 +1,35 @@
 include = "signoff/pignut_tde.limits.toml"
 design = "design.json"
 
+# the final database; -D stage=NAME judges an earlier stage's database while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/pignut_tde/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/pignut_tde/base/6_final.odb"
+odb = "build/flow/results/sky130hd/pignut_tde/base/$stage.odb"
 gds = "build/flow/results/sky130hd/pignut_tde/base/6_final.gds"
 
+# SRAMs, with the run-time LEF that the layout was made with: the kit's, plus antenna gate area on each input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# SRAM address and mask pins
+# Their Liberty allows 0.04 ns of input slew, which no cell meets at the slow corner. They are held
+# to the SDC's 0.75 ns instead, which keeps them inside the view's slew tables.
+[[timing.macro_pin]]
+name = ["u_ring/u_slot*/u_macro/addr0*", "u_ring/u_slot*/u_macro/wmask0*", "u_ring/u_slot*/u_macro/addr1*",
+        "u_dft/u_twiddle*/u_macro/addr0*", "u_dft/u_twiddle*/u_macro/wmask0*", "u_dft/u_twiddle*/u_macro/addr1*",
+        "u_fit/u_bin_store/u_macro/addr0*", "u_fit/u_bin_store/u_macro/wmask0*", "u_fit/u_bin_store/u_macro/addr1*",
+        "u_seq/u_code_table/u_macro/addr0*", "u_seq/u_code_table/u_macro/wmask0*", "u_seq/u_code_table/u_macro/addr1*"]
+reason = "the SRAM view's 0.04 ns input slew limit on address and mask pins, which no cell meets at the slow corner"
 
 [[mode]]
 name = "func"
@@ -27,6 +44,64 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocks.u_core_reset_sync.stage1", "u_clocks.adc_core_release_stage1", "u_clocks.adc_core_release_stage2"]
+modes = ["func"]
+reason = "rst_core_n is asynchronous to every clock. It passes a two-stage sync_cell into clk_core, whose registers it resets synchronously, and clears the two-stage release synchronizer that flushes the FIFO write side in clk_adc."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_clocks.u_core_adc_reset_sync.stage1", "u_clocks.adc_release_stage1", "u_clocks.adc_release_stage2"]
+modes = ["func"]
+reason = "rst_adc_n is asynchronous to every clock. It clears the two-stage release synchronizer of the capture logic and the FIFO write side in clk_adc, and passes a two-stage sync_cell into clk_core, where it flushes the FIFO read side and aborts the frame in process."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clocks.u_cfg_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_cfg_n is asynchronous to every clock and passes a two-stage sync_cell into clk_cfg, whose registers it resets synchronously."
+
+# sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.write_binary[4]", "u_fifo.read_gray", "u_fifo.read_binary[4]"]
+reason = "The FIFO's Gray write and read pointers cross bit by bit through two-stage sync_cell synchronizers. The top bit of a Gray count equals the top bit of its binary count, so synthesis merged them, and write_binary[4] and read_binary[4] drive the top bit's synchronizers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_ring.word_data", "u_ring.window_coarse"]
+reason = "FIFO words are written in clk_adc and read in clk_core at the read pointer, which advances only while read_valid, taken from the synchronized Gray write pointer, shows a word. A word is stable from before its write pointer is synchronized until it is popped. word_data takes the head word every cycle and word_valid, registered from read_valid, marks the popped ones. The head word's first-word tag, with read_valid, enables the coarse count register."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.coarse_count"]
+to = ["u_ring.window_coarse"]
+reason = "The coarse count is latched in clk_adc with a window's first sample and held until after the FIFO delivers that word. window_coarse loads it only in the cycle that pops a first word, an enable that read_valid qualifies from the synchronized Gray write pointer. A window that follows a short one within about eight words can overwrite the count early, and the short window then completes aborted with TIME 0."
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sky130_fd_sc_hd__dlxtn_1) that the chain stitching places wherever a scan chain changes clock domain."
+
+# fixed response bits
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The register port answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both AXI responses is always 0."
+
+# unused byte strobe
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[3]"]
+reason = "No register has a writable field in bits 31:24, and table writes ignore the strobes and write the whole word, so byte strobe 3 has nothing to enable."
 
 # static IR analysis, fed where the chip grid joins the block: both ends of every met5 strap
 # The points are generated by flow/scripts/pdn.tcl into build/flow/reports/.../power_sources.toml by 'make floorplan',

@@ -4,59 +4,232 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_3_place
 read_constraints
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# find a port's pin center
+proc port_center {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# place each clock mux at its pin
+# The three muxes share scan_clk, so the placer puts them together in the east, and clk_adc then
+# crosses the die twice. Each goes to the first row above its own pin, so that the port net stays
+# short, and takes the strongest mux, since it drives the wire to its tree's root buffer. Each is
+# held in place, since the tree builder otherwise moves a clock's driver to the middle of its sinks.
+set core_box [$block getCoreArea]
+set row_y [$core_box yMin]
+set strong_mux [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {port mux} {
+    clk_core u_clocks/u_core_mux/u_cell
+    clk_cfg  u_clocks/u_cfg_mux/u_cell
+    clk_adc  u_clocks/u_adc_mux/u_cell
+} {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+        error "no clock mux $mux"
+    }
+    $inst swapMaster $strong_mux
+    lassign [port_center $port] pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$pin_x - $width / 2}] $row_y
+    $inst setPlacementStatus PLACED
+    puts "clock mux $mux at [expr {$pin_x / 1000.0}] um"
+}
+detailed_placement -max_displacement {600 600}
+foreach mux {u_clocks/u_core_mux/u_cell u_clocks/u_cfg_mux/u_cell u_clocks/u_adc_mux/u_cell} {
+    [$block findInst $mux] setPlacementStatus FIRM
+}
+
+# take the SRAM clocks off the tree
+# The tree builder puts macro clock pins on a tree of their own, balanced against the registers by
+# delay buffers. Each SRAM clock pin joins the nearest leaf of its register tree after the tree instead.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin ni {clk0 clk1} || $net eq "NULL" || [$net getSigType] eq "GROUND" || [$net getSigType] eq "POWER"} {
+            continue
+        }
+        if {[llength [$net getITerms]] < 3} {
+            continue
+        }
+        lappend sram_clocks [list [$inst getName] $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off: [llength $sram_clocks]"
+if {[llength $sram_clocks] != 10} {
+    error "expected 10 SRAM clock pins on clock nets, found [llength $sram_clocks]"
+}
 
 # build the trees
-# Clock buffers only, with sinks clustered; the roots take the strongest clock buffer because each
-# root crosses about half the die from its south pin.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Clock buffers only, with sinks clustered; the roots take the strongest clock buffer.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable
+
+# buffer each mux output at the mux
+# The tree builder puts its first buffers at the middle of the sinks, so the mux drove that wire alone,
+# with a slow edge into the first buffer. A strong buffer beside the mux now drives it.
+foreach {port mux} {
+    clk_core u_clocks/u_core_mux/u_cell
+    clk_cfg  u_clocks/u_cfg_mux/u_cell
+    clk_adc  u_clocks/u_adc_mux/u_cell
+} {
+    set inst [$block findInst $mux]
+    lassign [$inst getLocation] mux_x mux_y
+    set root_net [[$inst findITerm X] getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$root_net getName] \
+        -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0 + 2.72}]] \
+        -buffer_name ${port}_mux_buffer -net_name ${port}_mux_out
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {600 600}
+
+# find the leaf buffers below a net
+# Walks down through clock buffers and inverters, and returns the buffers that drive a register.
+proc leaf_buffers {net_name} {
+    set leaves {}
+    set queue [list [[ord::get_db_block] findNet $net_name]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__clk(buf|inv)_} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            } elseif {[regexp {__s?df} $master]} {
+                set drives_register 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$drives_register && $driver ne "NULL"} {
+            set driver_inst [$driver getInst]
+            if {[regexp {__clkbuf_} [[$driver_inst getMaster] getName]]} {
+                lappend leaves $driver_inst
+            }
+        }
+    }
+    return $leaves
+}
+
+# hang the SRAM clocks on the register tree
+foreach entry $sram_clocks {
+    lassign $entry inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_buffers $net_name] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer below $net_name for $inst_name/$pin"
+    }
+    foreach out [$best getITerms] {
+        if {[$out isOutputSignal]} {
+            $iterm connect [$out getNet]
+        }
+    }
+    puts [format "%s/%s on %s, %.0f um away" $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
+}
 
 # time against the built trees
 # The constraints are read again with the clocks propagated, so that the port budgets count from the
 # trees' mean arrival.
-# STA-1062 comes once the clocks are propagated: clk_cfg's divider is outside the block, so no path
-# joins the clk_core and clk_cfg ports, and clk_cfg's tree starts at its own port. Every other
-# constraint warning still stops the stage.
 set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed [catch {read_sdc $::env(PROJECT_DIR)/$::env(SDC_FLOW)} message]
-set log [sta::redirect_string_end]
-puts -nonewline $log
-if {$failed} {
-    error "constraints failed: $message"
-}
-foreach line [split $log \n] {
-    if {[regexp {^\[WARNING STA-(\d+)\]} $line -> code] && $code ni {0469 1062}} {
-        error "constraints warn: $line"
+read_constraints
+estimate_parasitics -placement
+
+# mean clock arrival of a clock's registers
+# Scan mode is held low for the measure, so that scan_clk does not reach the registers.
+proc mean_arrival {clock} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "is_clock"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
     }
+    unset_case_analysis [get_ports scan_mode]
+    if {$count == 0} {
+        error "no registers found on $clock"
+    }
+    return [expr {$total / $count}]
 }
+
+# balance clk_cfg to clk_core
+# Skew is held across the two clocks together, so clk_cfg's tree is delayed at its root, behind the
+# mux, until its mean arrival reaches that of clk_core. Each step adds one clock buffer.
+set core_mean [mean_arrival clk_core]
+set cfg_mean [mean_arrival clk_cfg]
+puts [format "mean arrival before balancing: clk_core %.3f ns, clk_cfg %.3f ns" $core_mean $cfg_mean]
+set cfg_mux [$block findInst u_clocks/u_cfg_mux/u_cell]
+lassign [$cfg_mux getLocation] mux_x mux_y
+set steps 0
+while {$cfg_mean < $core_mean - 0.1 && $steps < 30} {
+    incr steps
+    set cfg_root [[$cfg_mux findITerm X] getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$cfg_root getName] \
+        -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0 + 2.72 * ($steps % 4)}]] \
+        -buffer_name cfg_balance_$steps -net_name cfg_balance_net_$steps
+    estimate_parasitics -placement
+    set cfg_mean [mean_arrival clk_cfg]
+}
+puts [format "mean arrival after %d balance buffers: clk_core %.3f ns, clk_cfg %.3f ns" $steps $core_mean $cfg_mean]
+detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
 
 # report the trees before repair
 puts "clock trees before repair"
-report_clock_skew -setup
-report_clock_skew -hold
+report_clock_latency -clock {clk_core clk_cfg clk_adc}
 report_worst_slack -max
 report_worst_slack -min
 
-# repair setup, then hold
-# The hold margin is the limit's 50 ps uncertainty alone for this first tree; the next run sets it
-# from the hold paths that this one reports.
+# repair setup, then hold at the slow corner
+# The hold margin covers the difference between placement parasitics and extracted ones on short
+# paths. The fast corner gets its own hold repair in the next stage.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement {600 600}
 check_placement -verbose
 estimate_parasitics -placement
 
 # report the trees after repair
 puts "clock trees after repair"
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_min_period
+report_clock_latency -clock {clk_core clk_cfg clk_adc}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

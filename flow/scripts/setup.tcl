@@ -9,9 +9,18 @@ set reports_dir $::env(REPORTS)
 file mkdir $reports_dir
 set_thread_count $::env(NUM_CORES)
 
-# read the slow corner
-# The flow repairs at ss_100C_1v60. The SRAMs have a typical view only, which the SDC scales to the corner.
-read_liberty $cell_liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+# read one corner
+# The flow repairs at ss_100C_1v60, and hold once more at ff_n40C_1v95 when FLOW_CORNER is fast.
+# One corner a session, since the SDC scales the SRAMs' typical view by the corner's role, and a
+# derate can't differ between corners of one session.
+if {[info exists ::env(FLOW_CORNER)]} {
+    set flow_corner $::env(FLOW_CORNER)
+} else {
+    set flow_corner slow
+}
+set corner_liberty [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $flow_corner]
+set ::SIGNOFF_ROLE $flow_corner
+read_liberty $cell_liberty_dir/$corner_liberty
 foreach master $sram_masters {
     read_liberty $macro_view_dir/$master.lib
 }
@@ -37,9 +46,15 @@ proc write_stage {name} {
 
 # read the constraints
 # Missing objects and other constraint warnings stop the flow, so that no exception silently matches nothing.
+# Once the trees are built, STA-1062 is expected: clk_cfg's divider is outside the block, so no path
+# joins the clk_core and clk_cfg ports, and clk_cfg's tree starts at its own port.
 proc read_constraints {{sdc ""}} {
     if {$sdc eq ""} {
         set sdc $::env(SDC_FLOW)
+    }
+    set expected {0469}
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend expected 1062
     }
     sta::redirect_string_begin
     set failed [catch {read_sdc $::env(PROJECT_DIR)/$sdc} message]
@@ -49,7 +64,7 @@ proc read_constraints {{sdc ""}} {
         error "constraints failed: $message"
     }
     foreach line [split $log \n] {
-        if {[regexp {^\[WARNING STA-(\d+)\]} $line -> code] && $code ne "0469"} {
+        if {[regexp {^\[WARNING STA-(\d+)\]} $line -> code] && $code ni $expected} {
             error "constraints warn: $line"
         }
     }

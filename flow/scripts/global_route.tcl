@@ -1,0 +1,56 @@
+# PIGNUT-TDE global routing
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 4_2_hold
+set ::clock_tree_built 1
+read_constraints
+
+# reserve routing resources
+# The lower layers carry the cells' pins and the met1 rails, so the router is kept off part of them.
+# These are set here, not before placement, since the placer reads them too and would inflate cells.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.1
+
+# route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# report timing before repair
+puts "global route before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
+
+# repair at the slow corner
+# Wires now follow their routes. Repaired cells are legalized and their nets routed again.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# repair antennas
+# Each net whose wires would charge a gate past the rule gets a diode. The SRAM pins carry the
+# antenna gate area of their run-time LEF, so nets into them are judged too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports_dir/5_1_antennas.rpt
+estimate_parasitics -global_routing
+
+# report timing after repair
+puts "global route after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+write_stage 5_1_grt

@@ -1,0 +1,251 @@
+# PIGNUT-TDE hold buffers by cause
+
+# usage: openroad -exit scripts/hold_buffers.tcl, with DESIGN_ODB, MACRO_VIEWS and REPORT (the summary file),
+# and SPEF if the design is extracted. TARGETS may tighten the target for a trial ("hold_buffer_area_pct=5"), never relax it.
+
+# The exit status is 1 when the figure misses its target and 2 when the check cannot run.
+proc stop {message} {
+    puts "ERROR $message"
+    exit 2
+}
+
+foreach name {DESIGN_ODB MACRO_VIEWS REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+}
+file delete $::env(REPORT)
+file mkdir [file dirname $::env(REPORT)]
+
+# read the slow corner
+# The SRAMs have a typical view only, which the SDC scales to the corner.
+set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    lappend libraries $::env(MACRO_VIEWS)/$master.lib
+}
+set sdc [file normalize [file join [file dirname [info script]] .. constraints pignut_tde_func.sdc]]
+foreach file [concat $libraries [list $::env(DESIGN_ODB) $sdc]] {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+}
+foreach library $libraries {
+    read_liberty $library
+}
+
+# read the design
+read_db $::env(DESIGN_ODB)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met5 -clock met3-met5
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts "classifying the hold buffers of $::env(DESIGN_ODB)"
+
+# read the functional constraints with the trees built
+# STA-1062 comes once the clocks are propagated: clk_cfg's divider is outside the block, so no path joins
+# the clk_core and clk_cfg ports. STA-0469 is the SRAM derate above 2. Any other warning stops the check.
+set ::SIGNOFF_ROLE slow
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set log [sta::redirect_string_end]
+puts -nonewline $log
+if {$failed} {
+    stop "constraints failed: $message"
+}
+foreach line [split $log \n] {
+    if {[regexp {^\[WARNING STA-(\d+)\]} $line -> code] && $code ni {0469 1062}} {
+        stop "constraints warn: $line"
+    }
+}
+
+# add the parasitics
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file readable $::env(SPEF)]} {
+        stop "cannot read $::env(SPEF)"
+    }
+    read_spef $::env(SPEF)
+    puts "parasitics from $::env(SPEF)"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "parasitics estimated from the global routes"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics estimated from the placement"
+}
+
+# set the target
+set target 8.0
+if {[info exists ::env(TARGETS)]} {
+    foreach setting $::env(TARGETS) {
+        if {![regexp {^hold_buffer_area_pct=([\d.]+)$} $setting -> bound]} {
+            stop "TARGETS entry $setting names no target of this check"
+        }
+        if {$bound > $target} {
+            stop "TARGETS entry $setting would relax the specification's target"
+        }
+        set target $bound
+    }
+}
+
+# check for a clock tree
+# Hold is repaired after the trees are built, so a database whose register clock pins are all driven
+# straight from a clock mux, gate or port has had no hold repair, and a count of zero would mean nothing.
+set buffered 0
+foreach pin [all_registers -clock_pins] {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach driver [sta::net_driver_pins $net] {
+        set cell [[$driver instance] liberty_cell]
+        if {$cell ne "NULL" && [$cell is_buffer]} {
+            incr buffered
+        }
+    }
+}
+if {$buffered == 0} {
+    stop "no register clock pin is driven by a buffer: the database has no clock tree"
+}
+
+# measure the standard-cell area
+# Fill, decap and tap cells and the macros are left out. The hold buffers are part of the area.
+proc area {master} {
+    global dbu
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set cell_area 0.0
+set holds {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {__(decap|fill|tap)} [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [area $master]}]
+
+    # find the hold buffers
+    # repair_timing -hold names each buffer that it inserts hold<N>, in the module of the net that it splits,
+    # and marks it as a timing cell. Later resizing keeps the name.
+    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [$inst getSourceType] eq "TIMING"} {
+        lappend holds $inst
+    }
+}
+if {$cell_area == 0.0} {
+    stop "the database has no standard cells"
+}
+
+# classify each buffer
+# A buffer takes the cause of the worst hold path through it, checked in this order: a scan-in pin (SCD)
+# at its end, an SRAM pin at either end, a port at either end, then different clocks at its two ends or
+# a path-delay exception on it. The structural causes come first because they hold in every mode, and a
+# path that none of them explains stays inside one clock and is counted as skew.
+# The flow's constraints leave scan enable free and put scan_clk on every register, so hold is also
+# repaired on crossings that mode func times for setup only, such as the FIFO pointers into their
+# synchronizers. Such a buffer takes the cause of its worst setup path, and one with no timed path at
+# all is scan if its fanout reaches an SCD pin.
+# The path search warns that clk_adc and clk_core have no common period even where an exception
+# removes the path, so that warning is silenced.
+suppress_message STA 1010
+
+proc worst_path {pin side} {
+    set worst ""
+    foreach path_end [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
+proc is_macro_pin {pin} {
+    return [expr {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]}]
+}
+
+proc is_scan_input {pin} {
+    return [expr {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SCD"}]
+}
+
+proc reaches_scan_input {pin} {
+    foreach load [get_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
+        if {[is_scan_input $load]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set causes {crossing macro scan io skew}
+set labels {crossing "crossing" macro "macro" scan "scan" io "I/O" skew "within one clock"}
+set count {}
+set used {}
+foreach cause $causes {
+    dict set count $cause 0
+    dict set used $cause 0.0
+}
+set setup_only 0
+set untimed {}
+foreach inst $holds {
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+    set worst [worst_path $output min]
+    if {$worst eq ""} {
+        set worst [worst_path $output max]
+        if {$worst ne ""} {
+            incr setup_only
+        }
+    }
+    if {$worst eq ""} {
+        if {[reaches_scan_input $output]} {
+            set cause scan
+        } else {
+            lappend untimed [$inst getName]
+            continue
+        }
+    } else {
+        set start [get_property $worst startpoint]
+        set end [get_property $worst endpoint]
+        if {[is_scan_input $end]} {
+            set cause scan
+        } elseif {[is_macro_pin $start] || [is_macro_pin $end]} {
+            set cause macro
+        } elseif {[$start is_top_level_port] || [$end is_top_level_port]} {
+            set cause io
+        } elseif {[get_property $worst startpoint_clock] ne [get_property $worst endpoint_clock] || [$worst is_path_delay]} {
+            set cause crossing
+        } else {
+            set cause skew
+        }
+    }
+    dict incr count $cause
+    dict set used $cause [expr {[dict get $used $cause] + [area [$inst getMaster]]}]
+}
+if {[llength $untimed]} {
+    stop "[llength $untimed] hold buffers lie on no timed path and reach no scan input, such as [lindex $untimed 0]"
+}
+
+# report the causes
+set total_area 0.0
+puts [format "%-17s %8s %11s %9s" cause buffers "area (um2)" "of cells"]
+foreach cause $causes {
+    set total_area [expr {$total_area + [dict get $used $cause]}]
+    puts [format "%-17s %8d %11.1f %8.2f%%" [dict get $labels $cause] [dict get $count $cause] [dict get $used $cause] \
+        [expr {100.0 * [dict get $used $cause] / $cell_area}]]
+}
+set share [expr {100.0 * $total_area / $cell_area}]
+puts [format "%-17s %8d %11.1f %8.2f%%" total [llength $holds] $total_area $share]
+puts [format "standard-cell area %.1f um2, target under %s%%" $cell_area $target]
+puts "buffers classified by their setup path, having no hold path in mode func: $setup_only"
+
+# write the summary
+set verdict [expr {$share < $target ? "PASS" : "MISS"}]
+set result [format "hold_buffer_area_pct %.2f <%s %s" $share $target $verdict]
+set channel [open $::env(REPORT) w]
+puts $channel $result
+close $channel
+puts $result
+puts "wrote $::env(REPORT)"
+if {$verdict eq "MISS"} {
+    puts "hold_buffers: the hold buffers take [format %.2f $share]% of the standard-cell area"
+    exit 1
+}
+puts "hold_buffers: passed"
