@@ -5,7 +5,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 PROJECT_DIR := $(CURDIR)
-FLOW_DIR    := build/flow
+FLOW_DIR    ?= build/flow
 RESULTS     := $(FLOW_DIR)/results/sky130hd/pignut_tde/base
 LOGS        := $(FLOW_DIR)/logs/sky130hd/pignut_tde/base
 REPORTS     := $(FLOW_DIR)/reports/sky130hd/pignut_tde/base
@@ -18,13 +18,13 @@ RTL         := $(sort $(wildcard rtl/*.sv))
 SDC_FLOW    := constraints/pignut_tde_flow.sdc
 
 ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-            WORK_HOME=$(PROJECT_DIR)/$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES)
+            WORK_HOME=$(abspath $(FLOW_DIR)) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES)
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %e s, %M kB' env \
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: all ci synth floorplan place cts route final ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place cts route final image-routed own-targets signoff ci-flow check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -127,6 +127,34 @@ $(REPORTS)/pignut_tde_placed.png: scripts/layout_image.py flow/scripts/placement
 	$(STAGE) $(OPENROAD) flow/scripts/placement_boxes.tcl > $(LOGS)/image.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd out=$@ >> $(LOGS)/image.log 2>&1
 	test -s $@
+
+# routed layout picture
+image-routed: $(REPORTS)/pignut_tde_routed.png
+
+$(REPORTS)/pignut_tde_routed.png: scripts/routed_image.py $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_image.py -rd gds=$(RESULTS)/6_final.gds -rd out=$@ > $(LOGS)/image_routed.log 2>&1
+	test -s $@
+
+# the project's own target scripts
+# Insertion delay, skew, hold buffers by cause and utilization, which the sign-off command does not
+# measure, on the final database with the sign-off run's slow-corner parasitics, and the scan shift
+# simulation through every chain of the final netlist. Each figure goes to own_targets.txt. The
+# target fails when a script cannot run, or when a figure misses and signoff/pending has no row for it.
+SIGNOFF_OUT := build/signoff/pignut_tde
+OWN_TARGETS := $(REPORTS)/own_targets.txt
+
+own-targets: $(RESULTS)/6_final.odb $(RESULTS)/2_1_floorplan.odb
+	MACRO_VIEWS=$(MACRO_VIEWS) RESULTS=$(RESULTS) REPORTS=$(REPORTS) SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    OPENROAD="$(OPENROAD)" bash scripts/own_targets.sh $(OWN_TARGETS)
+
+# sign-off
+# Rebuilds every result from the checkout to GDS, runs the whole sign-off command, then the project's
+# own target scripts. Both run whatever the other gives; the target fails if either fails.
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/pignut_tde_routed.png
+	status=0; \
+	signoff run signoff/pignut_tde.toml || status=1; \
+	$(MAKE) --no-print-directory own-targets || status=1; \
+	exit $$status
 
 # checks
 # CI runs the flow through global placement and its legalization, and holds the result to the constraints,

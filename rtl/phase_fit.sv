@@ -133,15 +133,19 @@ module phase_fit (
     logic        [35:0] multiply_tag;
     logic               partial_valid;
     logic        [1:0]  partial_kind;
-    logic        [31:0] partial_low;
-    logic        [31:0] partial_high;
+    logic        [31:0] partial_0;
+    logic        [31:0] partial_1;
+    logic        [31:0] partial_2;
+    logic        [31:0] partial_3;
     logic        [35:0] partial_tag;
     logic               product_valid;
     logic        [1:0]  product_kind;
     logic        [31:0] product;
     logic        [35:0] product_tag;
-    logic        [31:0] sum_low;
-    logic        [31:0] sum_high;
+    logic        [31:0] sum_0;
+    logic        [31:0] sum_1;
+    logic        [31:0] sum_2;
+    logic        [31:0] sum_3;
 
     // correction and residual
     logic        [25:0] correct_offset;
@@ -568,15 +572,31 @@ module phase_fit (
     end
 
     // bin multiplier, index times operand modulo 2^32 in three stages
+    // The ten index rows form four partial sums of at most three rows each, so that neither stage
+    // adds more than four operands. Two sums of five rows missed the slow corner after routing.
     always_comb begin
-        sum_low = '0;
-        sum_high = '0;
-        for (int row = 0; row < 5; row++) begin
+        sum_0 = '0;
+        sum_1 = '0;
+        sum_2 = '0;
+        sum_3 = '0;
+        for (int row = 0; row < 3; row++) begin
             if (multiply_index[row]) begin
-                sum_low = sum_low + (multiply_operand << row);
+                sum_0 = sum_0 + (multiply_operand << row);
             end
-            if (multiply_index[row + 5]) begin
-                sum_high = sum_high + (multiply_operand << (row + 5));
+        end
+        for (int row = 3; row < 5; row++) begin
+            if (multiply_index[row]) begin
+                sum_1 = sum_1 + (multiply_operand << row);
+            end
+        end
+        for (int row = 5; row < 8; row++) begin
+            if (multiply_index[row]) begin
+                sum_2 = sum_2 + (multiply_operand << row);
+            end
+        end
+        for (int row = 8; row < 10; row++) begin
+            if (multiply_index[row]) begin
+                sum_3 = sum_3 + (multiply_operand << row);
             end
         end
     end
@@ -602,13 +622,15 @@ module phase_fit (
         end
         if (multiply_valid) begin
             partial_kind <= multiply_kind;
-            partial_low <= sum_low;
-            partial_high <= sum_high;
+            partial_0 <= sum_0;
+            partial_1 <= sum_1;
+            partial_2 <= sum_2;
+            partial_3 <= sum_3;
             partial_tag <= multiply_tag;
         end
         if (partial_valid) begin
             product_kind <= partial_kind;
-            product <= partial_low + partial_high;
+            product <= (partial_0 + partial_1) + (partial_2 + partial_3);
             product_tag <= partial_tag;
         end
     end
