@@ -403,9 +403,11 @@ rising edge of ``clk_cfg`` comes with a rising edge of ``clk_core``, and the
 paths between the two are timed. The divider's own delay places the
 ``clk_cfg`` pin edge between 0.2 ns before and 0.8 ns after the ``clk_core``
 pin edge at every corner. The constraints define ``clk_cfg`` on its port as a
-clock generated from ``clk_core`` by division by 2, with an early source
-latency of -0.2 ns and a late one of +0.8 ns, and every path between the two
-clocks closes at both ends of that window.
+clock generated from ``clk_core`` by division by 2. The window is added to
+the uncertainty of the paths between the two clocks, 0.2 ns on the side where
+``clk_cfg`` leads and 0.8 ns where it lags, so that every path between them
+closes at both ends of it. A source latency would widen ``clk_cfg``'s own
+paths too.
 
 Paths in both directions are timed at one ``clk_core`` period, the nearest
 edge pair of the two clocks. The window costs ``clk_cfg`` to ``clk_core`` paths
@@ -428,7 +430,9 @@ clk_adc
 * the FIFO, whose Gray pointers pass two-stage synchronizers (``sync_cell``)
   and whose words are qualified by the synchronized write pointer,
 * the coarse count, held from the first window sample until the FIFO delivers
-  that sample, so that it is qualified by the same pointer,
+  that sample, so that it is qualified by the same pointer; a window that
+  starts within about eight words of a short one overwrites it early, and the
+  short window then completes aborted with TIME 0 (see the timebase),
 * the resets.
 
 The constraints bound every path of these crossings with
@@ -469,7 +473,9 @@ clk_adc    south pin of the west strip       about 700 flops in the west strip  
 
 The twiddle copies read on both ports, so both of their clock pins are
 sinks. The wrappers hold the port-1 clock pin of the six single-port macros
-low, so each of those adds one sink. Each macro's clock pins join the register tree, so that a macro and the
+low, so those are no sinks, and ``clk_core`` has 10 SRAM clock pins. The
+tree is built without the SRAM clock pins, and each then joins the nearest
+leaf of the register tree, so that a macro and the
 registers that drive and capture its pins see the same latency within the
 skew limit.
 
@@ -563,6 +569,20 @@ latch (``sky130_fd_sc_hd__dlxtn_1``) sits at every change of domain in a chain,
 and the falling-edge sample registers start their chain. No chain ends on a
 synchronizer's first stage. Scan flops replace plain ones after the
 floorplan, and the chains are stitched after global placement.
+
+Each chain runs in the same order: three or four falling-edge sample
+registers, then ``clk_adc``, ``clk_core`` (gated branches included) and
+``clk_cfg``, with a lockup latch at each of the two domain changes. The
+chains hold 674 or 675 flops each, and the flow's chain report lists every
+element in order. A chain shifts one bit per ``scan_clk`` cycle, latches
+adding none: ``scan_in`` is set and ``scan_out`` read while ``scan_clk`` is
+low. ``scan_en`` changes only with ``scan_clk`` stopped, at least one period
+before its next rising edge.
+
+The falling-edge registers take ``scan_in`` half a period after the rising
+edge from which its budget counts, so their clock branch is delayed behind
+its inverter until those paths meet. In functional mode that moves the
+sample point later inside the window in which ``adc_*`` is stable.
 
 Port timing
 -----------

@@ -2,6 +2,205 @@
 
 `timescale 1ns/1ps
 
+// The specification's datapath for frames that the bench checks or builds. It stands outside the module as
+// a class, so that the simulator compiles it once instead of copying it into every caller.
+class frame_model;
+
+    // wrap a value into a signed field of some width
+    static function longint wrap_signed(input longint value, input int width);
+        longint span;
+        span = longint'(1) << width;
+        value = value & (span - 1);
+        if (value >= span / 2) begin
+            value = value - span;
+        end
+        return value;
+    endfunction
+
+    static function void run(input longint samples [1024], input logic [31:0] code_words [64],
+                             input logic [31:0] twiddle_words [512], input int start,
+                             output logic [15:0] quality, output logic [9:0] peak, output longint fraction,
+                             output longint slope_sum, output longint magnitude);
+        longint      chips [1024];
+        longint      stored_real [32];
+        longint      stored_imaginary [32];
+        longint      theta [32];
+        longint      bin_magnitude [32];
+        longint      bin_index [32];
+        longint      reference [32];
+        longint      unwrapped [32];
+        longint      correction [32];
+        bit          used [32];
+        int          atan_table [16];
+        int          lag;
+        int          twiddle;
+        longint      sum;
+        longint      real_sum;
+        longint      imaginary_sum;
+        longint      cosine;
+        longint      sine;
+        longint      x;
+        longint      y;
+        longint      z;
+        longint      x_next;
+        longint      largest;
+        longint      residual;
+        longint      previous_residual;
+        longint      count;
+        longint      sum_index;
+        longint      sum_phase;
+        longint      sum_square;
+        longint      sum_product;
+        longint      denominator;
+        longint      slope_first;
+        longint      offset_first;
+        longint      sum_correction;
+        longint      sum_index_correction;
+        longint      slope_second;
+        longint      offset_second;
+        longint      error_sum;
+        longint      term;
+        atan_table = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0};
+        for (int n = 0; n < 1024; n++) begin
+            chips[n] = code_words[n / 32][n % 32] ? -1 : 1;
+        end
+
+        // peak search, the smaller j winning a tie
+        peak = 10'(start);
+        magnitude = -1;
+        for (int j = 0; j < 256; j++) begin
+            lag = (start + j) % 1024;
+            sum = 0;
+            for (int n = 0; n < 1024; n++) begin
+                sum += samples[(n + lag) % 1024] * chips[n];
+            end
+            if (sum < 0) begin
+                sum = -sum;
+            end
+            if (sum > magnitude) begin
+                magnitude = sum;
+                peak = 10'(lag);
+            end
+        end
+
+        // transform of the aligned window, stored as acc >>> 8 in 32 bits
+        for (int i = 0; i < 32; i++) begin
+            bin_index[i] = longint'(code_words[32 + i][25:16]);
+            reference[i] = longint'($signed(code_words[32 + i][15:0]));
+            real_sum = 0;
+            imaginary_sum = 0;
+            for (int n = 0; n < 1024; n++) begin
+                twiddle = int'((bin_index[i] * n) % 1024);
+                cosine = longint'($signed(twiddle_words[twiddle % 512][15:0]));
+                sine = longint'($signed(twiddle_words[twiddle % 512][31:16]));
+                if (twiddle >= 512) begin
+                    cosine = -cosine;
+                    sine = -sine;
+                end
+                real_sum += samples[(n + int'(peak)) % 1024] * cosine;
+                imaginary_sum -= samples[(n + int'(peak)) % 1024] * sine;
+            end
+            stored_real[i] = wrap_signed(real_sum >>> 8, 32);
+            stored_imaginary[i] = wrap_signed(imaginary_sum >>> 8, 32);
+        end
+
+        // CORDIC in 34 bits
+        largest = 0;
+        for (int i = 0; i < 32; i++) begin
+            x = stored_real[i];
+            y = stored_imaginary[i];
+            z = 0;
+            if (x < 0) begin
+                x = wrap_signed(-x, 34);
+                y = wrap_signed(-y, 34);
+                z = 32768;
+            end
+            for (int step = 0; step < 16; step++) begin
+                if (y >= 0) begin
+                    x_next = x + (y >>> step);
+                    y = y - (x >>> step);
+                    z = z + atan_table[step];
+                end else begin
+                    x_next = x - (y >>> step);
+                    y = y + (x >>> step);
+                    z = z - atan_table[step];
+                end
+                x = wrap_signed(x_next, 34);
+                y = wrap_signed(y, 34);
+            end
+            theta[i] = wrap_signed(z, 16);
+            bin_magnitude[i] = x & 64'hFFFF_FFFF;
+            if (bin_magnitude[i] > largest) begin
+                largest = bin_magnitude[i];
+            end
+        end
+
+        // mask, then unwrap the used bins in table order
+        count = 0;
+        sum_index = 0;
+        sum_phase = 0;
+        sum_square = 0;
+        sum_product = 0;
+        previous_residual = 0;
+        for (int i = 0; i < 32; i++) begin
+            used[i] = 8 * bin_magnitude[i] >= largest;
+            if (used[i]) begin
+                residual = wrap_signed(theta[i] - reference[i], 16);
+                unwrapped[i] = count == 0 ? residual : unwrapped[i - 1] + wrap_signed(residual - previous_residual, 16);
+                previous_residual = residual;
+                count++;
+                sum_index += bin_index[i];
+                sum_phase += unwrapped[i];
+                sum_square += bin_index[i] * bin_index[i];
+                sum_product += bin_index[i] * unwrapped[i];
+            end else begin
+                unwrapped[i] = i > 0 ? unwrapped[i - 1] : 0;
+            end
+        end
+        denominator = count * sum_square - sum_index * sum_index;
+        quality = 16'h2000;
+        fraction = 0;
+        slope_sum = 0;
+        if (count < 4 || denominator == 0) begin
+            return;
+        end
+
+        // two fits and the residual sum, divisions truncating toward zero
+        slope_first = ((count * sum_product - sum_index * sum_phase) * 1024) / denominator;
+        offset_first = (sum_phase * 1024 - slope_first * sum_index) / count;
+        sum_correction = 0;
+        sum_index_correction = 0;
+        for (int i = 0; i < 32; i++) begin
+            if (used[i]) begin
+                correction[i] = wrap_signed(((unwrapped[i] * 1024 - slope_first * bin_index[i] - offset_first) + 512) >>> 10, 16);
+                sum_correction += correction[i];
+                sum_index_correction += bin_index[i] * correction[i];
+            end
+        end
+        slope_second = ((count * sum_index_correction - sum_index * sum_correction) * 1024) / denominator;
+        offset_second = (sum_correction * 1024 - slope_second * sum_index) / count;
+        error_sum = 0;
+        for (int i = 0; i < 32; i++) begin
+            if (used[i]) begin
+                term = correction[i] * 1024 - slope_second * bin_index[i] - offset_second;
+                if (term < 0) begin
+                    term = -term;
+                end
+                error_sum += term >>> 10;
+            end
+        end
+        quality = 16'((error_sum >>> 5) > 4095 ? 4095 : (error_sum >>> 5));
+        slope_sum = slope_first + slope_second;
+        fraction = -slope_sum;
+        if (fraction > 8388607) begin
+            fraction = 8388607;
+        end else if (fraction < -8388608) begin
+            fraction = -8388608;
+        end
+    endfunction
+
+endclass
+
 module pignut_tde_tb;
 
     // result kinds
@@ -42,6 +241,7 @@ module pignut_tde_tb;
     localparam int BASE_TONE = 24576;
     localparam int BASE_EXTREMES = 32768;
     localparam int BASE_LANES = 40960;
+    localparam int BASE_SYNTHETIC = 43008;
     localparam int RECORD_WORDS = 520;
     localparam int MAX_TAGS = 4096;
 

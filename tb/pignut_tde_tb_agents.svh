@@ -45,6 +45,7 @@
     int          results_seen = 0;
     longint      result_cycles [$];
     bit          id_seen [logic [15:0]];
+    int          delivered_kind [logic [15:0]];
     logic [15:0] next_id = 16'h1000;
 
     // register values as the core holds them
@@ -377,6 +378,7 @@
                 kinds[0] = kinds[i];
             end
         end
+        delivered_kind[seen[95:80]] = matched ? kinds[0] : -1;
         verdict = matched ? "ok" : "MISMATCH";
         if (print_results || !matched) begin
             $display("RESULT %0d id %h time %h qual %h at cycle %0d: %s (model %s, time %h qual %h)",
@@ -604,7 +606,9 @@
         end
 
         // result transfer
-        transfer = res_valid === 1'b1 && res_ready === 1'b1;
+        // Nothing is judged before the first reset has acted: a netlist that starts from random
+        // state may show res_valid for the cycles that the reset synchronizer takes.
+        transfer = started && res_valid === 1'b1 && res_ready === 1'b1;
         if (transfer) begin
             if (core_low_cycles > CORE_GRACE) begin
                 miss("result transferred while rst_core_n is asserted");

@@ -537,6 +537,16 @@
         end
         scan_access(1'b1, REG_CTRL, 32'h0, data, response, done);
 
+        // shift a pattern, which the exit below must clear
+        scan_en = 1'b1;
+        for (int i = 0; i < 48; i++) begin
+            @(negedge scan_clk);
+            scan_in = 8'(8'h5A + 8'h25 * i);
+        end
+        @(negedge scan_clk);
+        scan_en = 1'b0;
+        scan_in = 8'h00;
+
         // leave scan with the resets asserted and hold them with the functional clocks running
         @(negedge scan_clk);
         scan_mode = 1'b0;
@@ -562,6 +572,56 @@
         end
         set_enable(1'b1);
         probe("after scan");
+    endtask
+
+    // a register write with its own strobes
+    task automatic reg_write_strobe(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+        logic [1:0] response;
+        bit         done;
+        axi_write(address, data, strobe, response, done);
+        if (!done || response !== RESP_OKAY) begin
+            miss($sformatf("register write %h = %h with strobes %b: done %b response %b", address, data, strobe, done,
+                           response));
+        end
+    endtask
+
+    // byte strobes on CTRL, WINDOW_TIMEOUT, IRQ_ENABLE, IRQ_STATUS and WINDOW_DISCARDS
+    task automatic register_strobes();
+        $display("TABLES byte strobes on CTRL, WINDOW_TIMEOUT, IRQ_ENABLE, IRQ_STATUS and WINDOW_DISCARDS");
+        set_enable(1'b0);
+        reg_write_strobe(REG_CTRL, 32'h0000_0101, 4'b0010);
+        reg_expect(REG_CTRL, 32'h100, 32'hFFFF_FFFF, "CTRL byte 1 alone keeps enable at 0");
+        reg_write_strobe(REG_CTRL, 32'h0000_0000, 4'b1101);
+        reg_expect(REG_CTRL, 32'h100, 32'hFFFF_FFFF, "CTRL without byte 1 keeps twiddle_copy");
+        reg_write_strobe(REG_CTRL, 32'h0000_0000, 4'b0010);
+        reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL byte 1 clears twiddle_copy");
+        reg_write(REG_WINDOW_TIMEOUT, 32'h0034_FFFF);
+        reg_write_strobe(REG_WINDOW_TIMEOUT, 32'h00AB_CDEF, 4'b0011);
+        reg_expect(REG_WINDOW_TIMEOUT, 32'h0034_CDEF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT bytes 0 and 1 alone");
+        reg_write_strobe(REG_WINDOW_TIMEOUT, 32'h5612_3456, 4'b1000);
+        reg_expect(REG_WINDOW_TIMEOUT, 32'h0034_CDEF, 32'hFFFF_FFFF, "WINDOW_TIMEOUT byte 3 alone");
+        reg_write(REG_WINDOW_TIMEOUT, timeout_value);
+        reg_write(REG_IRQ_ENABLE, 32'h5);
+        reg_write_strobe(REG_IRQ_ENABLE, 32'h2, 4'b1110);
+        reg_expect(REG_IRQ_ENABLE, 32'h5, 32'hFFFF_FFFF, "IRQ_ENABLE without byte 0");
+        reg_write(REG_IRQ_ENABLE, {29'h0, irq_enable_value});
+
+        // a discarded window, after the flagged result of the probe that followed scan
+        launch_window(-1, 512, new_tag(), 16);
+        discards_expected++;
+        wait_windows_idle();
+        wait_cycles(64);
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "a window with no descriptor");
+        reg_expect(REG_IRQ_STATUS, 32'h7, 32'h7, "result, discard and flagged result");
+        reg_write_strobe(REG_IRQ_STATUS, 32'h7, 4'b1110);
+        reg_expect(REG_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS written without byte 0");
+        reg_write_strobe(REG_IRQ_STATUS, 32'h2, 4'b0001);
+        reg_expect(REG_IRQ_STATUS, 32'h5, 32'h7, "IRQ_STATUS bit 1 cleared alone");
+        reg_write_strobe(REG_WINDOW_DISCARDS, 32'hFFFF_FFFF, 4'b0000);
+        discards_expected = 0;
+        reg_expect(REG_WINDOW_DISCARDS, 32'h0, 32'hFFFF_FFFF, "WINDOW_DISCARDS cleared by a write with no strobes");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS cleared");
     endtask
 
     // table load, read-back and access rules
@@ -719,6 +779,75 @@
 
         // scan mode
         scan_capture();
+
+        register_strobes();
+    endtask
+
+    // Every slot is held while a descriptor waits, and one result is taken near the time at which the
+    // descriptor's window reaches the pin. The descriptor is then accepted before, in or after the cycle in
+    // which the window starts inside the block, so it takes the window or completes with the no-window flag,
+    // and the window is discarded exactly when the descriptor does not take it.
+    task automatic accept_near_window_start();
+        logic [15:0] ids [$];
+        int          number;
+        int          tag;
+        int          taken;
+        int          passed;
+        $display("PAIRING descriptor accepted as its window starts, one result taken at 13 steps around the window");
+        wait_windows_idle();
+        drain("before accepts near a window start");
+        ready_mode = READY_LOW;
+        for (int k = 0; k < 4; k++) begin
+            burst_probe(number, tag);
+        end
+        wait_windows_idle();
+        wait_cycles(64);
+        for (int step = -3; step <= 9; step++) begin
+            tag = new_tag();
+            ids.push_back(new_id());
+            offer(KIND_WINDOW_ERROR, 0, ids[ids.size() - 1],
+                  10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)), 2'(random_word()), tag, 1'b0,
+                  number);
+            wait_cycles(40);
+            if (accepted_flag[number]) begin
+                miss("a descriptor was accepted with every slot in use");
+            end
+
+            // Launch the window at the sixteenth clk_adc edge from here, and take one result at a step from the
+            // moment its first word reaches the pin, about 4 ns after that edge.
+            @(posedge clk_adc);
+            #(0.1);
+            launch_window(-1, 512, tag, low_words + 15);
+            #(16 * 16.0 + 4.0 - 0.1 + step * (core_period_ps / 1000.0));
+            ready_mode = READY_HIGH;
+            @(posedge clk_core);
+            #(framer_delay_ns + 0.2);
+            ready_mode = READY_LOW;
+            wait_accepted(number);
+            set_expectation(number, KIND_WINDOW_ERROR, KIND_NO_WINDOW);
+            wait_window_finished(tag);
+            wait_cycles(64);
+        end
+        ready_mode = READY_HIGH;
+        drain("accepts near a window start");
+
+        // the outcomes and the discards agree
+        taken = 0;
+        passed = 0;
+        foreach (ids[i]) begin
+            if (delivered_kind.exists(ids[i]) && delivered_kind[ids[i]] == KIND_WINDOW_ERROR) begin
+                taken++;
+            end else if (delivered_kind.exists(ids[i]) && delivered_kind[ids[i]] == KIND_NO_WINDOW) begin
+                passed++;
+            end
+        end
+        discards_expected += passed;
+        $display("PAIRING accepts near a window start: %0d took their window, %0d completed with the no-window flag", taken, passed);
+        if (taken == 0 || passed == 0) begin
+            miss($sformatf("accepts near a window start: %0d took the window and %0d did not; both outcomes were expected",
+                           taken, passed));
+        end
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "windows that their descriptor missed");
     endtask
 
     // pairing rules
@@ -887,6 +1016,22 @@
         burst_probe(number, extra);
         drain("window at sample 0");
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "window at sample 0 after rst_adc_n");
+
+        // a window of one word is short
+        $display("PAIRING window of one word");
+        tag = new_tag();
+        offer(KIND_ABORTED, 0, new_id(), 10'(random_word()), 2'(random_word()), tag, 1'b0, number);
+        wait_accepted(number);
+        wait_cycles(random_range(40, 80));
+        launch_window(-1, 1, tag, 1);
+        wait_window_finished(tag);
+        set_latest(number, window_end_cycle[tag] + 200);
+        drain("one-word window");
+        burst_probe(number, tag);
+        drain("after a one-word window");
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "one-word window");
+
+        accept_near_window_start();
     endtask
 
     // cyclic-prefix rule
@@ -906,8 +1051,97 @@
         drain("prefix");
     endtask
 
+    // expected result of a record, with the bench's table images
+    task automatic model_record(input int record, output logic [15:0] quality, output logic [9:0] peak,
+                                output longint fraction, output longint slope_sum, output longint magnitude);
+        longint      samples [1024];
+        logic [31:0] code_words [64];
+        logic [31:0] word;
+        int          code;
+        code = int'(case_words[record][13:12]);
+        for (int n = 0; n < 1024; n++) begin
+            word = case_words[record + 8 + n / 2];
+            samples[n] = n % 2 == 0 ? longint'($signed(word[11:0])) : longint'($signed(word[23:12]));
+        end
+        for (int i = 0; i < 64; i++) begin
+            code_words[i] = code_image[64 * code + i];
+        end
+        frame_model::run(samples, code_words, twiddle_image, int'(case_words[record][9:0]), quality, peak, fraction,
+                         slope_sum, magnitude);
+    endtask
+
+    // the bench's datapath against the expected fields of the case files
+    task automatic check_model(input int base, input string name);
+        logic [15:0] quality;
+        logic [9:0]  peak;
+        longint      fraction;
+        longint      slope_sum;
+        longint      magnitude;
+        int          record;
+        for (int k = 0; k < record_count(base); k++) begin
+            record = record_base(base, k);
+            model_record(record, quality, peak, fraction, slope_sum, magnitude);
+            if (quality !== case_words[record + 2][15:0] || peak !== case_words[record + 3][9:0]
+                || 32'(fraction) !== case_words[record + 4] || 28'(magnitude) !== case_words[record + 5][27:0]) begin
+                miss($sformatf("bench: datapath of %s frame %0d gives qual %h lag %0d fraction %0d magnitude %0d, the file %h %0d %0d %0d",
+                               name, k, quality, peak, fraction, magnitude, case_words[record + 2][15:0],
+                               case_words[record + 3][9:0], $signed(case_words[record + 4]), case_words[record + 5]));
+            end
+        end
+        $display("MODEL %s: %0d frames recomputed from the specification", name, record_count(base));
+    endtask
+
+    // a frame of one impulse in a window of zeros, with the expected fields from the bench's datapath
+    task automatic build_impulse_frame(input int index, input logic [1:0] code, input int start, input int position,
+                                       input int amplitude, output int record);
+        logic [15:0] quality;
+        logic [9:0]  peak;
+        longint      fraction;
+        longint      slope_sum;
+        longint      magnitude;
+        int          sample;
+        record = record_base(BASE_SYNTHETIC, index);
+        case_words[BASE_SYNTHETIC] = index + 1;
+        case_words[record] = {new_id(), 2'b00, code, 2'b00, 10'(start)};
+        case_words[record + 1] = 32'd1024;
+        for (int w = 0; w < 512; w++) begin
+            case_words[record + 8 + w] = 32'h0;
+        end
+        sample = (start + position) % 1024;
+        if (sample % 2 == 0) begin
+            case_words[record + 8 + sample / 2][11:0] = 12'(amplitude);
+        end else begin
+            case_words[record + 8 + sample / 2][23:12] = 12'(amplitude);
+        end
+        model_record(record, quality, peak, fraction, slope_sum, magnitude);
+        case_words[record + 2] = {16'h0000, quality};
+        case_words[record + 3] = {22'h0, peak};
+        case_words[record + 4] = 32'(fraction);
+        case_words[record + 5] = {4'h0, 28'(magnitude)};
+        $display("MODEL impulse frame %0d: start %0d, sample %0d, amplitude %0d: qual %h, lag %0d, slope sum %0d, fraction %0d",
+                 index, start, sample, amplitude, quality, peak, slope_sum, fraction);
+    endtask
+
+    // rewrite the 32 bin words of one code set
+    task automatic write_bins(input logic [1:0] code, input int first_index, input int index_step);
+        logic [1:0] response;
+        for (int i = 0; i < 32; i++) begin
+            code_image[64 * code + 32 + i] = {6'h00, 10'(first_index + index_step * i), 16'h0000};
+            table_write(CODE_TABLE + 12'(4 * (64 * code + 32 + i)), code_image[64 * code + 32 + i], EXPECT_OKAY, response);
+        end
+    endtask
+
+    task automatic restore_bins(input logic [1:0] code);
+        logic [1:0] response;
+        $readmemh("tests/cases/code_table.hex", code_image);
+        for (int i = 0; i < 32; i++) begin
+            table_write(CODE_TABLE + 12'(4 * (64 * code + 32 + i)), code_image[64 * code + 32 + i], EXPECT_OKAY, response);
+        end
+    endtask
+
     // fit cases
     task automatic test_fit();
+        int record;
         read_tables();
         read_cases("unwrap", BASE_UNWRAP);
         read_cases("tone", BASE_TONE);
@@ -921,6 +1155,44 @@
         run_records(BASE_TONE, "tone");
         run_records(BASE_EXTREMES, "extremes");
         drain("fit");
+
+        // the bench's datapath against the case files
+        check_model(BASE_UNWRAP, "unwrap");
+        check_model(BASE_TONE, "tone");
+        check_model(BASE_EXTREMES, "extremes");
+
+        // Every lag of an impulse ties, so the peak is the window start. Bins one index apart let the
+        // phase slope carry the fraction past its range in both directions.
+        $display("FIT impulse frames with bins 1 to 32: fractions beyond both limits");
+        set_enable(1'b0);
+        wait_tables_open("before the bin rewrite");
+        write_bins(2'd2, 1, 1);
+        build_impulse_frame(0, 2'd2, 300, 200, 1500, record);
+        build_impulse_frame(1, 2'd2, 700, 824, -1500, record);
+        if (case_words[record_base(BASE_SYNTHETIC, 0) + 4] != 32'h007F_FFFF
+            || case_words[record_base(BASE_SYNTHETIC, 1) + 4] != 32'hFF80_0000) begin
+            miss("bench: the impulse frames do not reach the fraction limits");
+        end
+        set_enable(1'b1);
+        run_records(BASE_SYNTHETIC, "impulse");
+        drain("impulse frames");
+
+        // equal bin indices give a zero denominator with 32 used bins
+        $display("FIT impulse frame with every bin at index 37: zero denominator");
+        set_enable(1'b0);
+        wait_tables_open("before the second bin rewrite");
+        write_bins(2'd2, 37, 0);
+        build_impulse_frame(0, 2'd2, 500, 77, 900, record);
+        if (case_words[record_base(BASE_SYNTHETIC, 0) + 2][15:0] != 16'h2000) begin
+            miss("bench: the equal-bin frame does not give the fit-error flag");
+        end
+        set_enable(1'b1);
+        run_records(BASE_SYNTHETIC, "equal bins");
+        drain("equal bins");
+        set_enable(1'b0);
+        wait_tables_open("before the bins are restored");
+        restore_bins(2'd2);
+        check_code_table("after the bin rewrites");
     endtask
 
     // sample-port reset during correlation, transform and fit

@@ -37,6 +37,14 @@ detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# release the tie nets
+# The placement repair holds the tie cells' nets against buffering, and a diode may be needed on one.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # repair antennas
 # Each net whose wires would charge a gate past the rule gets a diode. The SRAM pins carry the
 # antenna gate area of their run-time LEF, so nets into them are judged too.
