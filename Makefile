@@ -24,7 +24,7 @@ STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: all ci synth floorplan place cts route final image-routed own-targets signoff ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place cts route eco final image-routed own-targets signoff ci-flow check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -45,7 +45,7 @@ synth: $(RESULTS)/1_2_yosys.v
 
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m).lib $(MACRO_VIEWS)/$(m).lef)
 	mkdir -p $(LOGS)
-	/usr/bin/time -f 'STAGE synth %e s, %M kB' $(ORFS) $(PROJECT_DIR)/$@ 2>&1 | tee $(LOGS)/synth.log | grep -E 'STAGE|Error|ERROR'
+	/usr/bin/time -f 'STAGE synth %e s, %M kB' $(ORFS) $(abspath $@) 2>&1 | tee $(LOGS)/synth.log | grep -E 'STAGE|Error|ERROR'
 	test -s $@
 	touch $@
 	tclsh flow/scripts/synth_units.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
@@ -101,11 +101,23 @@ $(RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl $(RESULTS)/4_2_hold.odb $(
 $(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
+# change on the routed database
+# The routed wires are extracted in a session of their own, since extraction changes the router's
+# patches. The change stage then buffers the ports, repairs slew, capacitance and setup, and repairs
+# hold at the three corners at once, routes the changed nets and repairs antennas again.
+eco: $(RESULTS)/5_3_eco.odb
+
+$(RESULTS)/5_2_route.spef: flow/scripts/extract.tcl $(RESULTS)/5_2_route.odb $(SETUP)
+	$(call RUN_TCL,$<)
+
+$(RESULTS)/5_3_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=all)
+
 # final database and GDS
 # ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_2_route.odb $(SETUP)
+$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_3_eco.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -176,11 +188,11 @@ ci-flow: $(RESULTS)/3_2_detail_place.odb
 	$(MAKE) --no-print-directory check-design check-floorplan CHECK_ODB=$<
 
 # continuous integration
-# The README names this target as the test command. It checks the bench with its mutants, the
-# model's cases and the four-state reset simulation, then the flow through placement legalization
+# The README names this target as the test command. It checks the bench with its mutants and its
+# coverage, the model's cases and the four-state reset simulation, then the flow through placement legalization
 # with its own checks, and the early sign-off on the legalized database.
 ci:
-	signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants
+	signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants,coverage
 	python3 model/pignut_model.py --check
 	bash scripts/four_state.sh
 	$(MAKE) --no-print-directory ci-flow

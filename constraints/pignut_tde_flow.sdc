@@ -44,14 +44,3 @@ set_false_path -from [get_ports scan_mode]
 # the fanout tree to the falling-edge flops in the west strip need not fit before the falling edge.
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
-
-# shift data on the functional clocks
-# In functional operation scan_en is 0, which the func mode holds by case analysis, so no functional
-# clock's data passes a scan flop's SCD pin. Where a chain changes clock domain, a lockup latch hands
-# the shift data to the next domain, and without this the flow would time that hand-over between two
-# functional clocks. scan_clk still times every shift path, hold included. The flow reads this file
-# before the chains are stitched too, when there is no lockup latch.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-    set_false_path -from [get_clocks {clk_core clk_cfg clk_adc}] -through $lockup_outputs
-}

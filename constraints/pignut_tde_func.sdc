@@ -107,6 +107,33 @@ set_input_delay {*}$axi_clock -min 0.0 $axi_inputs
 set_output_delay {*}$axi_clock -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
+# scan ports
+# In functional operation scan_en is 0, so scan_in reaches only SCD pins that no scan flop selects,
+# and scan_out carries chain ends that nothing outside reads. Each gets a delay at clk_core so that
+# none is left without one, and no functional clock times a path from or to them.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core 0.0 $scan_inputs
+set_output_delay -clock clk_core 0.0 $scan_outputs
+# scan_in feeds only unselected SCD pins while scan_en is 0, so no functional clock captures it.
+set_false_path -from $scan_inputs -to [get_clocks {clk_core clk_cfg clk_adc}]
+# scan_out carries only shift data, which nothing reads in functional operation.
+set_false_path -from [get_clocks {clk_core clk_cfg clk_adc}] -to $scan_outputs
+
+# shift data on the functional clocks
+# In functional operation scan_en is 0, which this mode holds by case analysis, so no functional
+# clock's data passes a scan flop's SCD pin. Where a chain changes clock domain, a lockup latch hands
+# the shift data to the next domain; between two functional clocks that hand-over is kept only to a
+# bound of one clk_core period, as the other crossings are. scan_clk times every shift path in the
+# shift mode, hold included. The flow reads this file before the chains are stitched too, when there
+# is no lockup latch.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_cfg clk_adc}] -through $lockup_outputs
+    # The hand-over carries no functional data, so it has no hold check between functional clocks.
+    set_false_path -hold -from [get_clocks {clk_core clk_cfg clk_adc}] -through $lockup_outputs
+}
+
 # resets
 # The three resets are asynchronous inputs that enter through synchronizers in each domain. Each is given
 # an arrival at its own clock so that its paths are timed, bounded by one clk_core period, and not checked for hold.

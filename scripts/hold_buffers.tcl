@@ -166,9 +166,20 @@ proc is_scan_input {pin} {
     return [expr {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SCD"}]
 }
 
+# A buffer that no func path passes counts as scan when it reaches a scan data or scan enable pin.
 proc reaches_scan_input {pin} {
     foreach load [get_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
-        if {[is_scan_input $load]} {
+        if {[is_scan_input $load] || (![$load is_top_level_port] && [get_property $load lib_pin_name] eq "SCE")} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# does a pin reach an output port
+proc reaches_port {pin} {
+    foreach load [get_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
+        if {[$load is_top_level_port]} {
             return 1
         }
     }
@@ -195,8 +206,12 @@ foreach inst $holds {
         }
     }
     if {$worst eq ""} {
+        # A buffer that the func mode no longer times, such as one on a scan output that the
+        # func mode leaves untimed, takes the cause of what it drives.
         if {[reaches_scan_input $output]} {
             set cause scan
+        } elseif {[reaches_port $output]} {
+            set cause io
         } else {
             lappend untimed [$inst getName]
             continue

@@ -211,6 +211,60 @@ puts [format "mean arrival after %d balance buffers: clk_core %.3f ns, clk_cfg %
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
 
+# delay the falling-edge capture clock
+# The falling-edge sample registers head the scan chains, so in shift each takes scan_in half a
+# scan_clk period after the mean arrival that the scan_in budget counts from. Their branch, a short one
+# behind the inverter at the west strip, is delayed until those paths meet with 0.3 ns to spare, which
+# also brings them near the mean arrival at which the port registers are judged. In functional mode
+# the same delay moves the sample point later inside the 7.2 to 17.0 ns eye.
+set falling_flops {}
+foreach inst [$block getInsts] {
+    if {[string match {u_capture/*$_DFF_N_} [$inst getName]]} {
+        lappend falling_flops $inst
+    }
+}
+if {[llength $falling_flops] != 25} {
+    error "expected 25 falling-edge capture registers, found [llength $falling_flops]"
+}
+proc falling_scan_slack {} {
+    global falling_flops
+    set worst 1e9
+    foreach inst $falling_flops {
+        set slack [get_property [get_pins [$inst getName]/SCD] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set branch_net [[[lindex $falling_flops 0] findITerm CLK] getNet]
+while {1} {
+    set driver [[$branch_net getFirstOutput] getInst]
+    if {![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+        break
+    }
+    set branch_net [[$driver findITerm A] getNet]
+}
+if {![regexp {__(clk)?inv_} [[$driver getMaster] getName]]} {
+    error "the falling-edge branch starts at [$driver getName], not an inverter"
+}
+lassign [$driver getLocation] inverter_x inverter_y
+set scan_slack [falling_scan_slack]
+puts [format "falling-edge branch behind %s, scan_in setup slack %.3f ns" [$driver getName] $scan_slack]
+set steps 0
+while {$scan_slack < 0.3 && $steps < 12} {
+    incr steps
+    set branch_net [[$driver findITerm Y] getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -net [$branch_net getName] \
+        -location [list [expr {$inverter_x / 1000.0}] [expr {$inverter_y / 1000.0 + 2.72 * ($steps % 4)}]] \
+        -buffer_name falling_delay_$steps -net_name falling_delay_net_$steps
+    estimate_parasitics -placement
+    set scan_slack [falling_scan_slack]
+}
+puts [format "falling-edge branch after %d delay buffers: scan_in setup slack %.3f ns" $steps $scan_slack]
+detailed_placement -max_displacement {600 600}
+estimate_parasitics -placement
+
 # report the trees before repair
 puts "clock trees before repair"
 report_clock_latency -clock {clk_core clk_cfg clk_adc}

@@ -18,11 +18,30 @@ if {[info exists ::env(FLOW_CORNER)]} {
 } else {
     set flow_corner slow
 }
-set corner_liberty [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $flow_corner]
-set ::SIGNOFF_ROLE $flow_corner
-read_liberty $cell_liberty_dir/$corner_liberty
-foreach master $sram_masters {
-    read_liberty $macro_view_dir/$master.lib
+set corner_libraries {
+    slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+    typical sky130_fd_sc_hd__tt_025C_1v80.lib
+    fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+if {$flow_corner eq "all"} {
+    # The change on the routed database times all three corners in one session, with the slow
+    # corner's SRAM scaling; the change stage makes the SRAMs' early delays the fast corner's.
+    define_corners slow typical fast
+    foreach {corner library} $corner_libraries {
+        read_liberty -corner $corner $cell_liberty_dir/$library
+        foreach master $sram_masters {
+            read_liberty -corner $corner $macro_view_dir/$master.lib
+        }
+    }
+    set ::SIGNOFF_ROLE slow
+} else {
+    read_liberty $cell_liberty_dir/[dict get $corner_libraries $flow_corner]
+    set ::SIGNOFF_ROLE $flow_corner
+}
+if {$flow_corner ne "all"} {
+    foreach master $sram_masters {
+        read_liberty $macro_view_dir/$master.lib
+    }
 }
 
 # read a saved stage

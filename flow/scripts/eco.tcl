@@ -1,0 +1,159 @@
+# PIGNUT-TDE change on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+if {$flow_corner ne "all"} {
+    error "this stage runs with FLOW_CORNER=all"
+}
+read_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# make the SRAMs' early delays the fast corner's
+# One SDC serves the three corners here, so the SRAM views get the slow corner's late scaling and the
+# fast corner's early one, which is as pessimistic as sign-off at every corner.
+set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
+
+# read the routed wires' parasitics
+# The sign-off corners use maximum and minimum RC; the nominal extraction serves all three here.
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $results_dir/5_2_route.spef
+}
+puts "routed, before the change"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# remember the cells and hold them in place
+# Only cells that the repair adds or resizes may move; every other cell keeps its place.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# follow the changes in the global route
+global_route -start_incremental
+
+# move registers off branch nets
+# A register that the tree left on a branch net, which drives leaf buffers, sees that net's slow edge
+# (the first sign-off run read 335 ps at u_seq/fit_start). It joins the nearest of those leaves instead.
+# Registers beside the tree builder's delay buffers keep their nets.
+set moved_clock_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    set nearest ""
+    set nearest_distance 0
+    lassign [$inst getLocation] x y
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [$load getName]]} {
+            continue
+        }
+        # The tree builder's dummy loads drive nothing.
+        set load_output [[$load findITerm X] getNet]
+        if {$load_output eq "NULL" || [llength [$load_output getITerms]] < 2} {
+            continue
+        }
+        lassign [$load getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $load
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        continue
+    }
+    set leaf_net [[$nearest findITerm X] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    dict set moved_clock_nets [$net getName] $net
+    dict set moved_clock_nets [$leaf_net getName] $leaf_net
+    puts [format "%s moved from %s to %s, %.0f um away" [$inst getName] [$net getName] [$leaf_net getName] [expr {$nearest_distance / 1000.0}]]
+}
+
+# buffer the ports, then repair slew, capacitance, setup and hold
+# A buffer at each switching port keeps the outside load off internal nets. The antenna diodes of the
+# route stage add load that the placement repair never saw, so slew and capacitance are repaired on
+# the extracted wires, clock nets included. Hold is repaired at all three corners at once.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_clock_nets
+repair_design
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Resized cells keep the lock of their old size, so they are freed to be legalized with the new ones.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# route the changed nets again
+# Each net on a new or resized cell loses its wires, so that the router lays them afresh.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach {name net} $moved_clock_nets {
+    dict set changed_nets $name $net
+}
+foreach {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "changed cells: $changed_cells, nets routed again: [dict size $changed_nets]"
+global_route -end_incremental
+set route_args [list -output_drc $reports_dir/5_3_eco_drc.rpt -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1]
+detailed_route {*}$route_args
+
+# repair antennas
+# A diode or a jumper for each net that still breaks the rule, and the router runs again.
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports_dir/5_3_antennas.rpt
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+write_stage 5_3_eco
