@@ -105,19 +105,27 @@ $(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $
 # The routed wires are extracted in a session of their own, since extraction changes the router's
 # patches. The change stage then buffers the ports, repairs slew, capacitance and setup, and repairs
 # hold at the three corners at once, routes the changed nets and repairs antennas again.
-eco: $(RESULTS)/5_3_eco.odb
+eco: $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_2_route.spef: flow/scripts/extract.tcl $(RESULTS)/5_2_route.odb $(SETUP)
-	$(call RUN_TCL,$<)
+	$(call RUN_TCL,$<,ECO_FROM=5_2_route)
 
 $(RESULTS)/5_3_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(SETUP)
-	$(call RUN_TCL,$<,FLOW_CORNER=all)
+	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_2_route ECO_TO=5_3_eco)
+
+# second pass
+# The first pass's antenna diodes load some nets past the slew limit, and its routes move a few paths.
+$(RESULTS)/5_3_eco.spef: flow/scripts/extract.tcl $(RESULTS)/5_3_eco.odb $(SETUP)
+	$(call RUN_TCL,$<,ECO_FROM=5_3_eco)
+
+$(RESULTS)/5_4_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_3_eco ECO_TO=5_4_eco)
 
 # final database and GDS
 # ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_3_eco.odb $(SETUP)
+$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_4_eco.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -1,6 +1,8 @@
 # PIGNUT-TDE flow constraints
 
 # functional mode
+# The scan ports are timed against scan_clk below, not as the functional mode's static ports.
+set ::scan_ports_timed_by_scan_clk 1
 source [file join [file dirname [info script]] pignut_tde_func.sdc]
 
 # leave scan free

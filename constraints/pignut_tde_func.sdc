@@ -111,14 +111,20 @@ set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 # In functional operation scan_en is 0, so scan_in reaches only SCD pins that no scan flop selects,
 # and scan_out carries chain ends that nothing outside reads. Each gets a delay at clk_core so that
 # none is left without one, and no functional clock times a path from or to them.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock clk_core 0.0 $scan_inputs
-set_output_delay -clock clk_core 0.0 $scan_outputs
-# scan_in feeds only unselected SCD pins while scan_en is 0, so no functional clock captures it.
-set_false_path -from $scan_inputs -to [get_clocks {clk_core clk_cfg clk_adc}]
-# scan_out carries only shift data, which nothing reads in functional operation.
-set_false_path -from [get_clocks {clk_core clk_cfg clk_adc}] -to $scan_outputs
+# The flow SDC times these ports against scan_clk instead and sets scan_ports_timed_by_scan_clk.
+if {![info exists ::scan_ports_timed_by_scan_clk]} {
+    set scan_inputs [get_ports {scan_in[*]}]
+    set scan_outputs [get_ports {scan_out[*]}]
+    set_input_delay -clock clk_core 0.0 $scan_inputs
+    set_output_delay -clock clk_core 0.0 $scan_outputs
+    # scan_in feeds only unselected SCD pins while scan_en is 0. Its paths are bounded by one clk_core
+    # period, as a crossing, since the chains start in clk_adc.
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+    # scan_in changes only with the functional clocks stopped, so it has no hold check against them.
+    set_false_path -hold -from $scan_inputs
+    # scan_out carries only shift data, which nothing reads in functional operation.
+    set_false_path -from [get_clocks {clk_core clk_cfg clk_adc}] -to $scan_outputs
+}
 
 # shift data on the functional clocks
 # In functional operation scan_en is 0, which this mode holds by case analysis, so no functional
@@ -127,11 +133,12 @@ set_false_path -from [get_clocks {clk_core clk_cfg clk_adc}] -to $scan_outputs
 # bound of one clk_core period, as the other crossings are. scan_clk times every shift path in the
 # shift mode, hold included. The flow reads this file before the chains are stitched too, when there
 # is no lockup latch.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_cfg clk_adc}] -through $lockup_outputs
+# The latches start these paths, so the exceptions name the latches.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from $lockups
     # The hand-over carries no functional data, so it has no hold check between functional clocks.
-    set_false_path -hold -from [get_clocks {clk_core clk_cfg clk_adc}] -through $lockup_outputs
+    set_false_path -hold -from $lockups
 }
 
 # resets

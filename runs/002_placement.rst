@@ -10,17 +10,17 @@ flops and clock gates in, placement wire estimates and ideal clocks.
 Floorplan and placement
 -----------------------
 
-=====================================  ==========================================
-Item                                   Value
-=====================================  ==========================================
-core                                   2,840.50 x 1,942.08 um (1.46:1), at (10.12, 19.04)
-die                                    2,860.74 x 1,972.00 um
-utilization at the floorplan           45.00%
-utilization placed (taps, scan, macros)  47.69%
-placed cells                           67,696 (5,399 scan flops, 9,055 buffers)
-taps                                   38,911
-standard-cell area                     493,387 um2
-=====================================  ==========================================
+=========================================  ==========================================
+Item                                       Value
+=========================================  ==========================================
+core                                       2,840.50 x 1,942.08 um (1.46:1), at (10.12, 19.04)
+die                                        2,860.74 x 1,972.00 um
+utilization at the floorplan               45.00%
+utilization placed (taps, scan, macros)    47.69%
+placed cells                               67,696 (5,399 scan flops, 9,055 buffers)
+taps                                       38,911
+standard-cell area                         493,387 um2
+=========================================  ==========================================
 
 Timing
 ------

@@ -2,19 +2,28 @@ Runs
 ====
 
 Each row is one run that decided something. WNS and TNS are setup at
-ss_100C_1v60 in mode ``func`` on ``clk_core`` (run 004: all clocks of the
-flow SDC), hold is at ss_100C_1v60 with placement parasitics, and overflow
-and DRC need a routed database and are not measured yet.
+ss_100C_1v60 in mode ``func``: on ``clk_core`` with placement parasitics for
+runs 001 and 002, over all clocks of the flow SDC for runs 004 to 007 (the
+flow's own estimate), and sign-off's figure with extracted maximum RC from
+run 008 on. Hold is the worst at any corner and mode where sign-off ran,
+else the flow's at ss. Overflow is global routing's, DRC sign-off's drc
+check.
 
-====  =========================  ===============  ==========  =========  ====  ========  =====  ================================
-Run   What                       Stage reached    WNS (ns)    TNS (ns)   Hold  Overflow  DRC    Area
-====  =========================  ===============  ==========  =========  ====  ========  =====  ================================
-001   first synthesis, LAGS      synthesis        --          --         --    --        --     59,857 cells at LAGS 16 (area script)
-001   speed script at LAGS 16    placement        -6.909      -1,441.6   --    --        --     42,073 cells placed
-002   area script, LAGS 32       placement        -0.569      -11.459    --    --        --     66,245 cells placed
-002   area script, LAGS 16       placement        -0.087      -0.522     --    --        --     67,696 cells, 0.493 mm2, 47.69%
-004   first clock trees, stock   clock tree       -0.08       -0.28      0.00  --        --     934 hold buffers added
-====  =========================  ===============  ==========  =========  ====  ========  =====  ================================
+===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
+Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
+001  first synthesis, LAGS     synthesis       --        --        --         --        --   59,857 cells at LAGS 16 (area script)
+001  speed script at LAGS 16   placement       -6.909    -1,441.6  --         --        --   42,073 cells placed
+002  area script, LAGS 32      placement       -0.569    -11.459   --         --        --   66,245 cells placed
+002  area script, LAGS 16      placement       -0.087    -0.522    --         --        --   67,696 cells, 0.493 mm2, 47.69%
+004  first clock trees, stock  clock tree      -0.08     -0.28     0.00       --        --   934 hold buffers added
+005  clock tree structure      clock tree      -0.08     -0.28     0.09       --        --   112 hold buffers at ss
+006  stitched chains           clock tree      -0.09     -0.26     0.07       --        --   16 lockup latches, 5,399 chained flops
+007  multiplier split, routed  detailed route  -0.118    -0.45     0.11       0         --   60,348 cells synthesized
+008  first whole sign-off      sign-off        -1.840    --        -0.114     0         0    539,242 um2 of cells
+010  after change pass 1       sign-off        -0.386    --        -0.028     0         --   559 cells changed
+011  after change pass 2       sign-off        -0.401    --        met        0         0    see runs/signoff.csv
+===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
 
@@ -22,3 +31,10 @@ Records:
 * 002_placement.rst: the floorplan, placed timing and what changed on the way.
 * 003_own_checks.rst: each of the project's own checks seen to fail on a bad input.
 * 004_first_clock_tree.rst: the stock clock trees, which miss insertion and skew by far.
+* 005_clock_tree_structure.rst: muxes at their pins, SRAM clocks on the register tree, clk_cfg balanced.
+* 006_scan_chains.rst: the eight chains, the constraints they needed and the chain head's delayed branch.
+* 007_first_route.rst: the multiplier that global route exposed, and the first routed block.
+* 008_first_signoff.rst: the first whole sign-off run and the causes of its misses.
+* 009_routed_change.rst: the change stage on the routed database, its failed tries and both passes.
+* 010_signoff_after_change.rst: sign-off after the first pass, and the constraint fixes.
+* 011_signoff.rst: the whole sign-off run behind the README's figures, with the own targets.

@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 if {$flow_corner ne "all"} {
     error "this stage runs with FLOW_CORNER=all"
 }
-read_stage 5_2_route
+# the stage read and the stage written
+# The flow makes two passes: the second mends what the first pass's antenna diodes and routes left.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+read_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -18,7 +22,7 @@ set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 # read the routed wires' parasitics
 # The sign-off corners use maximum and minimum RC; the nominal extraction serves all three here.
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $results_dir/5_2_route.spef
+    read_spef -corner $corner $results_dir/$eco_from.spef
 }
 puts "routed, before the change"
 report_worst_slack -max
@@ -137,7 +141,7 @@ foreach {name net} $changed_nets {
 }
 puts "changed cells: $changed_cells, nets routed again: [dict size $changed_nets]"
 global_route -end_incremental
-set route_args [list -output_drc $reports_dir/5_3_eco_drc.rpt -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1]
+set route_args [list -output_drc $reports_dir/${eco_to}_drc.rpt -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_args
 
 # repair antennas
@@ -151,9 +155,9 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
 }
-check_antennas -report_file $reports_dir/5_3_antennas.rpt
+check_antennas -report_file $reports_dir/${eco_to}_antennas.rpt
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
 
-write_stage 5_3_eco
+write_stage $eco_to

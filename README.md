@@ -10,61 +10,77 @@ The block is one flat sky130hd level, `pignut_tde`, with three clocks
 macros and a scan clock. It is built from SystemVerilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Placed block](doc/images/pignut_tde_placed.png)
+![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the placed database of run 002 (see runs/): SRAM macros in
-dark blue, the transform's two bin datapaths (blue) above and below the
-twiddle pair, the correlator (green), the phase fit (magenta), the
-sequencer (brown), the registers (teal) in the north-east, and capture and
-FIFO (red, orange) at the west edge.
+The picture is the routed GDS of run 011 (see runs/), metal layers only:
+the two SRAM rows along the south and north edges (ring slots and the bin
+store south, ring slots and the code table north), the twiddle pair in the
+middle band, and the logic between and east of them, with the met4 and met5
+grid over the whole core.
 
 ## Status
 
-The RTL is complete at full size (`LAGS` = 16) and passes its testbench and
-the mutant bars. The flow runs through floorplan, scan flop replacement,
-power grid, global and detailed placement and placement timing repair.
-Clock trees, scan stitching, routing, GDS and the whole sign-off run are not
-done yet, so the design is **not signed off**. RTL is not frozen.
+**Not signed off.** One routed GDS of the full design has been through the
+whole `signoff run` in both modes at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 (run 011): 27 checks pass, and setup, electrical and rtl fail
+with every miss listed in signoff/pending. The project's own target scripts
+miss the clock insertion and skew targets, also listed there.
 
-Figures come from commit `7476233` and later commits of the same RTL: the
-testbench and mutants from `signoff run --only lock,design,bench,mutants`,
-synthesis from run 001 and placement from run 002 (see runs/).
+**RTL freeze.** The RTL is frozen at commit `6d4e44f` (the phase fit's
+multiplier split, run 007). On that RTL, synthesis gives 60,348 cells
+(sign-off's `synth_cells`) with 396,037 um2 of cell area, and 45%
+utilization at the floorplan gives a core of 2,843.26 x 1,942.08 um at
+(10.12, 19.04) in a die of 2,863.50 x 1,972.00 um. A later RTL change needs
+a reason from a report, a review or a failing test, recorded in its run.
+
+Figures come from commit `4724ae0` and the commits after it that touch no
+RTL, flow stage or constraint used by the run: the sign-off figures from run
+011 (`signoff run signoff/pignut_tde.toml -j 14 --record`, runs/signoff.csv),
+the own targets from `make own-targets` on the same database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | bench, workload run |
-| testbench runs | all pass | 12 of 12 | bench |
-| mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 70% (14 of 20) | mutants |
-| four-state reset simulation | no unknown control output | 0 unknown in 991 checks | `scripts/four_state.sh` |
-| synthesized cells | about 38,000 (ceiling 76,000) | 59,989 | 001 |
-| utilization at the floorplan | 45% | 45.00% (47.69% placed) | 002 |
-| core outline | 1.5:1 | 1.46:1 (2,840.5 x 1,942.1 um) | 002 |
-| placed setup slack, `clk_core`, ss, func | about -0.6 ns or better | -0.087 ns (TNS -0.522 ns) | 002 |
-| placed setup slack, `clk_cfg` / `clk_adc` | | +5.465 ns / -0.200 ns (ideal clock) | 002 |
-| setup and hold at ss, tt and ff, both modes | no negative slack | not run | |
-| skew, insertion delay | 0.6 ns; 3.5 / 3.5 / 3.0 ns | stock tree: up to 7.75 ns insertion, about 3.3 ns spread on `clk_core` (not measured by a script yet) | 004 |
-| hold buffers | under 8% of cell area | not run | |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run (no routing) | |
+| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 011, bench |
+| testbench runs, RTL and both netlists | all pass | 12 of 12; gatesim 24 of 24 | 011 |
+| coverage, lines / branches | 90% / 90% | 99.71% / 99.53% | 011 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | 011 |
+| equivalence, netlist to netlist / to RTL | proved | proved / 312 registers differ (naming, see pending) | 011 |
+| setup, ss, func / shift | no negative slack | -0.401 ns (2 endpoints) / met | 011 |
+| hold, ss, tt and ff, both modes | no negative slack | met at every corner | 011 |
+| slew, capacitance | the SDC's and Liberty's | 258 slew and 4 capacitance misses at ss (antenna diodes) | 011 |
+| DRC, LVS, antennas, routing | clean | clean, clean, clean, 0 markers | 011 |
+| static IR drop | 3% per rail | see runs/signoff.csv and run 011 | 011 |
+| power on the workload | reported | see run 011 | 011 |
+| insertion delay, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.80 / 4.67 / 5.92 ns | 011, `scripts/clock_report.tcl` |
+| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 0.84 / 0.33 / 2.67 / 0.84 ns | 011, `scripts/clock_report.tcl` |
+| hold buffers | under 8% of cell area | 1.49% (811 buffers: crossing 216, scan 294, I/O 78, within one clock 223) | 011, `scripts/hold_buffers.tcl` |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.59% | 011, `scripts/utilization.tcl` |
+| scan shift through all eight chains | pass | 8 of 8 (681 or 682 flops each) | 011, `scripts/scan_shift.sh` |
+| four-state reset simulation | no unknown control output | 0 unknown | `scripts/four_state.sh` |
+| synthesized cells | about 38,000 (ceiling 76,000) | 60,348 | 011 |
+| core outline | 1.5:1 | 1.46:1 | 007 |
 
-Open items:
+Open items, each in signoff/pending with its figure unless it is a
+deviation from the plan:
 
-* The synthesized cell count is 58% over the planned 38,000. ABC's area
-  script, which maps for delay, is needed for the phase fit's timing and
-  nearly doubles the count; at `LAGS` = 16 it is still the count nearest
-  38,000 (run 001).
-* The core is 1.46:1 instead of 1.5:1, so that both macro rows keep their
-  routing-grid alignment at 45% (run 002).
-* The correlator is placed north-east of the twiddle pair, not west of it
-  as planned; no placement region holds it yet.
-* 14 `clk_core` endpoints in the phase fit's multiplier miss by up to
-  0.087 ns at placement; the 25 `adc_*` input misses are an ideal-clock
-  effect that the clock tree should remove, not yet shown.
-* Scan chains are not stitched, so `scan_out` is tied low and no scan shift
-  simulation exists yet.
-* The SRAM corner factors in the constraints rest on the standard cells'
-  corner ratios, because the macros have a typical view only; every SRAM
-  timing figure is an estimate.
+* Setup misses by 0.40 ns on two transform accumulator bits at ss, behind
+  the first-product flag's long wires; the flow's own extraction read it as
+  met.
+* Antenna diodes from global route load some nets past the slew and
+  capacitance limits at ss under sign-off's maximum RC.
+* The rtl check compares 312 accumulator registers against the wrong RTL
+  bits because synthesis names them by memory word; the next synthesis
+  should keep register names.
+* Clock insertion misses on all three clocks, and skew on clk_core and
+  clk_adc (the latter by design of the delayed falling-edge branch, which
+  the scan chain heads need).
+* The change stage's second pass put a second buffer behind each of the 146
+  output port buffers (run 009).
+* The cell count is 59% over the planned 38,000, the core 1.46:1 instead of
+  1.5:1, and the correlator sits north-east of the twiddle pair instead of
+  west of it (runs 001 and 002).
+* SRAM timing and power figures rest on the typical-only macro views scaled
+  by the standard cells' corner ratios, so they are estimates.
 
 ## Building
 
@@ -76,11 +92,15 @@ the project's sign-off and is not part of this repository.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what continuous integration runs |
+| `make signoff` | rebuilds everything to GDS, runs the whole sign-off and the own target scripts |
 | `make synth` | ORFS synthesis with the SRAM views copied at run time |
-| `make place` | floorplan, macros, pins, scan flops, power grid, placement and repair |
-| `make report-place` | placed timing at the slow corner, per clock |
-| `make cts` | a first clock tree with setup and hold repair (not yet the sign-off stage) |
-| `make image` | the placed layout picture |
+| `make place` | floorplan, macros, pins, scan flops, power grid, placement, scan stitching and repair |
+| `make cts` | the clock trees, with setup and hold repair at ss and hold repair at ff |
+| `make route` | global routing with repair and antenna repair, then detailed routing |
+| `make eco` | the two passes of the change stage on the routed database |
+| `make final` | fill, the final database, DEF and netlist, and the GDS |
+| `make own-targets` | insertion, skew, hold buffers, utilization and the scan shift, against signoff/pending |
+| `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
 
