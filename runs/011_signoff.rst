@@ -2,14 +2,21 @@ Whole sign-off run of the routed block
 ======================================
 
 ``signoff run signoff/pignut_tde.toml -j 14 --record`` on the GDS of the
-change stage's second pass (runs 007 and 009), commit ``4724ae0`` with the
-constraint and stage changes recorded in run 010, both modes, ss, tt and ff,
+change stage's second pass (runs 007 and 009), with the flow and constraints
+of commit ``951b4ae``, both modes, ss, tt and ff,
 then ``make own-targets`` on the same database with the run's slow-corner
 parasitics. This is the run that the README's figures and runs/signoff.csv
 come from.
 
 Verdict and misses
 ------------------
+
+The run ended ``SIGNOFF FAIL ... 26 passed; failed: rtl, slack, electrical``:
+signoff/pending was written while it ran. ``--only slack,electrical`` on the
+same database afterwards reads both as OPEN against their rows. Its figures: setup -0.401 ns
+(shift +0.337 ns), hold +0.088 ns, ir 0.34% (6.1 mV), power 106.69 mW,
+72,573 placed cells with 545,548 um2 of cell area, 48.59% utilization,
+3.00 m of signal wire, 0 router and drc markers.
 
 Hold passes at every corner in both modes, and so do antenna, routing,
 drc, lvs, grid, ir, power, clocks, constrained, exceptions, crossings,
@@ -28,6 +35,9 @@ on the diodes of nets whose drivers the change stage sized with nominal RC.
 
 Own targets
 -----------
+
+The worst setup and hold paths of each mode and corner are in
+``011_worst_paths.txt``, written by ``scripts/path_excerpts.py``.
 
 =============================  ==========  =========  ======
 Key                            Figure      Target     Result

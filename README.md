@@ -22,7 +22,7 @@ grid over the whole core.
 
 **Not signed off.** One routed GDS of the full design has been through the
 whole `signoff run` in both modes at ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 (run 011): 27 checks pass, and setup, electrical and rtl fail
+ff_n40C_1v95 (run 011): 26 checks pass, and slack (setup), electrical and rtl fail
 with every miss listed in signoff/pending. The project's own target scripts
 miss the clock insertion and skew targets, also listed there.
 
@@ -33,8 +33,8 @@ utilization at the floorplan gives a core of 2,843.26 x 1,942.08 um at
 (10.12, 19.04) in a die of 2,863.50 x 1,972.00 um. A later RTL change needs
 a reason from a report, a review or a failing test, recorded in its run.
 
-Figures come from commit `4724ae0` and the commits after it that touch no
-RTL, flow stage or constraint used by the run: the sign-off figures from run
+Figures come from commit `951b4ae` (its RTL, flow stages and constraints;
+later commits change only documents and records): the sign-off figures from run
 011 (`signoff run signoff/pignut_tde.toml -j 14 --record`, runs/signoff.csv),
 the own targets from `make own-targets` on the same database.
 
@@ -45,12 +45,12 @@ the own targets from `make own-targets` on the same database.
 | coverage, lines / branches | 90% / 90% | 99.71% / 99.53% | 011 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | 011 |
 | equivalence, netlist to netlist / to RTL | proved | proved / 312 registers differ (naming, see pending) | 011 |
-| setup, ss, func / shift | no negative slack | -0.401 ns (2 endpoints) / met | 011 |
-| hold, ss, tt and ff, both modes | no negative slack | met at every corner | 011 |
+| setup, ss, func / shift | no negative slack | -0.401 ns (2 endpoints) / +0.337 ns | 011 |
+| hold, ss, tt and ff, both modes | no negative slack | met, worst +0.088 ns | 011 |
 | slew, capacitance | the SDC's and Liberty's | 258 slew and 4 capacitance misses at ss (antenna diodes) | 011 |
 | DRC, LVS, antennas, routing | clean | clean, clean, clean, 0 markers | 011 |
-| static IR drop | 3% per rail | see runs/signoff.csv and run 011 | 011 |
-| power on the workload | reported | see run 011 | 011 |
+| static IR drop | 3% per rail | 0.34% (6.1 mV), 6 mW per SRAM | 011 |
+| power on the workload, tt | reported | 106.69 mW (SRAMs 69.59, clock 13.40, leakage 0.13) | 011 |
 | insertion delay, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.80 / 4.67 / 5.92 ns | 011, `scripts/clock_report.tcl` |
 | skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 0.84 / 0.33 / 2.67 / 0.84 ns | 011, `scripts/clock_report.tcl` |
 | hold buffers | under 8% of cell area | 1.49% (811 buffers: crossing 216, scan 294, I/O 78, within one clock 223) | 011, `scripts/hold_buffers.tcl` |
