@@ -38,6 +38,16 @@ later commits change only documents and records): the sign-off figures from run
 011 (`signoff run signoff/pignut_tde.toml -j 14 --record`, runs/signoff.csv),
 the own targets from `make own-targets` on the same database.
 
+The database behind run 011 was built step by step with `make` in one build
+folder while the stages were being written. The stages up to detailed
+routing ran with the files as they stood between commits `6d4e44f` and
+`4724ae0`, in which the flow SDC itself excepted the lockup hand-over and
+the func SDC had no scan-port lines; the stage scripts were those of
+`4724ae0`. The two change passes, the final stage and sign-off ran with the
+files of `951b4ae`. `make signoff` from a clean checkout, which redoes every stage
+with the present files, has not been run to its end, so it is not yet shown
+to reproduce these figures.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 011, bench |
