@@ -44,9 +44,12 @@ routing ran with the files as they stood between commits `6d4e44f` and
 `4724ae0`, in which the flow SDC itself excepted the lockup hand-over and
 the func SDC had no scan-port lines; the stage scripts were those of
 `4724ae0`. The two change passes, the final stage and sign-off ran with the
-files of `951b4ae`. `make signoff` from a clean checkout, which redoes every stage
-with the present files, has not been run to its end, so it is not yet shown
-to reproduce these figures.
+files of `951b4ae`. `make signoff` from a clean checkout of `bf3ed53`, which redoes every stage
+with the present files, gave the same flow figures as that build through
+global routing (after the tree: setup +0.14 ns, hold +0.08 ns; after global
+route: setup -0.12 ns, TNS -0.45 ns, hold +0.11 ns), and was still in
+detailed routing when the session ended. It is not yet shown to reproduce
+the sign-off figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
