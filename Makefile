@@ -107,19 +107,22 @@ $(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $
 # hold at the three corners at once, routes the changed nets and repairs antennas again.
 eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_2_route.spef: flow/scripts/extract.tcl $(RESULTS)/5_2_route.odb $(SETUP)
-	$(call RUN_TCL,$<,ECO_FROM=5_2_route)
+# Each flow corner's parasitics come from a session of their own, with that corner's RC rules.
+RC_CORNERS := slow typical fast
 
-$(RESULTS)/5_3_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef $(SETUP)
-	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_2_route ECO_TO=5_3_eco)
+$(RESULTS)/5_2_route.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_2_route.odb $(SETUP)
+	$(call RUN_TCL,$<,ECO_FROM=5_2_route RC_CORNER=$*)
+
+$(RESULTS)/5_3_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_2_route.odb $(foreach c,$(RC_CORNERS),$(RESULTS)/5_2_route.$(c).spef) $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_2_route ECO_TO=5_3_eco ECO_PASS=1)
 
 # second pass
 # The first pass's antenna diodes load some nets past the slew limit, and its routes move a few paths.
-$(RESULTS)/5_3_eco.spef: flow/scripts/extract.tcl $(RESULTS)/5_3_eco.odb $(SETUP)
-	$(call RUN_TCL,$<,ECO_FROM=5_3_eco)
+$(RESULTS)/5_3_eco.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_3_eco.odb $(SETUP)
+	$(call RUN_TCL,$<,ECO_FROM=5_3_eco RC_CORNER=$*)
 
-$(RESULTS)/5_4_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef $(SETUP)
-	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+$(RESULTS)/5_4_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_3_eco.odb $(foreach c,$(RC_CORNERS),$(RESULTS)/5_3_eco.$(c).spef) $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_PASS=2)
 
 # final database and GDS
 # ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
@@ -170,9 +173,12 @@ own-targets: $(RESULTS)/6_final.odb $(RESULTS)/2_1_floorplan.odb
 # sign-off
 # Rebuilds every result from the checkout to GDS, runs the whole sign-off command, then the project's
 # own target scripts. Both run whatever the other gives; the target fails if either fails.
+# SIGNOFF_ARGS passes options to the command, such as --record for a run whose figures are recorded.
+SIGNOFF_ARGS ?=
+
 signoff: $(RESULTS)/6_final.gds $(REPORTS)/pignut_tde_routed.png
 	status=0; \
-	signoff run signoff/pignut_tde.toml || status=1; \
+	signoff run signoff/pignut_tde.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-targets || status=1; \
 	exit $$status
 

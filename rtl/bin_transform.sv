@@ -67,7 +67,7 @@ module bin_transform (
     logic [2:0]  pipe_valid;
     logic [2:0]  pipe_first;
     logic [2:0]  pipe_last;
-    logic [3:0]  pipe_negate [3];
+    logic [2:0][3:0] pipe_negate;
     logic        table_active;
     logic        table_is_write;
     logic [8:0]  table_address_q;
@@ -98,9 +98,11 @@ module bin_transform (
     logic        product_valid;
     logic        product_first;
     logic        product_last;
-    logic [39:0] product_sum   [4];
-    logic [39:0] product_carry [4];
-    logic [39:0] accumulator   [4];
+    // Packed, so that synthesis keeps a register for each bit under its own name: as unpacked arrays
+    // these become memories, and the mapped words lose their constant bits and are named afresh.
+    logic [3:0][39:0] product_sum;
+    logic [3:0][39:0] product_carry;
+    logic [3:0][39:0] accumulator;
     logic        write_active;
     logic [1:0]  write_count;
     logic [3:0]  write_pass;

@@ -58,7 +58,9 @@ module correlator #(
     logic [LAGS-1:0] negate;
     logic [GROUPS-1:0] clear_group;
     logic [GROUPS-1:0] shift_group;
-    logic [27:0] accumulator [LAGS];
+    // Packed, so that synthesis keeps a register for each lag's bit: as an unpacked array it
+    // becomes a memory whose mapped bits are named by word, not by lag.
+    logic [LAGS-1:0][27:0] accumulator;
     logic        compare_shift;
     logic [8:0]  compare_index;
     logic [9:0]  compare_lag;

@@ -116,78 +116,78 @@ reason = "No register has a writable field in bits 31:24, and table writes ignor
 # and copied here; scripts/check_floorplan.tcl fails when they no longer match the grid.
 [power]
 sources.VDD = [
-    ["met5", 11.12, 1950.24], ["met5", 2852.38, 1950.24], ["met5", 11.12, 1923.04], ["met5", 2852.38, 1923.04],
-    ["met5", 11.12, 1895.84], ["met5", 2852.38, 1895.84], ["met5", 11.12, 1868.64], ["met5", 2852.38, 1868.64],
-    ["met5", 11.12, 1841.44], ["met5", 2852.38, 1841.44], ["met5", 11.12, 1814.24], ["met5", 2852.38, 1814.24],
-    ["met5", 11.12, 1787.04], ["met5", 2852.38, 1787.04], ["met5", 11.12, 1759.84], ["met5", 2852.38, 1759.84],
-    ["met5", 11.12, 1732.64], ["met5", 2852.38, 1732.64], ["met5", 11.12, 1705.44], ["met5", 2852.38, 1705.44],
-    ["met5", 11.12, 1678.24], ["met5", 2852.38, 1678.24], ["met5", 11.12, 1651.04], ["met5", 2852.38, 1651.04],
-    ["met5", 11.12, 1623.84], ["met5", 2852.38, 1623.84], ["met5", 11.12, 1596.64], ["met5", 2852.38, 1596.64],
-    ["met5", 11.12, 1569.44], ["met5", 2852.38, 1569.44], ["met5", 11.12, 1542.24], ["met5", 2852.38, 1542.24],
-    ["met5", 11.12, 1515.04], ["met5", 2852.38, 1515.04], ["met5", 11.12, 1487.84], ["met5", 2852.38, 1487.84],
-    ["met5", 11.12, 1460.64], ["met5", 2852.38, 1460.64], ["met5", 11.12, 1433.44], ["met5", 2852.38, 1433.44],
-    ["met5", 11.12, 1406.24], ["met5", 2852.38, 1406.24], ["met5", 11.12, 1379.04], ["met5", 2852.38, 1379.04],
-    ["met5", 11.12, 1351.84], ["met5", 2852.38, 1351.84], ["met5", 11.12, 1324.64], ["met5", 2852.38, 1324.64],
-    ["met5", 11.12, 1297.44], ["met5", 2852.38, 1297.44], ["met5", 11.12, 1270.24], ["met5", 2852.38, 1270.24],
-    ["met5", 11.12, 1243.04], ["met5", 2852.38, 1243.04], ["met5", 11.12, 1215.84], ["met5", 2852.38, 1215.84],
-    ["met5", 11.12, 1188.64], ["met5", 2852.38, 1188.64], ["met5", 11.12, 1161.44], ["met5", 2852.38, 1161.44],
-    ["met5", 11.12, 1134.24], ["met5", 2852.38, 1134.24], ["met5", 11.12, 1107.04], ["met5", 2852.38, 1107.04],
-    ["met5", 11.12, 1079.84], ["met5", 2852.38, 1079.84], ["met5", 11.12, 1052.64], ["met5", 2852.38, 1052.64],
-    ["met5", 11.12, 1025.44], ["met5", 2852.38, 1025.44], ["met5", 11.12, 998.24], ["met5", 2852.38, 998.24],
-    ["met5", 11.12, 971.04], ["met5", 2852.38, 971.04], ["met5", 11.12, 943.84], ["met5", 2852.38, 943.84],
-    ["met5", 11.12, 916.64], ["met5", 2852.38, 916.64], ["met5", 11.12, 889.44], ["met5", 2852.38, 889.44],
-    ["met5", 11.12, 862.24], ["met5", 2852.38, 862.24], ["met5", 11.12, 835.04], ["met5", 2852.38, 835.04],
-    ["met5", 11.12, 807.84], ["met5", 2852.38, 807.84], ["met5", 11.12, 780.64], ["met5", 2852.38, 780.64],
-    ["met5", 11.12, 753.44], ["met5", 2852.38, 753.44], ["met5", 11.12, 726.24], ["met5", 2852.38, 726.24],
-    ["met5", 11.12, 699.04], ["met5", 2852.38, 699.04], ["met5", 11.12, 671.84], ["met5", 2852.38, 671.84],
-    ["met5", 11.12, 644.64], ["met5", 2852.38, 644.64], ["met5", 11.12, 617.44], ["met5", 2852.38, 617.44],
-    ["met5", 11.12, 590.24], ["met5", 2852.38, 590.24], ["met5", 11.12, 563.04], ["met5", 2852.38, 563.04],
-    ["met5", 11.12, 535.84], ["met5", 2852.38, 535.84], ["met5", 11.12, 508.64], ["met5", 2852.38, 508.64],
-    ["met5", 11.12, 481.44], ["met5", 2852.38, 481.44], ["met5", 11.12, 454.24], ["met5", 2852.38, 454.24],
-    ["met5", 11.12, 427.04], ["met5", 2852.38, 427.04], ["met5", 11.12, 399.84], ["met5", 2852.38, 399.84],
-    ["met5", 11.12, 372.64], ["met5", 2852.38, 372.64], ["met5", 11.12, 345.44], ["met5", 2852.38, 345.44],
-    ["met5", 11.12, 318.24], ["met5", 2852.38, 318.24], ["met5", 11.12, 291.04], ["met5", 2852.38, 291.04],
-    ["met5", 11.12, 263.84], ["met5", 2852.38, 263.84], ["met5", 11.12, 236.64], ["met5", 2852.38, 236.64],
-    ["met5", 11.12, 209.44], ["met5", 2852.38, 209.44], ["met5", 11.12, 182.24], ["met5", 2852.38, 182.24],
-    ["met5", 11.12, 155.04], ["met5", 2852.38, 155.04], ["met5", 11.12, 127.84], ["met5", 2852.38, 127.84],
-    ["met5", 11.12, 100.64], ["met5", 2852.38, 100.64], ["met5", 11.12, 73.44], ["met5", 2852.38, 73.44],
-    ["met5", 11.12, 46.24], ["met5", 2852.38, 46.24],
+    ["met5", 11.12, 1950.24], ["met5", 2851.92, 1950.24], ["met5", 11.12, 1923.04], ["met5", 2851.92, 1923.04],
+    ["met5", 11.12, 1895.84], ["met5", 2851.92, 1895.84], ["met5", 11.12, 1868.64], ["met5", 2851.92, 1868.64],
+    ["met5", 11.12, 1841.44], ["met5", 2851.92, 1841.44], ["met5", 11.12, 1814.24], ["met5", 2851.92, 1814.24],
+    ["met5", 11.12, 1787.04], ["met5", 2851.92, 1787.04], ["met5", 11.12, 1759.84], ["met5", 2851.92, 1759.84],
+    ["met5", 11.12, 1732.64], ["met5", 2851.92, 1732.64], ["met5", 11.12, 1705.44], ["met5", 2851.92, 1705.44],
+    ["met5", 11.12, 1678.24], ["met5", 2851.92, 1678.24], ["met5", 11.12, 1651.04], ["met5", 2851.92, 1651.04],
+    ["met5", 11.12, 1623.84], ["met5", 2851.92, 1623.84], ["met5", 11.12, 1596.64], ["met5", 2851.92, 1596.64],
+    ["met5", 11.12, 1569.44], ["met5", 2851.92, 1569.44], ["met5", 11.12, 1542.24], ["met5", 2851.92, 1542.24],
+    ["met5", 11.12, 1515.04], ["met5", 2851.92, 1515.04], ["met5", 11.12, 1487.84], ["met5", 2851.92, 1487.84],
+    ["met5", 11.12, 1460.64], ["met5", 2851.92, 1460.64], ["met5", 11.12, 1433.44], ["met5", 2851.92, 1433.44],
+    ["met5", 11.12, 1406.24], ["met5", 2851.92, 1406.24], ["met5", 11.12, 1379.04], ["met5", 2851.92, 1379.04],
+    ["met5", 11.12, 1351.84], ["met5", 2851.92, 1351.84], ["met5", 11.12, 1324.64], ["met5", 2851.92, 1324.64],
+    ["met5", 11.12, 1297.44], ["met5", 2851.92, 1297.44], ["met5", 11.12, 1270.24], ["met5", 2851.92, 1270.24],
+    ["met5", 11.12, 1243.04], ["met5", 2851.92, 1243.04], ["met5", 11.12, 1215.84], ["met5", 2851.92, 1215.84],
+    ["met5", 11.12, 1188.64], ["met5", 2851.92, 1188.64], ["met5", 11.12, 1161.44], ["met5", 2851.92, 1161.44],
+    ["met5", 11.12, 1134.24], ["met5", 2851.92, 1134.24], ["met5", 11.12, 1107.04], ["met5", 2851.92, 1107.04],
+    ["met5", 11.12, 1079.84], ["met5", 2851.92, 1079.84], ["met5", 11.12, 1052.64], ["met5", 2851.92, 1052.64],
+    ["met5", 11.12, 1025.44], ["met5", 2851.92, 1025.44], ["met5", 11.12, 998.24], ["met5", 2851.92, 998.24],
+    ["met5", 11.12, 971.04], ["met5", 2851.92, 971.04], ["met5", 11.12, 943.84], ["met5", 2851.92, 943.84],
+    ["met5", 11.12, 916.64], ["met5", 2851.92, 916.64], ["met5", 11.12, 889.44], ["met5", 2851.92, 889.44],
+    ["met5", 11.12, 862.24], ["met5", 2851.92, 862.24], ["met5", 11.12, 835.04], ["met5", 2851.92, 835.04],
+    ["met5", 11.12, 807.84], ["met5", 2851.92, 807.84], ["met5", 11.12, 780.64], ["met5", 2851.92, 780.64],
+    ["met5", 11.12, 753.44], ["met5", 2851.92, 753.44], ["met5", 11.12, 726.24], ["met5", 2851.92, 726.24],
+    ["met5", 11.12, 699.04], ["met5", 2851.92, 699.04], ["met5", 11.12, 671.84], ["met5", 2851.92, 671.84],
+    ["met5", 11.12, 644.64], ["met5", 2851.92, 644.64], ["met5", 11.12, 617.44], ["met5", 2851.92, 617.44],
+    ["met5", 11.12, 590.24], ["met5", 2851.92, 590.24], ["met5", 11.12, 563.04], ["met5", 2851.92, 563.04],
+    ["met5", 11.12, 535.84], ["met5", 2851.92, 535.84], ["met5", 11.12, 508.64], ["met5", 2851.92, 508.64],
+    ["met5", 11.12, 481.44], ["met5", 2851.92, 481.44], ["met5", 11.12, 454.24], ["met5", 2851.92, 454.24],
+    ["met5", 11.12, 427.04], ["met5", 2851.92, 427.04], ["met5", 11.12, 399.84], ["met5", 2851.92, 399.84],
+    ["met5", 11.12, 372.64], ["met5", 2851.92, 372.64], ["met5", 11.12, 345.44], ["met5", 2851.92, 345.44],
+    ["met5", 11.12, 318.24], ["met5", 2851.92, 318.24], ["met5", 11.12, 291.04], ["met5", 2851.92, 291.04],
+    ["met5", 11.12, 263.84], ["met5", 2851.92, 263.84], ["met5", 11.12, 236.64], ["met5", 2851.92, 236.64],
+    ["met5", 11.12, 209.44], ["met5", 2851.92, 209.44], ["met5", 11.12, 182.24], ["met5", 2851.92, 182.24],
+    ["met5", 11.12, 155.04], ["met5", 2851.92, 155.04], ["met5", 11.12, 127.84], ["met5", 2851.92, 127.84],
+    ["met5", 11.12, 100.64], ["met5", 2851.92, 100.64], ["met5", 11.12, 73.44], ["met5", 2851.92, 73.44],
+    ["met5", 11.12, 46.24], ["met5", 2851.92, 46.24],
 ]
 sources.VSS = [
-    ["met5", 11.12, 1936.64], ["met5", 2852.38, 1936.64], ["met5", 11.12, 1909.44], ["met5", 2852.38, 1909.44],
-    ["met5", 11.12, 1882.24], ["met5", 2852.38, 1882.24], ["met5", 11.12, 1855.04], ["met5", 2852.38, 1855.04],
-    ["met5", 11.12, 1827.84], ["met5", 2852.38, 1827.84], ["met5", 11.12, 1800.64], ["met5", 2852.38, 1800.64],
-    ["met5", 11.12, 1773.44], ["met5", 2852.38, 1773.44], ["met5", 11.12, 1746.24], ["met5", 2852.38, 1746.24],
-    ["met5", 11.12, 1719.04], ["met5", 2852.38, 1719.04], ["met5", 11.12, 1691.84], ["met5", 2852.38, 1691.84],
-    ["met5", 11.12, 1664.64], ["met5", 2852.38, 1664.64], ["met5", 11.12, 1637.44], ["met5", 2852.38, 1637.44],
-    ["met5", 11.12, 1610.24], ["met5", 2852.38, 1610.24], ["met5", 11.12, 1583.04], ["met5", 2852.38, 1583.04],
-    ["met5", 11.12, 1555.84], ["met5", 2852.38, 1555.84], ["met5", 11.12, 1528.64], ["met5", 2852.38, 1528.64],
-    ["met5", 11.12, 1501.44], ["met5", 2852.38, 1501.44], ["met5", 11.12, 1474.24], ["met5", 2852.38, 1474.24],
-    ["met5", 11.12, 1447.04], ["met5", 2852.38, 1447.04], ["met5", 11.12, 1419.84], ["met5", 2852.38, 1419.84],
-    ["met5", 11.12, 1392.64], ["met5", 2852.38, 1392.64], ["met5", 11.12, 1365.44], ["met5", 2852.38, 1365.44],
-    ["met5", 11.12, 1338.24], ["met5", 2852.38, 1338.24], ["met5", 11.12, 1311.04], ["met5", 2852.38, 1311.04],
-    ["met5", 11.12, 1283.84], ["met5", 2852.38, 1283.84], ["met5", 11.12, 1256.64], ["met5", 2852.38, 1256.64],
-    ["met5", 11.12, 1229.44], ["met5", 2852.38, 1229.44], ["met5", 11.12, 1202.24], ["met5", 2852.38, 1202.24],
-    ["met5", 11.12, 1175.04], ["met5", 2852.38, 1175.04], ["met5", 11.12, 1147.84], ["met5", 2852.38, 1147.84],
-    ["met5", 11.12, 1120.64], ["met5", 2852.38, 1120.64], ["met5", 11.12, 1093.44], ["met5", 2852.38, 1093.44],
-    ["met5", 11.12, 1066.24], ["met5", 2852.38, 1066.24], ["met5", 11.12, 1039.04], ["met5", 2852.38, 1039.04],
-    ["met5", 11.12, 1011.84], ["met5", 2852.38, 1011.84], ["met5", 11.12, 984.64], ["met5", 2852.38, 984.64],
-    ["met5", 11.12, 957.44], ["met5", 2852.38, 957.44], ["met5", 11.12, 930.24], ["met5", 2852.38, 930.24],
-    ["met5", 11.12, 903.04], ["met5", 2852.38, 903.04], ["met5", 11.12, 875.84], ["met5", 2852.38, 875.84],
-    ["met5", 11.12, 848.64], ["met5", 2852.38, 848.64], ["met5", 11.12, 821.44], ["met5", 2852.38, 821.44],
-    ["met5", 11.12, 794.24], ["met5", 2852.38, 794.24], ["met5", 11.12, 767.04], ["met5", 2852.38, 767.04],
-    ["met5", 11.12, 739.84], ["met5", 2852.38, 739.84], ["met5", 11.12, 712.64], ["met5", 2852.38, 712.64],
-    ["met5", 11.12, 685.44], ["met5", 2852.38, 685.44], ["met5", 11.12, 658.24], ["met5", 2852.38, 658.24],
-    ["met5", 11.12, 631.04], ["met5", 2852.38, 631.04], ["met5", 11.12, 603.84], ["met5", 2852.38, 603.84],
-    ["met5", 11.12, 576.64], ["met5", 2852.38, 576.64], ["met5", 11.12, 549.44], ["met5", 2852.38, 549.44],
-    ["met5", 11.12, 522.24], ["met5", 2852.38, 522.24], ["met5", 11.12, 495.04], ["met5", 2852.38, 495.04],
-    ["met5", 11.12, 467.84], ["met5", 2852.38, 467.84], ["met5", 11.12, 440.64], ["met5", 2852.38, 440.64],
-    ["met5", 11.12, 413.44], ["met5", 2852.38, 413.44], ["met5", 11.12, 386.24], ["met5", 2852.38, 386.24],
-    ["met5", 11.12, 359.04], ["met5", 2852.38, 359.04], ["met5", 11.12, 331.84], ["met5", 2852.38, 331.84],
-    ["met5", 11.12, 304.64], ["met5", 2852.38, 304.64], ["met5", 11.12, 277.44], ["met5", 2852.38, 277.44],
-    ["met5", 11.12, 250.24], ["met5", 2852.38, 250.24], ["met5", 11.12, 223.04], ["met5", 2852.38, 223.04],
-    ["met5", 11.12, 195.84], ["met5", 2852.38, 195.84], ["met5", 11.12, 168.64], ["met5", 2852.38, 168.64],
-    ["met5", 11.12, 141.44], ["met5", 2852.38, 141.44], ["met5", 11.12, 114.24], ["met5", 2852.38, 114.24],
-    ["met5", 11.12, 87.04], ["met5", 2852.38, 87.04], ["met5", 11.12, 59.84], ["met5", 2852.38, 59.84],
-    ["met5", 11.12, 32.64], ["met5", 2852.38, 32.64],
+    ["met5", 11.12, 1936.64], ["met5", 2851.92, 1936.64], ["met5", 11.12, 1909.44], ["met5", 2851.92, 1909.44],
+    ["met5", 11.12, 1882.24], ["met5", 2851.92, 1882.24], ["met5", 11.12, 1855.04], ["met5", 2851.92, 1855.04],
+    ["met5", 11.12, 1827.84], ["met5", 2851.92, 1827.84], ["met5", 11.12, 1800.64], ["met5", 2851.92, 1800.64],
+    ["met5", 11.12, 1773.44], ["met5", 2851.92, 1773.44], ["met5", 11.12, 1746.24], ["met5", 2851.92, 1746.24],
+    ["met5", 11.12, 1719.04], ["met5", 2851.92, 1719.04], ["met5", 11.12, 1691.84], ["met5", 2851.92, 1691.84],
+    ["met5", 11.12, 1664.64], ["met5", 2851.92, 1664.64], ["met5", 11.12, 1637.44], ["met5", 2851.92, 1637.44],
+    ["met5", 11.12, 1610.24], ["met5", 2851.92, 1610.24], ["met5", 11.12, 1583.04], ["met5", 2851.92, 1583.04],
+    ["met5", 11.12, 1555.84], ["met5", 2851.92, 1555.84], ["met5", 11.12, 1528.64], ["met5", 2851.92, 1528.64],
+    ["met5", 11.12, 1501.44], ["met5", 2851.92, 1501.44], ["met5", 11.12, 1474.24], ["met5", 2851.92, 1474.24],
+    ["met5", 11.12, 1447.04], ["met5", 2851.92, 1447.04], ["met5", 11.12, 1419.84], ["met5", 2851.92, 1419.84],
+    ["met5", 11.12, 1392.64], ["met5", 2851.92, 1392.64], ["met5", 11.12, 1365.44], ["met5", 2851.92, 1365.44],
+    ["met5", 11.12, 1338.24], ["met5", 2851.92, 1338.24], ["met5", 11.12, 1311.04], ["met5", 2851.92, 1311.04],
+    ["met5", 11.12, 1283.84], ["met5", 2851.92, 1283.84], ["met5", 11.12, 1256.64], ["met5", 2851.92, 1256.64],
+    ["met5", 11.12, 1229.44], ["met5", 2851.92, 1229.44], ["met5", 11.12, 1202.24], ["met5", 2851.92, 1202.24],
+    ["met5", 11.12, 1175.04], ["met5", 2851.92, 1175.04], ["met5", 11.12, 1147.84], ["met5", 2851.92, 1147.84],
+    ["met5", 11.12, 1120.64], ["met5", 2851.92, 1120.64], ["met5", 11.12, 1093.44], ["met5", 2851.92, 1093.44],
+    ["met5", 11.12, 1066.24], ["met5", 2851.92, 1066.24], ["met5", 11.12, 1039.04], ["met5", 2851.92, 1039.04],
+    ["met5", 11.12, 1011.84], ["met5", 2851.92, 1011.84], ["met5", 11.12, 984.64], ["met5", 2851.92, 984.64],
+    ["met5", 11.12, 957.44], ["met5", 2851.92, 957.44], ["met5", 11.12, 930.24], ["met5", 2851.92, 930.24],
+    ["met5", 11.12, 903.04], ["met5", 2851.92, 903.04], ["met5", 11.12, 875.84], ["met5", 2851.92, 875.84],
+    ["met5", 11.12, 848.64], ["met5", 2851.92, 848.64], ["met5", 11.12, 821.44], ["met5", 2851.92, 821.44],
+    ["met5", 11.12, 794.24], ["met5", 2851.92, 794.24], ["met5", 11.12, 767.04], ["met5", 2851.92, 767.04],
+    ["met5", 11.12, 739.84], ["met5", 2851.92, 739.84], ["met5", 11.12, 712.64], ["met5", 2851.92, 712.64],
+    ["met5", 11.12, 685.44], ["met5", 2851.92, 685.44], ["met5", 11.12, 658.24], ["met5", 2851.92, 658.24],
+    ["met5", 11.12, 631.04], ["met5", 2851.92, 631.04], ["met5", 11.12, 603.84], ["met5", 2851.92, 603.84],
+    ["met5", 11.12, 576.64], ["met5", 2851.92, 576.64], ["met5", 11.12, 549.44], ["met5", 2851.92, 549.44],
+    ["met5", 11.12, 522.24], ["met5", 2851.92, 522.24], ["met5", 11.12, 495.04], ["met5", 2851.92, 495.04],
+    ["met5", 11.12, 467.84], ["met5", 2851.92, 467.84], ["met5", 11.12, 440.64], ["met5", 2851.92, 440.64],
+    ["met5", 11.12, 413.44], ["met5", 2851.92, 413.44], ["met5", 11.12, 386.24], ["met5", 2851.92, 386.24],
+    ["met5", 11.12, 359.04], ["met5", 2851.92, 359.04], ["met5", 11.12, 331.84], ["met5", 2851.92, 331.84],
+    ["met5", 11.12, 304.64], ["met5", 2851.92, 304.64], ["met5", 11.12, 277.44], ["met5", 2851.92, 277.44],
+    ["met5", 11.12, 250.24], ["met5", 2851.92, 250.24], ["met5", 11.12, 223.04], ["met5", 2851.92, 223.04],
+    ["met5", 11.12, 195.84], ["met5", 2851.92, 195.84], ["met5", 11.12, 168.64], ["met5", 2851.92, 168.64],
+    ["met5", 11.12, 141.44], ["met5", 2851.92, 141.44], ["met5", 11.12, 114.24], ["met5", 2851.92, 114.24],
+    ["met5", 11.12, 87.04], ["met5", 2851.92, 87.04], ["met5", 11.12, 59.84], ["met5", 2851.92, 59.84],
+    ["met5", 11.12, 32.64], ["met5", 2851.92, 32.64],
 ]

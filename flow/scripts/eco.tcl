@@ -8,6 +8,7 @@ if {$flow_corner ne "all"} {
 # The flow makes two passes: the second mends what the first pass's antenna diodes and routes left.
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+set eco_pass $::env(ECO_PASS)
 read_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
@@ -20,9 +21,10 @@ set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kby
 set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 
 # read the routed wires' parasitics
-# The sign-off corners use maximum and minimum RC; the nominal extraction serves all three here.
+# Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
+# minimum at the fast, as sign-off times them.
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $results_dir/$eco_from.spef
+    read_spef -corner $corner $results_dir/$eco_from.$corner.spef
 }
 puts "routed, before the change"
 report_worst_slack -max
@@ -89,12 +91,17 @@ foreach inst [$block getInsts] {
 }
 
 # buffer the ports, then repair slew, capacitance, setup and hold
-# A buffer at each switching port keeps the outside load off internal nets. The antenna diodes of the
-# route stage add load that the placement repair never saw, so slew and capacitance are repaired on
-# the extracted wires, clock nets included. Hold is repaired at all three corners at once.
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# A buffer at each switching port keeps the outside load off internal nets; the first pass places
+# them, since a second buffer_ports puts another buffer behind each (146 in run 009). The antenna
+# diodes of the route stage add load that the placement repair never saw, so slew and capacitance
+# are repaired on the extracted wires, clock nets included. The margins leave room for the diodes
+# that this pass's antenna rounds add after the repair (run 011: 258 pins over the limit at ss).
+# Hold is repaired at all three corners at once.
+if {$eco_pass == 1} {
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+}
 repair_clock_nets
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Resized cells keep the lock of their old size, so they are freed to be legalized with the new ones.
