@@ -22,7 +22,11 @@ set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 
 # read the routed wires' parasitics
 # Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
-# minimum at the fast, as sign-off times them.
+# minimum at the fast, as sign-off times them. The placement estimate comes first so that the repair
+# can estimate the nets it makes or changes; the extraction then overrides it on every routed net.
+# Without it the repair sized new wire buffers with no wire load, and a clkbuf_1 drove 248 fF at
+# 4.5 ns of slew in sign-off (run 013).
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
     read_spef -corner $corner $results_dir/$eco_from.$corner.spef
 }
