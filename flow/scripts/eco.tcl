@@ -20,22 +20,6 @@ set block [ord::get_db_block]
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 
-# read the routed wires' parasitics
-# Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
-# minimum at the fast, as sign-off times them. The placement estimate comes first so that the repair
-# can estimate the nets it makes or changes; the extraction then overrides it on every routed net.
-# Without it the repair sized new wire buffers with no wire load, and a clkbuf_1 drove 248 fF at
-# 4.5 ns of slew in sign-off (run 013).
-estimate_parasitics -placement
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $results_dir/$eco_from.$corner.spef
-}
-puts "routed, before the change"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
 # remember the cells and hold them in place
 # Only cells that the repair adds or resizes may move; every other cell keeps its place.
 set masters [dict create]
@@ -94,16 +78,35 @@ foreach inst [$block getInsts] {
     puts [format "%s moved from %s to %s, %.0f um away" [$inst getName] [$net getName] [$leaf_net getName] [expr {$nearest_distance / 1000.0}]]
 }
 
-# buffer the ports, then repair slew, capacitance, setup and hold
+# buffer the ports
 # A buffer at each switching port keeps the outside load off internal nets; the first pass places
-# them, since a second buffer_ports puts another buffer behind each (146 in run 009). The antenna
-# diodes of the route stage add load that the placement repair never saw, so slew and capacitance
-# are repaired on the extracted wires, clock nets included. The margins leave room for the diodes
-# that this pass's antenna rounds add after the repair (run 011: 258 pins over the limit at ss).
-# Hold is repaired at all three corners at once.
+# them, since a second buffer_ports puts another buffer behind each (146 in run 009).
 if {$eco_pass == 1} {
     buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 }
+
+# read the routed wires' parasitics
+# Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
+# minimum at the fast, as sign-off times them. The placement estimate comes first so that the repair
+# can estimate the nets it makes or changes; the extraction then overrides it on every routed net.
+# Without it the repair sized new wire buffers with no wire load, and a clkbuf_1 drove 248 fF at
+# 4.5 ns of slew in sign-off (run 013). The edits above come first, since with the estimate in
+# place they stop the repair with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $results_dir/$eco_from.$corner.spef
+}
+puts "routed, before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# repair slew, capacitance, setup and hold
+# The antenna diodes of the route stage add load that the placement repair never saw, so slew and
+# capacitance are repaired on the extracted wires, clock nets included. The margins leave room for
+# the diodes that this pass's antenna rounds add after the repair (run 011: 258 pins over the limit
+# at ss). Hold is repaired at all three corners at once.
 repair_clock_nets
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_pin_swap
