@@ -419,15 +419,27 @@ module pignut_tde_tb;
             "workload":    test_workload();
             "results":     test_results();
             "tables":      test_tables();
-            "pairing":     test_pairing();
+            "pairing": begin
+                test_pairing();
+                test_long_windows(1'b0);
+            end
             "prefix":      test_prefix();
-            "adc_reset":   test_adc_reset();
-            "reset_phase": test_reset_phase();
+            "adc_reset": begin
+                test_adc_reset();
+                test_abort_restart(1'b0);
+            end
+            "reset_phase": begin
+                test_reset_phase();
+                test_reset_in_flight(1'b0);
+            end
             "reset_random": test_reset_random();
             "cfg_early":   test_cfg_window();
             "cfg_late":    test_cfg_window();
             "fit":         test_fit();
             "enable":      test_enable();
+            "long_windows": test_long_windows(1'b1);
+            "abort_restart": test_abort_restart(1'b1);
+            "reset_in_flight": test_reset_in_flight(1'b1);
             default: begin
                 miss($sformatf("unknown test %s", test_name));
             end

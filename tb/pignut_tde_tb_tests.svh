@@ -1796,3 +1796,234 @@
             drain("after a reset round");
         end
     endtask
+
+    // tables, cases and acceptance for a run of its own
+    task automatic start_alone(input int prefix, input int timeout);
+        read_tables();
+        read_cases("workload", BASE_WORKLOAD);
+        watchdog_ns = 3.0e6;
+        start_block(1'b1);
+        set_prefix(prefix);
+        set_timeout(timeout);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+    endtask
+
+    // windows of exactly 512 words and longer, one low word apart
+    task automatic test_long_windows(input bit alone);
+        int lengths [3];
+        int numbers [3];
+        int tags [3];
+        int record;
+        if (alone) begin
+            start_alone(1280, 8000);
+        end else begin
+            read_cases("workload", BASE_WORKLOAD);
+        end
+        wait_windows_idle();
+        drain("before long windows");
+        set_prefix(1280);
+        set_timeout(8000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        lengths = '{513, 2100, 512};
+        $display("WINDOWS three frames in windows of 513, 2100 and 512 words, one low word apart");
+
+        // each descriptor goes in while the window ahead of its own is still high
+        for (int k = 0; k < 3; k++) begin
+            record = record_base(BASE_WORKLOAD, 3 * k + 1);
+            tags[k] = new_tag();
+            offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], tags[k], 1'b0,
+                  numbers[k]);
+            wait_accepted(numbers[k]);
+            if (k == 0) begin
+                wait_cycles(random_range(40, 80));
+            end
+            launch_window(record + 8, lengths[k], tags[k], 1);
+            wait_window_launched(tags[k]);
+        end
+        wait_windows_idle();
+        wait_cycles(64);
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "words after the 512th start no window");
+        drain("long windows");
+    endtask
+
+    // table reads and writes as soon as the tables open after an abort
+    task automatic tables_after_abort();
+        logic [31:0] data;
+        logic [1:0]  response;
+        int          code_word;
+        int          twiddle_word;
+        code_word = random_range(0, 255);
+        twiddle_word = random_range(0, 511);
+        wait_tables_open("after an abort with acceptance off");
+        reg_write(REG_CTRL, 32'h100);
+        table_read(TWIDDLE_TABLE + 12'(4 * twiddle_word), EXPECT_OKAY, data, response);
+        if (data !== twiddle_image[twiddle_word]) begin
+            miss($sformatf("twiddle copy 1 word %0d after an abort reads %h, expected %h", twiddle_word, data,
+                           twiddle_image[twiddle_word]));
+        end
+        reg_write(REG_CTRL, 32'h000);
+        table_read(TWIDDLE_TABLE + 12'(4 * twiddle_word), EXPECT_OKAY, data, response);
+        if (data !== twiddle_image[twiddle_word]) begin
+            miss($sformatf("twiddle copy 0 word %0d after an abort reads %h, expected %h", twiddle_word, data,
+                           twiddle_image[twiddle_word]));
+        end
+        table_write(CODE_TABLE + 12'(4 * code_word), ~code_image[code_word], EXPECT_OKAY, response);
+        table_read(CODE_TABLE + 12'(4 * code_word), EXPECT_OKAY, data, response);
+        if (data !== ~code_image[code_word]) begin
+            miss($sformatf("code word %0d written after an abort reads %h, expected %h", code_word, data,
+                           ~code_image[code_word]));
+        end
+        table_write(CODE_TABLE + 12'(4 * code_word), code_image[code_word], EXPECT_OKAY, response);
+        table_write(TWIDDLE_TABLE + 12'(4 * twiddle_word), twiddle_image[twiddle_word], EXPECT_OKAY, response);
+        table_read(CODE_TABLE + 12'(4 * code_word), EXPECT_OKAY, data, response);
+        if (data !== code_image[code_word]) begin
+            miss($sformatf("code word %0d restored after an abort reads %h", code_word, data));
+        end
+    endtask
+
+    // a frame aborted by rst_adc_n in each stage, and the next descriptor offered as the reset ends
+    task automatic test_abort_restart(input bit alone);
+        int     first;
+        int     second;
+        int     tag;
+        int     second_tag;
+        int     record;
+        longint offset;
+        int     lead;
+        string  stage;
+        if (alone) begin
+            start_alone(1280, 30000);
+        end else begin
+            read_cases("workload", BASE_WORKLOAD);
+        end
+        wait_windows_idle();
+        drain("before aborts with a restart");
+        set_prefix(1280);
+        set_timeout(30000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+
+        // Each offset counts from the last word at the pin. The specification's budget at 16 lags puts the
+        // correlation in the first 8,576 cycles and the transform in the next 8,448.
+        for (int s = 0; s < 3; s++) begin
+            stage = s == 0 ? "early correlation" : s == 1 ? "late correlation" : "early transform";
+            offset = s == 0 ? 700 : s == 1 ? 7800 : 9000;
+
+            // The window follows the acceptance by the framer's minimum of 32 cycles and a little more.
+            lead = 34 + 7 * s;
+
+            // the frame to abort, with acceptance off in the transform so that the tables open at once
+            burst_record(record_base(BASE_WORKLOAD, (s + 3) % 8), new_id(), first, tag);
+            wait_window_finished(tag);
+            if (s == 2) begin
+                set_enable(1'b0);
+            end
+            wait_until_cycle(window_end_cycle[tag] + offset);
+            set_expectation(first, KIND_ABORTED, -1);
+            $display("RESTART rst_adc_n in the %s at cycle %0d, %0d cycles after the last word", stage, core_cycle, offset);
+            pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
+
+            // the next frame's descriptor in the first cycle after the release, its window as early as allowed
+            if (s == 2) begin
+                tables_after_abort();
+                set_enable(1'b1);
+            end
+            record = record_base(BASE_WORKLOAD, (3 * s + 1) % 8);
+            second_tag = new_tag();
+            offer(KIND_CASE, record, new_id(), case_words[record][9:0], case_words[record][13:12], second_tag, 1'b0,
+                  second);
+            wait_accepted(second);
+            wait_cycles(lead);
+            launch_window(record + 8, 512, second_tag, 1);
+            wait_window_launched(second_tag);
+            drain(stage);
+        end
+    endtask
+
+    // rst_core_n in each clk_cfg cycle of a table read, then the same and a neighbouring word
+    task automatic test_reset_in_flight(input bit alone);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] neighbour_expected;
+        logic [11:0] address;
+        logic [11:0] neighbour;
+        logic [1:0]  response;
+        int          word;
+        int          number;
+        int          tag;
+        bit          copy;
+        if (alone) begin
+            start_alone(1280, 4000);
+        end else begin
+            read_cases("workload", BASE_WORKLOAD);
+        end
+        wait_windows_idle();
+        drain("before resets in flight");
+        set_enable(1'b0);
+        wait_tables_open("before resets in flight");
+        $display("INFLIGHT rst_core_n in each cycle of twiddle and code reads");
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int cycle = 0; cycle < 7; cycle++) begin
+                copy = kind == 1;
+                reg_write(REG_CTRL, {23'h0, copy, 8'h00});
+                if (kind < 2) begin
+                    word = random_range(0, 510);
+                    address = TWIDDLE_TABLE + 12'(4 * word);
+                    neighbour = address + 12'd4;
+                    expected = twiddle_image[word];
+                    neighbour_expected = twiddle_image[word + 1];
+                end else begin
+                    word = random_range(0, 254);
+                    address = CODE_TABLE + 12'(4 * word);
+                    neighbour = address + 12'd4;
+                    expected = code_image[word];
+                    neighbour_expected = code_image[word + 1];
+                end
+                fork
+                    begin
+                        table_read(address, EXPECT_EITHER, data, response);
+                        if (response === RESP_OKAY && data !== expected) begin
+                            miss($sformatf("read of %h that met rst_core_n in cycle %0d returned %h with OKAY, expected %h",
+                                           address, cycle, data, expected));
+                        end
+                    end
+                    begin
+                        @(posedge clk_cfg);
+                        repeat (cycle) @(posedge clk_cfg);
+                        #(random_range(500, 6000) / 1000.0);
+                        pulse_resets(1'b1, 1'b0, 1'b0, 200.0);
+                    end
+                join
+                wait_cycles(2 * CORE_GRACE + 4);
+                wait_tables_open("after a reset in flight");
+
+                // the first reads after the reset return their own words
+                table_read(neighbour, EXPECT_OKAY, data, response);
+                if (data !== neighbour_expected) begin
+                    miss($sformatf("first read after a reset in flight: %h reads %h, expected %h", neighbour, data,
+                                   neighbour_expected));
+                end
+                table_read(address, EXPECT_OKAY, data, response);
+                if (data !== expected) begin
+                    miss($sformatf("second read after a reset in flight: %h reads %h, expected %h", address, data, expected));
+                end
+            end
+        end
+        reg_write(REG_CTRL, 32'h0);
+
+        // rst_core_n during a transform, then a frame on the same tables
+        $display("INFLIGHT rst_core_n during a transform, then a new frame");
+        set_prefix(1280);
+        set_timeout(4000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        burst_record(record_base(BASE_WORKLOAD, 6), new_id(), number, tag);
+        wait_window_finished(tag);
+        wait_cycles(9500);
+        pulse_resets(1'b1, 1'b0, 1'b0, 200.0);
+        wait_cycles(2 * CORE_GRACE + 4);
+        burst_record(record_base(BASE_WORKLOAD, 4), new_id(), number, tag);
+        drain("after a reset in a transform");
+    endtask
