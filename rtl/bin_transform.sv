@@ -103,6 +103,7 @@ module bin_transform (
     logic [3:0][39:0] product_sum;
     logic [3:0][39:0] product_carry;
     logic [3:0][39:0] accumulator;
+    logic [39:0] write_word;
     logic        write_active;
     logic [1:0]  write_count;
     logic [3:0]  write_pass;
@@ -453,6 +454,8 @@ module bin_transform (
 
     // Write Re A, Im A, Re B and Im B, each >>> 8, once the pass's last pair is in.
     // The next pass's first pair reaches the accumulators after the fourth word.
+    assign write_word = accumulator[write_count];
+
     always_ff @(posedge gated_clk) begin
         if (reset | abort | start) begin
             write_active <= 1'b0;
@@ -476,7 +479,7 @@ module bin_transform (
             end
             bin_write   <= write_active;
             bin_address <= write_active ? {2'b00, write_pass, write_count} : 8'd0;
-            bin_data    <= write_active ? accumulator[write_count][39:8] : 32'd0;
+            bin_data    <= write_active ? write_word[39:8] : 32'd0;
             last_write  <= write_active & (write_count == 2'd3) & (write_pass == 4'd15);
             done        <= last_write;
         end
