@@ -23,6 +23,10 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 008  first whole sign-off      sign-off        -1.840    --        -0.114     0         0    539,242 um2 of cells
 010  after change pass 1       sign-off        -0.386    --        -0.028     0         --   559 cells changed
 011  after change pass 2       sign-off        -0.401    --        met        0         0    see runs/signoff.csv
+012  packed register arrays    floorplan       --        --        --         --        --   61,442 cells, rtl check's registers pass
+013  per-corner RC in change   change trials   -5.831    --        -0.011     --        --   trial 1 on run 011's routed block
+014  clean make signoff        sign-off        -0.401    --        met        0         0    run 011's figures, record 16 of 16
+016  mutant tests              bench           --        --        --         --        --   no survivor caught, 28/30 and 14/20
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -37,4 +41,8 @@ Records:
 * 008_first_signoff.rst: the first whole sign-off run and the causes of its misses.
 * 009_routed_change.rst: the change stage on the routed database, its failed tries and both passes.
 * 010_signoff_after_change.rst: sign-off after the first pass, and the constraint fixes.
-* 011_signoff.rst: the whole sign-off run behind the README's figures, with the own targets.
+* 011_signoff.rst: the whole sign-off run of the first routed block, with the own targets.
+* 012_register_names.rst: packed arrays, so that synthesis keeps register names; the new outline.
+* 013_change_parasitics.rst: the change stage with each corner's extraction, and its trials.
+* 014_clean_rebuild.rst: ``make signoff`` from a clean checkout gives run 011's block again.
+* 016_mutant_survivors.rst: three bench checks for the surviving mutants, and why each survives.
