@@ -116,11 +116,13 @@ proc split_clock_nets {limit} {
 }
 
 # remember the cells and hold them in place
-# Only cells that the repair adds or resizes may move; every other cell keeps its place.
+# Only cells that the repair adds or resizes may move, and the tie cells. The legalizer keeps the
+# tie cells' padding only for cells that it may move, so a locked tie cell could be abutted by a new
+# cell (DPL-0033 in run 017).
 set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -228,7 +230,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Resized cells keep the lock of their old size, so they are freed to be legalized with the new ones.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -242,12 +244,12 @@ foreach inst [$block getInsts] {
 }
 
 # route the changed nets again
-# Each net on a new or resized cell loses its wires, so that the router lays them afresh.
+# Each net on a new, resized or moved cell loses its wires, so that the router lays them afresh.
 set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
     incr changed_cells
