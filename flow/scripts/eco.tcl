@@ -20,101 +20,6 @@ set block [ord::get_db_block]
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 
-# split overloaded clock nets
-# With the slow corner's extraction, tree nets that reach far loads end past the slew limit (about
-# 1.0 ns at clock leaf inputs, run 013), and their drivers are already the largest clock buffer. A
-# net with one load gets a repeater of the driver's cell halfway along. A net with more loads gets a
-# second driver of the same cell on the same input, halfway to its far half of the loads, which it takes.
-proc split_clock_nets {limit} {
-    set block [ord::get_db_block]
-    set split {}
-    foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*"] {
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {[llength $output] != 1} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $output]
-        if {$net eq ""} {
-            continue
-        }
-        set worst 0.0
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            set slew [get_property $pin slew_max]
-            if {$slew > $worst} {
-                set worst $slew
-            }
-        }
-        if {$worst > $limit} {
-            lappend split [list [sta::sta_to_db_inst $cell] [sta::sta_to_db_net $net] $worst]
-        }
-    }
-    set changed {}
-    foreach entry $split {
-        lassign $entry driver net worst
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $iterm $x $y]
-            }
-        }
-        lassign [$driver getLocation] driver_x driver_y
-        set master [$driver getMaster]
-        set driver_x [expr {$driver_x + [$master getWidth] / 2}]
-
-        # one load: a repeater
-        if {[llength $loads] == 1} {
-            lassign [lindex $loads 0] iterm x y
-            set repeater [odb::dbInst_create $block $master [$driver getName]_repeater]
-            set repeater_net [odb::dbNet_create $block [$net getName]_repeater]
-            $repeater_net setSigType CLOCK
-            [$repeater findITerm A] connect $net
-            $iterm disconnect
-            $iterm connect $repeater_net
-            [$repeater findITerm X] connect $repeater_net
-            $repeater setLocation [expr {round(($driver_x + $x) / 2)}] [expr {round(($driver_y + $y) / 2)}]
-            $repeater setPlacementStatus PLACED
-            lappend changed $net
-            puts [format "clock net %s: a repeater, slew was %.3f ns" [$net getName] $worst]
-            continue
-        }
-
-        # more loads: the far half along the longer side goes to a second driver
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
-        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set axis [expr {$span_x >= $span_y ? 1 : 2}]
-        set driver_coordinate [expr {$axis == 1 ? $driver_x : $driver_y}]
-        set sorted [lsort -real -index $axis $loads]
-        set half [expr {[llength $sorted] / 2}]
-        set low [lrange $sorted 0 [expr {$half - 1}]]
-        set high [lrange $sorted $half end]
-        set low_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap load $low {lindex $load $axis}]] / [llength $low]}]
-        set high_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap load $high {lindex $load $axis}]] / [llength $high]}]
-        set far [expr {abs($high_mean - $driver_coordinate) > abs($low_mean - $driver_coordinate) ? $high : $low}]
-        set second [odb::dbInst_create $block $master [$driver getName]_split]
-        set second_net [odb::dbNet_create $block [$net getName]_split]
-        $second_net setSigType CLOCK
-        [$second findITerm A] connect [[$driver findITerm A] getNet]
-        [$second findITerm X] connect $second_net
-        set far_x 0.0
-        set far_y 0.0
-        foreach load $far {
-            lassign $load iterm x y
-            $iterm disconnect
-            $iterm connect $second_net
-            set far_x [expr {$far_x + $x / [llength $far]}]
-            set far_y [expr {$far_y + $y / [llength $far]}]
-        }
-        $second setLocation [expr {round(($driver_x + $far_x) / 2)}] [expr {round(($driver_y + $far_y) / 2)}]
-        $second setPlacementStatus PLACED
-        lappend changed $net
-        puts [format "clock net %s: %d of %d loads to a second driver, slew was %.3f ns" [$net getName] [llength $far] [llength $loads] $worst]
-    }
-    return $changed
-}
-
 # remember the cells and hold them in place
 # Only cells that the repair adds or resizes may move, and the tie cells. The legalizer keeps the
 # tie cells' padding only for cells that it may move, so a locked tie cell could be abutted by a new
@@ -192,13 +97,6 @@ if {$eco_pass == 1} {
     set row_y [expr {[[$block getCoreArea] yMin] / 1000.0}]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$scan_clk_port getNet] getName] \
         -location [list $pin_x $row_y] -buffer_name scan_clk_pin_buffer -net_name scan_clk_pin_out
-}
-
-# split the clock nets that the slow corner's extraction finds too slow
-# Only the slow corner's extraction is read for this; the estimate below comes after every edit.
-read_spef -corner slow $results_dir/$eco_from.slow.spef
-foreach net [split_clock_nets 0.6] {
-    dict set moved_clock_nets [$net getName] $net
 }
 
 # read the routed wires' parasitics
