@@ -19,8 +19,10 @@ SDC_FLOW    := constraints/pignut_tde_flow.sdc
 
 ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
             WORK_HOME=$(abspath $(FLOW_DIR)) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES)
+# The stages run with no stack limit, since the timer's incremental levelization recurses once a
+# level and overflowed the 8 MB default on the routed block (signal 11 in run 019).
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && /usr/bin/time -f 'STAGE $@ %e s, %M kB' env \
+STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && ulimit -s unlimited && /usr/bin/time -f 'STAGE $@ %e s, %M kB' env \
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW) HOLD_MARGIN=$(HOLD_MARGIN)
 
