@@ -26,7 +26,11 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 012  packed register arrays    floorplan       --        --        --         --        --   61,442 cells, rtl check's registers pass
 013  per-corner RC in change   change trials   -5.831    --        -0.011     --        --   trial 1 on run 011's routed block
 014  clean make signoff        sign-off        -0.401    --        met        0         0    run 011's figures, record 16 of 16
+015  packed arrays, change     change stage    --        --        --         --        --   cut off by the machine's end
 016  mutant tests              bench           --        --        --         --        --   no survivor caught, 28/30 and 14/20
+017  clean build, frozen RTL   detailed route  -0.07     -0.11     0.20       0         --   61,497 cells, flow's figures at GRT
+018  clock tree settings       clock tree      --        --        --         --        --   best clk_core insertion 4.755 ns
+019  change stage, frozen RTL  change stage    --        --        --         --        --   signal 11 twice; stack limit lifted
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -45,4 +49,8 @@ Records:
 * 012_register_names.rst: packed arrays, so that synthesis keeps register names; the new outline.
 * 013_change_parasitics.rst: the change stage with each corner's extraction, and its trials.
 * 014_clean_rebuild.rst: ``make signoff`` from a clean checkout gives run 011's block again.
+* 015_change_new_netlist.rst: the first change stage on the packed-array netlist, cut off.
 * 016_mutant_survivors.rst: three bench checks for the surviving mutants, and why each survives.
+* 017_clean_route.rst: a clean build of the frozen RTL to the routed block, and the change stage's padding stop.
+* 018_clock_tree_settings.rst: where the clock insertion delay goes, and the tree settings tried.
+* 019_change_frozen.rst: the change stage and sign-off on the frozen netlist's routed block.

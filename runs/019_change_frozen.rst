@@ -1,0 +1,68 @@
+Change stage and sign-off on the packed-array netlist
+=====================================================
+
+Run 017's clone of ``84c9963`` was copied, with its build folder through
+the routed database and the three extractions (``5_2_route.odb`` and
+``5_2_route.{slow,typical,fast}.spef``), into a new folder and moved to the
+commit under test. The checkout's files were dated before the copied build
+and the change stage's script after it, so that ``make signoff`` redid only
+the change stage and what follows it. The stages before it are the same
+files in both commits. Pinned to eight cores at 8 threads.
+
+First try: split clock nets (``e039fe2``)
+------------------------------------------
+
+The change stage read the slow corner's extraction before its edits and
+gave six nets driven by a clock buffer a second driver for their far loads::
+
+    clock net clknet_4_6__leaf_core_clk_regs: 8 of 15 loads to a second driver, slew was 0.738 ns
+    clock net clknet_3_2__leaf_u_dft\/gated_clk: 6 of 13 loads to a second driver, slew was 1.975 ns
+    clock net clknet_1_1_0_cfg_clk: 4 of 8 loads to a second driver, slew was 0.651 ns
+
+(and three more, one of them a data net that the route stage's repair had
+buffered with a ``clkbuf`` cell). Before the repair the stage read setup
++0.28 ns and hold -0.77 ns. ``repair_design`` then ran for 27 minutes and
+stopped::
+
+        0 |     +0.0% |       0 |       0 |             0 |     74080
+    Command terminated by signal 11
+
+The second drivers were made with database calls (``odb::dbInst_create``)
+after the extraction had been read, which the resizer had not seen made;
+that is the likely cause, but it was not isolated. Commit ``43c6fa4`` takes
+the split out. The clock leaf inputs that it was meant to mend stay open.
+
+Second try: without the split (``43c6fa4``)
+-------------------------------------------
+
+The same stop, in the same place, after 27 minutes::
+
+        0 |     +0.0% |       0 |       0 |             0 |     74074
+    Command terminated by signal 11
+
+A stack trace of a third try, taken with ``gdb -p`` while it ran, showed
+the cause: ``sta::Levelize::visit`` calling itself through hundreds of
+frames, the timer's incremental levelization after a netlist change, which
+recurses once a level. The process had the default 8 MB stack. Commit
+``8895371`` runs every flow stage under ``ulimit -s unlimited``.
+
+Third try: 30% slew margin (``e4c1571``)
+-----------------------------------------
+
+Two tries with the stack limit lifted, one with the scan_clk pin buffer and
+one without, both stayed in that levelization for over 20 minutes inside
+the first ``repair_design`` and were stopped. Both had the 50% slew margin
+of ``e199fe8``. A third, with the margin back at 30% and everything else
+as in ``8895371`` (movable tie cells, the scan_clk pin buffer), passed the
+repair in a few minutes::
+
+        0 |     +0.0% |       0 |       0 |             0 |     74074
+    final |     +0.3% |    1476 |     253 |           331 |         0
+    changed cells: 2007, nets routed again: 5924
+
+Setup was met before the repair (+0.28 ns at ss with the slow extraction),
+and the hold repair added 86 buffers (its table went from -0.561 ns to
++0.100 ns). The placement
+check passed with the tie cells movable. The clone's ``eco.tcl`` was then
+replaced by ``e4c1571``'s, which differs from the file that the first pass
+ran only in a comment.

@@ -24,32 +24,38 @@ grid over the whole core.
 whole `signoff run` in both modes at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (run 011): 26 checks pass, and slack (setup), electrical and rtl fail
 with every miss listed in signoff/pending. The project's own target scripts
-miss the clock insertion and skew targets, also listed there.
+miss the clock insertion and skew targets, also listed there. `make signoff`
+from a clean checkout of `f803d12` gave the same block and every sign-off
+figure of run 011 to the digit (run 014).
 
-**RTL freeze.** The RTL is frozen at commit `6d4e44f` (the phase fit's
-multiplier split, run 007). On that RTL, synthesis gives 60,348 cells
-(sign-off's `synth_cells`) with 396,037 um2 of cell area, and 45%
-utilization at the floorplan gives a core of 2,843.26 x 1,942.08 um at
-(10.12, 19.04) in a die of 2,863.50 x 1,972.00 um. A later RTL change needs
-a reason from a report, a review or a failing test, recorded in its run.
+**RTL freeze.** The RTL was frozen at commit `6d4e44f` (the phase fit's
+multiplier split, run 007). Two changes followed, each with its reason in
+its run: packed register arrays, so that synthesis keeps the register
+names that the rtl check compares (`8589c98`, run 012), and the transform's
+output word read through a wire, which Icarus needs for the four-state
+simulation that CI runs (`f530483`). The frozen RTL is that of `f530483`.
+On it, synthesis gives 61,497 cells (sign-off's `synth_cells`) with
+395,888 um2 of cell area, and 45% utilization at the floorplan gives a core
+of 2,842.80 x 1,942.08 um at (10.12, 19.04) in a die of 2,863.04 x
+1,972.00 um (run 017). A later RTL change needs a reason from a report, a
+review or a failing test, recorded in its run.
 
-Figures come from commit `951b4ae` (its RTL, flow stages and constraints;
-later commits change only documents and records): the sign-off figures from run
-011 (`signoff run signoff/pignut_tde.toml -j 14 --record`, runs/signoff.csv),
-the own targets from `make own-targets` on the same database.
+**The frozen netlist's block.** A clean build of the frozen RTL reached a
+routed block with 0 detailed routing violations and 0 antenna nets (run
+017). Its change stage first stopped on a placement padding check
+(DPL-0033, run 017), then twice with signal 11 in the timer's incremental
+levelization, which overflowed the default stack, and twice more ran for
+over 20 minutes in one repair (run 019). The cause was the 50% slew margin
+of that commit; with 30% the first pass repaired the block in a few
+minutes (run 019). No run of the frozen netlist has reached sign-off yet,
+so the figures below are still run 011's, on the netlist before the two
+RTL changes.
 
-The database behind run 011 was built step by step with `make` in one build
-folder while the stages were being written. The stages up to detailed
-routing ran with the files as they stood between commits `6d4e44f` and
-`4724ae0`, in which the flow SDC itself excepted the lockup hand-over and
-the func SDC had no scan-port lines; the stage scripts were those of
-`4724ae0`. The two change passes, the final stage and sign-off ran with the
-files of `951b4ae`. `make signoff` from a clean checkout of `bf3ed53`, which redoes every stage
-with the present files, gave the same flow figures as that build through
-global routing (after the tree: setup +0.14 ns, hold +0.08 ns; after global
-route: setup -0.12 ns, TNS -0.45 ns, hold +0.11 ns), and was still in
-detailed routing when the session ended. It is not yet shown to reproduce
-the sign-off figures.
+Figures come from commit `951b4ae` (its RTL, flow stages and constraints):
+the sign-off figures from run 011 (`signoff run signoff/pignut_tde.toml -j
+14 --record`, runs/signoff.csv), the own targets from `make own-targets` on
+the same database. Run 014 repeated them from a clean checkout of
+`f803d12`, which has the same files.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,23 +76,31 @@ the sign-off figures.
 | utilization at the floorplan / placed | 45% | 45.00% / 48.59% | 011, `scripts/utilization.tcl` |
 | scan shift through all eight chains | pass | 8 of 8 (681 or 682 flops each) | 011, `scripts/scan_shift.sh` |
 | four-state reset simulation | no unknown control output | 0 unknown | `scripts/four_state.sh` |
-| synthesized cells | about 38,000 (ceiling 76,000) | 60,348 | 011 |
+| synthesized cells | about 38,000 (ceiling 76,000) | 60,348; 61,497 on the frozen RTL | 011; 017 |
 | core outline | 1.5:1 | 1.46:1 | 007 |
 
 Open items, each in signoff/pending with its figure unless it is a
 deviation from the plan:
 
+* The frozen netlist's change stage has not finished (runs 017 and 019),
+  so that netlist's block has not been through sign-off.
 * Setup misses by 0.40 ns on two transform accumulator bits at ss, behind
   the first-product flag's long wires; the flow's own extraction read it as
-  met.
+  met. The change stage now reads each corner's own extraction (run 013).
 * Antenna diodes from global route load some nets past the slew and
-  capacitance limits at ss under sign-off's maximum RC.
-* The rtl check compares 312 accumulator registers against the wrong RTL
-  bits because synthesis names them by memory word; the next synthesis
-  should keep register names.
+  capacitance limits at ss under sign-off's maximum RC. With each corner's
+  extraction the change stage left 36 pins over in a trial on run 011's
+  block: the scan_clk pin, which now gets a buffer, and clock leaf inputs
+  behind overloaded branch nets (run 013). A split of those nets made the
+  repair stop (run 019) and was taken out.
+* The rtl check compared 312 accumulator registers against the wrong RTL
+  bits because synthesis named them by memory word. Packed arrays keep the
+  names (run 012); the check has not run on a routed block of that netlist.
 * Clock insertion misses on all three clocks, and skew on clk_core and
   clk_adc (the latter by design of the delayed falling-edge branch, which
-  the scan chain heads need).
+  the scan chain heads need). The tree builder's settings gain at most
+  0.33 ns of the 1.3 ns miss (run 018); meeting it needs another tree
+  structure.
 * The change stage's second pass put a second buffer behind each of the 146
   output port buffers (run 009).
 * The cell count is 59% over the planned 38,000, the core 1.46:1 instead of
