@@ -35,6 +35,13 @@ its repair as::
     worst slack max 0.28
     worst slack min -0.42
 
+The rtl check of sign-off on the placed database (``signoff run
+signoff/pignut_tde.toml --only rtl -D stage=3_3_place`` with its own
+``--out``) passed, which run 011's netlist had failed on 312 registers::
+
+    PASS  rtl          7 of 7 items passed, 832 s
+    note: not a full proof: 1 of 17036 compare points rest on 20000 random cycles (u_ring.window_coarse[0])
+
 The failure
 -----------
 

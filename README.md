@@ -95,7 +95,10 @@ deviation from the plan:
   repair stop (run 019) and was taken out.
 * The rtl check compared 312 accumulator registers against the wrong RTL
   bits because synthesis named them by memory word. Packed arrays keep the
-  names (run 012); the check has not run on a routed block of that netlist.
+  names (run 012), and the check passes on the frozen netlist's placed
+  database (run 017), with one of 17,036 compare points
+  (`u_ring.window_coarse[0]`) resting on 20,000 random cycles instead of a
+  proof.
 * Clock insertion misses on all three clocks, and skew on clk_core and
   clk_adc (the latter by design of the delayed falling-edge branch, which
   the scan chain heads need). The tree builder's settings gain at most
