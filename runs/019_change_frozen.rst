@@ -66,3 +66,23 @@ and the hold repair added 86 buffers (its table went from -0.561 ns to
 check passed with the tie cells movable. The clone's ``eco.tcl`` was then
 replaced by ``e4c1571``'s, which differs from the file that the first pass
 ran only in a comment.
+
+The third try's first pass then routed its 5,924 changed nets in 4,253 s
+(0 violations) and mended antennas in two rounds (91 nets, then 9, then 1
+left), but stopped on its last lines without writing its database::
+
+    Error: eco.tcl, 194 invalid command name "_routed]}"
+
+The stage script had been replaced while the pass ran, with ``e4c1571``'s
+copy, whose reflowed comment moved the later lines, and OpenROAD reads a
+script as it goes. The replacement was the cause, not the script: no
+running stage's script is to be edited again.
+
+Fourth try
+----------
+
+The clone was moved to ``a30cb17`` (the same flow files as ``e4c1571``)
+and ``make signoff`` started again from the change stage, this time at 14
+threads (``NUM_CORES=14``) on 14 cores, since at 8 threads the change stage
+and sign-off could not finish before the session's end. Its figures are
+therefore not comparable run for run with the 8-thread stages before it.
