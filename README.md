@@ -105,7 +105,8 @@ deviation from the plan:
   0.33 ns of the 1.3 ns miss (run 018); meeting it needs another tree
   structure.
 * The change stage's second pass put a second buffer behind each of the 146
-  output port buffers (run 009).
+  output port buffers of run 011's block (run 009). The stage now buffers
+  the ports in its first pass only (run 013).
 * The cell count is 59% over the planned 38,000, the core 1.46:1 instead of
   1.5:1, and the correlator sits north-east of the twiddle pair instead of
   west of it (runs 001 and 002).
