@@ -86,3 +86,12 @@ and ``make signoff`` started again from the change stage, this time at 14
 threads (``NUM_CORES=14``) on 14 cores, since at 8 threads the change stage
 and sign-off could not finish before the session's end. Its figures are
 therefore not comparable run for run with the 8-thread stages before it.
+
+The fourth try's first pass wrote its database in 2,621 s. The second pass
+read, with each corner's extraction of the first pass's routes::
+
+    worst slack max 0.29
+    worst slack min 0.02
+    tns max 0.00
+    changed cells: 315, nets routed again: 911
+    antenna round 1: 14 nets
