@@ -95,3 +95,20 @@ read, with each corner's extraction of the first pass's routes::
     tns max 0.00
     changed cells: 315, nets routed again: 911
     antenna round 1: 14 nets
+
+Sign-off of the fourth try
+--------------------------
+
+The second pass took 1,835 s. ``signoff run signoff/pignut_tde.toml -j 14
+--record`` on the final database ended::
+
+    SIGNOFF FAIL pignut_tde (not signed off): 25 passed; failed: slack, clocks, electrical
+    figures: synth_cells=61497 cell_area_um2=5.4992e+05 power_mw=106.77 setup_slack_ns=0.30325 hold_slack_ns=0.095482
+
+Setup is met (+0.303 ns), hold is met (+0.095 ns), and rtl, equiv, gatesim,
+routing, antenna and IR pass. Still failing: slew (117 pins at ss, worst
+1.819 ns at antenna diodes), clock slew at tt (612 ps at
+``u_capture/coarse_count[35]``, 11 pins), and two signoff/pending rows
+(setup and capacitance) under which nothing fails any more, which have to
+be removed. The README's figures were not updated from this run before the
+session ended.
