@@ -10,7 +10,9 @@ RESULTS     := $(FLOW_DIR)/results/sky130hd/pignut_tde/base
 LOGS        := $(FLOW_DIR)/logs/sky130hd/pignut_tde/base
 REPORTS     := $(FLOW_DIR)/reports/sky130hd/pignut_tde/base
 MACRO_VIEWS := $(FLOW_DIR)/macros
-NUM_CORES   := 8
+# Every stage and every recorded run uses this thread count, since the placer's and router's results
+# change with it. A run at another count (NUM_CORES=N on the command line) says so in its record.
+NUM_CORES   := 12
 
 SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -180,7 +182,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds $(REPORTS)/pignut_tde_routed.png
 	status=0; \
-	signoff run signoff/pignut_tde.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pignut_tde.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-targets || status=1; \
 	exit $$status
 
@@ -204,12 +206,35 @@ ci-flow: $(RESULTS)/3_2_detail_place.odb
 	$(MAKE) --no-print-directory check-design check-floorplan CHECK_ODB=$<
 
 # continuous integration
-# The README names this target as the test command. It checks the bench with its mutants and its
-# coverage, the model's cases and the four-state reset simulation, then the flow through placement legalization
-# with its own checks, and the early sign-off on the legalized database.
+# The README names this target as the test command. Four jobs run side by side, each at a pinned thread
+# count: the bench with its mutants and coverage (CI_CHECK_JOBS), the model's cases, the four-state reset
+# simulation, and the flow through placement legalization (CI_FLOW_CORES) with its own checks and the
+# early sign-off on the legalized database. Each job writes its verdict and time to build/ci, and
+# scripts/ci_summary.sh counts them; a job that wrote none counts as failed.
+CI_DIR        := build/ci
+CI_CHECK_JOBS := 4
+CI_FLOW_CORES := 10
+CI_JOBS       := checks model four_state layout
+CI_RUN         = start=$$(date +%s); status=pass; { $(2); } > $(CI_DIR)/$(1).log 2>&1 || status=fail; \
+                 echo "$$status $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$(1).status; \
+                 echo "== ci $(1): $$(cat $(CI_DIR)/$(1).status)"; cat $(CI_DIR)/$(1).log
+
+.PHONY: $(addprefix ci-job-,$(CI_JOBS))
+
 ci:
-	signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants,coverage
-	python3 model/pignut_model.py --check
-	bash scripts/four_state.sh
-	$(MAKE) --no-print-directory ci-flow
-	signoff run signoff/pignut_tde.toml --early $(RESULTS)/3_2_detail_place.odb
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -k -j $(words $(CI_JOBS)) -O $(addprefix ci-job-,$(CI_JOBS)) || true
+	bash scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
+
+ci-job-checks:
+	$(call CI_RUN,checks,signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants,coverage -j $(CI_CHECK_JOBS))
+
+ci-job-model:
+	$(call CI_RUN,model,python3 model/pignut_model.py --check)
+
+ci-job-four_state:
+	$(call CI_RUN,four_state,BUILD_DIR=$(CI_DIR)/four_state bash scripts/four_state.sh)
+
+ci-job-layout:
+	$(call CI_RUN,layout,$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_FLOW_CORES) && \
+	    signoff run signoff/pignut_tde.toml -j $(CI_FLOW_CORES) --early $(RESULTS)/3_2_detail_place.odb)

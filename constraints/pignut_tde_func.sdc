@@ -62,8 +62,11 @@ set_timing_derate -late 1.05 -net_delay
 # delays over the central slew and load points (79 arcs), checks over the setup tables of dfxtp_1 and dfrtp_1.
 # ss_100C_1v60 gives 2.13 on delays and 2.97 on checks, ff_n40C_1v95 gives 0.66 and 0.82.
 # A ratio only ever widens the window, on the late side at the slow corner and on the early side at the
-# fast one, with 10% on top. The hold checks keep the typical value, which is negative and so only
-# grows more optimistic when scaled.
+# fast one, with 10% on top.
+# The view's hold time is -0.056 ns on every input pin. The macro's internal clock path slows at ss
+# and speeds at ff like any cell's, so a negative typical hold time is no margin there: at ss and ff
+# the early check derate is 0, which makes the hold requirement at every SRAM input pin zero plus the
+# clocks' 50 ps uncertainty. Only tt, where the view was characterized, keeps the -0.056 ns.
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -76,7 +79,8 @@ set sram_check_ratio [dict get {slow 2.97 typical 1.0 fast 0.82} $corner_role]
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early [expr {0.90 * min(1.0, $sram_delay_ratio)}] -cell_delay $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_delay_ratio)}] -cell_delay $srams
-set_timing_derate -early 1.0 -cell_check $srams
+set sram_hold_ratio [dict get {slow 0.0 typical 1.0 fast 0.0} $corner_role]
+set_timing_derate -early $sram_hold_ratio -cell_check $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_check_ratio)}] -cell_check $srams
 
 # port budgets

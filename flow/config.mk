@@ -33,5 +33,4 @@ export ABC_AREA        = 1
 # ABC reads its period in picoseconds, and the SDC is in nanoseconds.
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 
-# threads, pinned so that runs repeat
-export NUM_CORES = 8
+# threads: the project's Makefile pins the count and passes it as NUM_CORES

@@ -50,10 +50,20 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts "checking $::env(DESIGN_ODB)"
 
+# check the outline's shape
+# The specification's core is 1.5 times as wide as it is high, long east to west. The row grid and the
+# macro rows' routing rule fit that by the row count and the width, so the ratio is held within 1%.
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, %.4f:1" $core_width $core_height $aspect]
+if {abs($aspect - 1.5) > 0.015} {
+    fail [format "core is %.2f x %.2f um, %.4f:1, not 1.5:1 within 1%%" $core_width $core_height $aspect]
+}
+
 # check the macros by name
 # Orientation, row and column follow the plan: the first column scaled with the core width, 60 um gaps,
-# rows flush with the south and north core edges, the twiddle pair centered, and every top edge 0.8 to
-# 1.6 um above a 6.9 um routing cell boundary. The bin store may rise off the south edge by one such cell.
+# the south row flush with the south core edge, the north row within one 6.9 um routing cell of the north
+# edge, the twiddle pair centered, and every top edge 0.8 to 1.6 um above a routing cell boundary. The bin
+# store may rise off the south edge by one such cell.
 set plan {
     u_ring/u_slot0/u_macro      MX south 0
     u_ring/u_slot1/u_macro      MX south 1
@@ -94,7 +104,7 @@ foreach {name orientation row column} $plan {
             }
         }
         north {
-            if {abs($core_y1 - $y1) > 0.001} {
+            if {$core_y1 - $y1 < -0.001 || $core_y1 - $y1 > 6.9} {
                 fail [format "macro %s is %.2f um off the north core edge" $name [expr {$core_y1 - $y1}]]
             }
         }
@@ -159,16 +169,17 @@ if {$intruders > 5} {
 puts "halos checked: $intruders cells inside"
 
 # check the pin sides
-# The sample port faces west, the framer port east, the registers north over the east region, clk_adc
-# and its reset south in the west strip, and the other clocks, resets and scan south in the east region.
+# The sample port and scan_in face west, the framer port east, the registers and scan_out north over the
+# east region, clk_adc and its reset south in the west strip, and the other clocks, resets and scan
+# controls south in the east region.
 set west_strip_end [expr {[lindex [dict get $boxes u_ring/u_slot0/u_macro] 0] - $halo}]
 set east_region [lindex [dict get $boxes u_fit/u_bin_store/u_macro] 2]
 set sides {
-    {adc_data* adc_window}                                     west  {}
+    {adc_data* adc_window scan_in*}                            west  {}
     {desc_* res_*}                                             east  {}
-    {s_axi_* irq}                                              north east
+    {s_axi_* irq scan_out*}                                    north east
     {clk_adc rst_adc_n}                                        south west
-    {clk_core clk_cfg scan_clk rst_core_n rst_cfg_n scan_mode scan_en scan_in* scan_out*} south east
+    {clk_core clk_cfg scan_clk rst_core_n rst_cfg_n scan_mode scan_en} south east
 }
 set misplaced 0
 foreach bterm [$block getBTerms] {

@@ -100,3 +100,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 18000
+
+# outline fixed at RTL freeze: 45% of the frozen netlist's 395,888 um2 of cells and the eight SRAMs
+# gives a core of about 5,521,200 um2 at 1.5:1; the rest is the die margin and one row of rounding
+[[goal]]
+figure = "die_area_um2"
+max = 5660000

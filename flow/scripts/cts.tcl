@@ -46,6 +46,47 @@ foreach mux {u_clocks/u_core_mux/u_cell u_clocks/u_cfg_mux/u_cell u_clocks/u_adc
     [$block findInst $mux] setPlacementStatus FIRM
 }
 
+# place each clock gate at its registers
+# The placer leaves the three gates beside the clk_core pin in the east, so each gated tree crossed the
+# die again behind its gate, and the builder padded the free-running tree with delay buffers to match.
+# Each gate goes to the centroid of the registers that it clocks, takes the strongest gate cell, and is
+# held there, so that its tree is local and the main tree reaches it as one more sink.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock gate [$inst getName] clocks nothing"
+    }
+    $inst swapMaster $strong_gate
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    puts [format "clock gate %s at (%.0f, %.0f) um, the centroid of %d sinks" [$inst getName] \
+        [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] $count]
+}
+if {[llength $gates] != 3} {
+    error "expected 3 clock gates, found [llength $gates]"
+}
+detailed_placement -max_displacement {600 600}
+foreach inst $gates {
+    $inst setPlacementStatus FIRM
+}
+
 # take the SRAM clocks off the tree
 # The tree builder puts macro clock pins on a tree of their own, balanced against the registers by
 # delay buffers. Each SRAM clock pin joins the nearest leaf of its register tree after the tree instead.
@@ -168,46 +209,57 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# mean clock arrival of a clock's registers
-# Scan mode is held low for the measure, so that scan_clk does not reach the registers.
-proc mean_arrival {clock} {
+# clock arrivals of a clock's registers
+# Returns the earliest, mean and latest arrival. Scan mode is held low for the measure, so that
+# scan_clk does not reach the registers.
+proc arrivals {clock} {
     set_case_analysis 0 [get_ports scan_mode]
     set total 0.0
     set count 0
+    set earliest 1e9
+    set latest -1e9
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "is_clock"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             continue
         }
         set total [expr {$total + $arrival}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
         incr count
     }
     unset_case_analysis [get_ports scan_mode]
     if {$count == 0} {
         error "no registers found on $clock"
     }
-    return [expr {$total / $count}]
+    return [list $earliest [expr {$total / $count}] $latest]
 }
 
 # balance clk_cfg to clk_core
 # Skew is held across the two clocks together, so clk_cfg's tree is delayed at its root, behind the
-# mux, until its mean arrival reaches that of clk_core. Each step adds one clock buffer.
-set core_mean [mean_arrival clk_core]
-set cfg_mean [mean_arrival clk_cfg]
-puts [format "mean arrival before balancing: clk_core %.3f ns, clk_cfg %.3f ns" $core_mean $cfg_mean]
+# mux, toward clk_core's mean arrival. Each step adds one clock buffer. No step is taken that would
+# bring clk_cfg's latest register within 0.1 ns of clk_core's latest, which would widen the combined
+# skew and clk_cfg's insertion beyond clk_core's own. The last step's delay predicts the next one's.
+lassign [arrivals clk_core] core_earliest core_mean core_latest
+lassign [arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
+puts [format "clk_core arrivals %.3f to %.3f ns, mean %.3f; clk_cfg before balancing %.3f to %.3f ns, mean %.3f" \
+    $core_earliest $core_latest $core_mean $cfg_earliest $cfg_latest $cfg_mean]
 set cfg_mux [$block findInst u_clocks/u_cfg_mux/u_cell]
 lassign [$cfg_mux getLocation] mux_x mux_y
 set steps 0
-while {$cfg_mean < $core_mean - 0.1 && $steps < 30} {
+set step_delay 0.2
+while {$cfg_mean < $core_mean - 0.1 && $cfg_latest + $step_delay <= $core_latest - 0.1 && $steps < 30} {
     incr steps
     set cfg_root [[$cfg_mux findITerm X] getNet]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$cfg_root getName] \
         -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0 + 2.72 * ($steps % 4)}]] \
         -buffer_name cfg_balance_$steps -net_name cfg_balance_net_$steps
     estimate_parasitics -placement
-    set cfg_mean [mean_arrival clk_cfg]
+    set previous_mean $cfg_mean
+    lassign [arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
+    set step_delay [expr {$cfg_mean - $previous_mean}]
 }
-puts [format "mean arrival after %d balance buffers: clk_core %.3f ns, clk_cfg %.3f ns" $steps $core_mean $cfg_mean]
+puts [format "clk_cfg after %d balance buffers: %.3f to %.3f ns, mean %.3f" $steps $cfg_earliest $cfg_latest $cfg_mean]
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
 

@@ -36,9 +36,10 @@ set core_height [expr {$core_width / 1.5}]
 # align the outline
 # The global router's cells are 6.9 um square from the die origin, and SRAM edges that sit 0.8 to 1.6 um
 # above a cell boundary route well. The core's edges fall on the 2.72 um row grid, so its south edge is
-# the first row boundary past 10 um that puts the flush 2 kbyte macros' top edges in that band, and its
-# north edge, where the north row is flush, is the row boundary nearest the planned height that does.
-# The width then restores 45%. Macros off the core edges sit 0.8 um above a cell boundary. The west
+# the first row boundary past 10 um that puts the flush 2 kbyte macros' top edges in that band. The row
+# count is the one nearest the planned height, so that the core keeps the specification's 1.5:1, and the
+# width then restores 45%. The north row's top edges sit on the highest band under the north edge, at
+# most one routing cell below it. Macros off the core edges sit 0.8 um above a cell boundary. The west
 # edge is on the site grid.
 set gcell 6.9
 set edge_offset 0.8
@@ -57,6 +58,13 @@ proc on_rule {y} {
     return [expr {ceil(($y - $edge_offset) / $gcell - 1e-6) * $gcell + $edge_offset}]
 }
 
+# the highest top edge at or below y that lies in the middle of the router's band
+proc under_rule {y} {
+    global gcell edge_offset edge_band
+    set middle [expr {($edge_offset + $edge_band) / 2}]
+    return [expr {floor(($y - $middle) / $gcell + 1e-6) * $gcell + $middle}]
+}
+
 proc in_band {y} {
     global gcell edge_offset edge_band
     set offset [expr {fmod($y + 1e-6, $gcell)}]
@@ -69,16 +77,6 @@ while {![in_band [expr {$core_rows * $row_height + $ring_height}]]} {
 }
 set core_y0 [expr {$core_rows * $row_height}]
 set rows [expr {int(round($core_height / $row_height))}]
-for {set step 0} {$step < 10} {incr step} {
-    if {[in_band [expr {$core_y0 + ($rows + $step) * $row_height}]]} {
-        set rows [expr {$rows + $step}]
-        break
-    }
-    if {[in_band [expr {$core_y0 + ($rows - $step) * $row_height}]]} {
-        set rows [expr {$rows - $step}]
-        break
-    }
-}
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set core_width [expr {($cell_area + $macro_area) / $utilization / ($core_y1 - $core_y0)}]
 set core_x0 [expr {22 * $site_width}]
@@ -89,7 +87,7 @@ initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/make_tracks.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
+clock_layers
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts [format "core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" $core_width $core_height $core_x0 $core_y0 $die_x1 $die_y1]
@@ -98,9 +96,10 @@ puts [format "floorplan utilization %.2f%% (cells %.0f um2, macros %.0f um2)" \
 
 # place the SRAMs
 # The plan places them in a core of 2,940 x 1,960 um. The first column scales with the core width,
-# columns keep 60 um gaps, the twiddle pair is centered, and the rows are flush with the south and north
-# core edges. Each top edge sits on the router's rule; the bin store rises a few um off the south edge
-# for that, and its halo keeps cells out of the strip below it.
+# columns keep 60 um gaps, the twiddle pair is centered, the south row is flush with the south core edge
+# and the north row lies within one routing cell of the north edge. Each top edge sits on the router's
+# rule; the bin store rises a few um off the south edge for that, and the halos keep cells out of the
+# strips beside the core edges.
 proc place_sram {name x y orientation} {
     global block dbu
     set inst [$block findInst $name]
@@ -122,7 +121,7 @@ set column0 [expr {$core_x0 + round(180.0 * $core_width / 2940.0 / $site_width) 
 set column1 [expr {$column0 + $column_pitch}]
 set column2 [expr {$column1 + $column_pitch}]
 set south_row $core_y0
-set north_row [expr {$core_y1 - $ring_height}]
+set north_row [expr {[under_rule $core_y1] - $ring_height}]
 set bin_store_row [expr {[on_rule [expr {$core_y0 + $table_height}]] - $table_height}]
 set twiddle_x0 [expr {$core_x0 + round(($core_width - 2 * $ring_width - $macro_gap) / 2 / $site_width) * $site_width}]
 set twiddle_x1 [expr {$twiddle_x0 + $column_pitch}]
@@ -133,7 +132,7 @@ place_sram u_ring/u_slot1/u_macro        $column1    $south_row                 
 place_sram u_fit/u_bin_store/u_macro     $column2    $bin_store_row                      MX
 place_sram u_ring/u_slot2/u_macro        $column0    $north_row                          R0
 place_sram u_ring/u_slot3/u_macro        $column1    $north_row                          R0
-place_sram u_seq/u_code_table/u_macro    $column2    [expr {$core_y1 - $table_height}]   R0
+place_sram u_seq/u_code_table/u_macro    $column2    [expr {[under_rule $core_y1] - $table_height}]   R0
 place_sram u_dft/u_twiddle0/u_macro      $twiddle_x0 $twiddle_row                        R0
 place_sram u_dft/u_twiddle1/u_macro      $twiddle_x1 $twiddle_row                        R0
 
@@ -155,17 +154,26 @@ foreach inst [$block getInsts] {
 
 # place the pins by interface
 # The sample port faces west, the framer port east, and the registers north over the east region.
-# clk_adc and its reset enter on the south edge of the west strip, and the other clocks, resets and
-# scan pins on the south edge of the east region, since the macro rows cover the rest of that edge.
+# clk_adc and its reset enter on the south edge of the west strip. clk_core and clk_cfg enter at the
+# west end of the east region's south edge, past the bin store's halo, the point of that edge nearest their sinks that the south
+# macro row leaves free, with scan_clk, the other resets and the scan controls beside them. Each scan_in
+# sits on the west edge beside the sample pins, where the falling-edge capture registers head the
+# chains, and each scan_out on the north edge of the east region, over the register block whose
+# clk_cfg flops end the chains.
 set west_strip_end [expr {$column0 - $halo}]
 set east_region [expr {$column2 + $table_width}]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
 set_io_pin_constraint -region left:* -pin_names [get_ports {adc_data[*] adc_window}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_middle - 80}] [expr {$core_middle + 80}]] \
+    -pin_names [get_ports {scan_in[*]}]
 set_io_pin_constraint -region right:* \
     -pin_names [get_ports {desc_valid desc_ready desc_window_start[*] desc_code[*] desc_burst_id[*] res_valid res_ready res_data[*]}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_region $core_x1] -pin_names [get_ports {s_axi_* irq}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_region $core_x1] -pin_names [get_ports {s_axi_* irq scan_out[*]}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 $west_strip_end] -pin_names [get_ports {clk_adc rst_adc_n}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $east_region $core_x1] \
-    -pin_names [get_ports {clk_core clk_cfg scan_clk rst_core_n rst_cfg_n scan_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$east_region + $halo}] [expr {$east_region + $halo + 40}]] \
+    -pin_names [get_ports {clk_core clk_cfg}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$east_region + $halo + 40}] $core_x1] \
+    -pin_names [get_ports {scan_clk rst_core_n rst_cfg_n scan_mode scan_en}]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 
 # cut rows under the halos and add taps

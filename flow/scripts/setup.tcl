@@ -44,12 +44,21 @@ if {$flow_corner ne "all"} {
     }
 }
 
+# route the clock trees on met4 and met5
+# The trees run on the two upper layers, whose wires carry the long trunk and branches with less
+# resistance than met3. The estimate for clock nets is the mean of the two layers' RC, since the
+# branches alternate between the vertical met4 and the horizontal met5.
+proc clock_layers {} {
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_wire_rc -clock -resistance 8.73e-05 -capacitance 1.511e-04
+}
+
 # read a saved stage
 proc read_stage {name} {
     global results_dir platform_dir
     read_db $results_dir/$name.odb
     source $platform_dir/setRC.tcl
-    set_routing_layers -signal met1-met5 -clock met3-met5
+    clock_layers
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
     puts "read $results_dir/$name.odb"
 }
