@@ -48,11 +48,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout"
 
-# falling-edge sample registers
-[[timing.offset]]
-name = ["u_capture/capture_*"]
-reason = "The adc_* inputs are timed at the pin against the forwarded clk_adc and taken on the falling edge, in the middle of the 7.2 to 17.0 ns window in which they are stable. Their clock branch is delayed behind its inverter so that, heading the scan chains, they take scan_in after its budget."
-
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
