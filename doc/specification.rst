@@ -765,18 +765,24 @@ Pins
 ===========================  ============================================  =====
 Edge                         Ports                                         Pins
 ===========================  ============================================  =====
-west                         adc_data, adc_window                          25
+west                         adc_data, adc_window, scan_in                 33
 south, west strip            clk_adc, rst_adc_n                            2
 east                         desc_*, res_*                                 128
-north, east region           s_axi_*, irq                                  107
-south, east region           clk_core, clk_cfg, scan_clk, rst_core_n,      23
-                             rst_cfg_n, scan_mode, scan_en, scan_in,
-                             scan_out
+north, east region           s_axi_*, irq, scan_out                        115
+south, east region           clk_core, clk_cfg, at the west end            2
+south, east region           scan_clk, rst_core_n, rst_cfg_n, scan_mode,   5
+                             scan_en
 ===========================  ============================================  =====
 
-The clock, reset and scan pins sit on the south edge of the east region and
-of the west strip, since the macro rows cover the rest of that edge. The 107
-AXI pins take 794 um of the north edge, a pitch of 7.4 um.
+The clock, reset and scan control pins sit on the south edge of the east
+region and of the west strip, since the macro rows cover the rest of that
+edge. ``clk_core`` and ``clk_cfg`` enter at the west end of the east region's
+south edge, the free point of that edge nearest their sinks. Each
+``scan_in`` sits on the west edge beside the sample pins, because the
+falling-edge sample registers head the chains, and each ``scan_out`` on the
+north edge of the east region, over the ``clk_cfg`` registers that end the
+chains. The 107 AXI pins and the 8 scan outputs take 794 um of the north
+edge, a pitch of 6.9 um.
 
 Power grid
 ~~~~~~~~~~
