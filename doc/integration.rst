@@ -1,16 +1,17 @@
 PIGNUT-TDE integration notes
 ============================
 
-PIGNUT-TDE is delivered as one hard block, ``pignut_tde``, for the chip's
-sky130hd core. The planned die is 2,960 x 1,980 um, long east to west, with
-the sample port on the west edge, the framer port on the east edge, AXI4-Lite
-on the north edge, and clocks, resets and scan on the south edge. The block
-uses met1 to met5 for signals and its grid, so the chip routes nothing over
-it. The outline is fixed at RTL freeze, and until then the figures are those
-of the specification, section *Floorplan*.
+PIGNUT-TDE is delivered as one hard block, ``pignut_tde``, for a sky130hd
+chip. It takes ADC samples on its west edge, descriptors from the framer and
+results back to it on its east edge, and AXI4-Lite register accesses on the
+north edge. Clocks, resets and the scan controls enter on the south edge, and
+the scan chains' inputs and outputs sit with the sample and AXI pins. The
+block uses met1 to met5 for its signals and its grid, so you route nothing
+over it. The ports and registers are specified in *PIGNUT-TDE interface*, and
+the datapath, the clocking and the floorplan in *PIGNUT-TDE specification*.
 
-This note lists what the chip must provide. The ports and registers are
-specified in *PIGNUT-TDE interface*.
+Several figures below come from a routed run of the block and change with
+the next one. Each names its run, and run 019 is the latest.
 
 .. contents::
    :local:
@@ -18,134 +19,337 @@ specified in *PIGNUT-TDE interface*.
 Clocks
 ------
 
-==========  ==========  =====================================================
-Clock       Period      What the chip must provide
-==========  ==========  =====================================================
-clk_core    12.121 ns   the modem PLL output, 50% duty cycle
-clk_cfg     24.242 ns   the same PLL output divided by 2, edge window below
-clk_adc     16.0 ns     the ADC deserializer's forwarded clock, 50% duty cycle
-scan_clk    40.0 ns     from a pin, used only while ``scan_mode`` is high
-==========  ==========  =====================================================
+==========  =====================  ========================================================  ==========
+Clock       Period                 What you provide                                          Duty cycle
+==========  =====================  ========================================================  ==========
+clk_core    12.121 ns (82.5 MHz)   the modem PLL output                                      50%
+clk_cfg     24.242 ns (41.25 MHz)  the same PLL output divided by 2, in the window below     50%
+clk_adc     16.0 ns (62.5 MHz)     the ADC deserializer's forwarded clock                    50%
+scan_clk    40.0 ns (25 MHz)       a tester pin, running only while ``scan_mode`` is 1       50%
+==========  =====================  ========================================================  ==========
 
-Paths between ``clk_core`` and ``clk_cfg`` are timed, so you must deliver both
-from one PLL output. Every rising edge of ``clk_cfg`` must come with a rising
-edge of ``clk_core``, and at the block's pins it must lie between 0.2 ns before
-and 0.8 ns after that edge, at every corner. The block's constraints close
-every path between the two clocks at both ends of this window, and the block
-balances its own ``clk_cfg`` tree to the mean latency of its ``clk_core``
-tree. Outside the window, timing between the two clocks is not covered.
+The block uses the falling edges of ``clk_core`` (SRAM read data) and
+``clk_adc`` (sample capture), and its constraints take every clock at a 50%
+duty cycle. Another duty cycle moves both margins and is not covered.
 
-``clk_adc`` is asynchronous to the other clocks. The block uses the falling
-edges of ``clk_core`` (SRAM read data) and ``clk_adc`` (sample capture), and
-its constraints take both at a 50% duty cycle. Tell the block's owner of any
-other duty cycle, because it eats into those margins.
+``clk_adc`` is asynchronous to the other clocks. Paths between ``clk_core``
+and ``clk_cfg`` are timed, so you must derive ``clk_cfg`` from the same PLL
+output as ``clk_core``. Every rising edge of ``clk_cfg`` must come with a
+rising edge of ``clk_core``, and at the block's pins it must lie between
+0.2 ns before and 0.8 ns after that edge, at every corner. That window must
+hold the divider's clock-to-output delay and the difference between the two
+routes to the block. The block's constraints add the window to the
+uncertainty of every path between the two clocks and close those paths at
+both ends of it. Outside the window nothing is covered. The Liberty models
+contain no path between the two clocks, so a chip timing run with them cannot
+check the window for you.
+
+Inside the block the ``clk_cfg`` tree is delayed to the mean latency of the
+``clk_core`` tree (see the latencies under `Port budgets`_).
+
+Sample port
+-----------
+
+The ADC changes ``adc_data`` and ``adc_window`` on the rising edge of
+``clk_adc``, and it forwards that clock with them, so the port is timed at
+the block's pins against the ``clk_adc`` pin. You must route the 25 data pins
+and ``clk_adc`` so that each word is stable at the block's pins from 7.2 ns
+after its rising ``clk_adc`` edge until 1.0 ns after the next rising edge,
+that is 17.0 ns, at every corner. The budget outside the block is 1.0 ns at
+least and 7.2 ns at most.
+
+The block takes the word on the falling edge, 8.0 ns after the rising edge at
+the pin, in registers at the west edge with no logic ahead of them. Their
+clock branch is delayed behind its inverter, because these registers head
+the scan chains and must take ``scan_in`` after its budget in shift. The
+sample point therefore lies after the falling pin edge by the branch's
+latency.
+
+==========================================  ==================  ===================
+Figure (run 019)                            Value               Corner
+==========================================  ==================  ===================
+falling-edge branch, latest register        6.85 ns             ss
+sample point after the rising pin edge      about 14.8 ns       ss
+worst setup slack on ``adc_*``              +2.59 ns            ff
+worst hold slack on ``adc_*``               +2.11 ns            ss
+==========================================  ==================  ===================
+
+Setup is closest at ff, where the tree is fastest and the sample point
+earliest, and hold at ss, where it is latest.
+
+Port budgets
+------------
+
+The framer, AXI and scan budgets count from the mean arrival of the port's
+clock at the block's registers, as the block's sign-off takes them. The
+sample port counts from the ``clk_adc`` pin. An output budget is the time
+left outside the block before the far register's edge.
+
+The last two columns give run 019's worst slacks over the three corners, with
+the corner where each was found.
+
+=============  ========================================  =====================  =============  ==============  ==============
+Ports          Names                                     Counted from           Min, max       Setup, run 019  Hold, run 019
+=============  ========================================  =====================  =============  ==============  ==============
+sample in      adc_data[23:0], adc_window                rising clk_adc at pin  1.0, 7.2 ns    +2.59 ns (ff)   +2.11 ns (ss)
+framer in      desc_valid, desc_window_start,            mean clk_core arrival  0.3, 7.9 ns    +1.30 ns (ss)   +0.26 ns (ff)
+               desc_code, desc_burst_id, res_ready
+framer out     desc_ready, res_valid, res_data           mean clk_core arrival  0.0, 7.9 ns    +1.48 ns (ss)   +0.24 ns (ff)
+AXI4-Lite in   s_axi_* inputs                            mean clk_cfg arrival   0.0, 9.697 ns  +9.95 ns (ss)   +0.27 ns (ff)
+AXI4-Lite out  s_axi_* outputs, irq                      mean clk_cfg arrival   0.0, 9.697 ns  +9.78 ns (ss)   +0.20 ns (ff)
+scan in        scan_in[7:0], scan_en (shift mode)        mean scan_clk arrival  0.0, 16.0 ns   +1.60 ns (ss)   not reported
+scan out       scan_out[7:0] (shift mode)                mean scan_clk arrival  0.0, 16.0 ns   +19.19 ns (ss)  +0.36 ns (ff)
+resets         rst_core_n, rst_cfg_n, rst_adc_n          none, asynchronous     see `Resets`_
+=============  ========================================  =====================  =============  ==============  ==============
+
+The framer sits beyond the line DSP with no flops between, so it gets 7.9 ns,
+65% of the period, in each direction. Every framer output comes straight from
+a flip-flop, and every framer input but ``res_ready`` goes straight into one.
+The AXI budgets are 40% of the ``clk_cfg`` period and the scan budgets 40% of
+the ``scan_clk`` period. ``scan_mode`` is static and has no timed path.
+
+The Liberty models' arcs run from the block's clock pins and include the
+block's own clock-tree latency. A chip timing run with them therefore needs no
+latency figure from you, and neither do your own constraints. Each clock pin
+also carries that latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. When you build the chip's clock trees, take it
+as the pin's insertion delay, so that the framer's and the AXI master's
+registers are balanced against the block's port registers. The ``clk_cfg``
+phase window above is yours to meet, because the models cannot check it.
+
+============  ========  ========  ========
+Mean latency  ss        tt        ff
+============  ========  ========  ========
+clk_core      4.30 ns   2.41 ns   1.60 ns
+clk_cfg       4.41 ns   2.42 ns   1.61 ns
+scan_clk      5.87 ns   3.31 ns   2.20 ns
+============  ========  ========  ========
+
+These are the mean latencies to the port registers in run 019's sign-off.
+
+The framer must also meet the obligations in *PIGNUT-TDE interface*, section
+*Framer obligations*.
 
 Resets
 ------
 
-``rst_core_n``, ``rst_cfg_n`` and ``rst_adc_n`` are active low and may be
-asserted at any time. Hold each asserted for at least 200 ns with the clocks of
-its domains running. ``rst_core_n`` and ``rst_cfg_n`` act through synchronizers
-in ``clk_core`` and ``clk_cfg``, so they take effect only while those clocks
-run. ``rst_adc_n`` acts at once in ``clk_adc``, and in the core through a
-synchronizer on ``clk_core``.
+``rst_core_n``, ``rst_cfg_n`` and ``rst_adc_n`` are active low, asynchronous
+to every clock, and may be asserted at any time. Each must stay asserted for
+at least 200 ns, and none needs a timing relation to any clock. The block's
+constraints bound the path from each reset pin to its synchronizers at
+12.121 ns and check no hold on it. In ``clk_core`` and ``clk_cfg`` a reset
+passes a two-stage synchronizer on assertion and on release, so it acts only
+while those clocks run. In ``clk_adc`` a reset asserts at once, even with
+``clk_adc`` stopped, and releases at the second rising ``clk_adc`` edge, so a
+stopped ``clk_adc`` keeps only that side in reset.
 
-At power-up, assert all three with the clocks running, hold them for 200 ns,
-and release them in any order. Software then loads the code and twiddle tables
-while ``CTRL.enable`` is 0 and sets ``CTRL.enable`` to 1. No reset clears the
-tables, so they need loading only after power-up.
+==========  =========================  ===============================  ========================================
+Reset       Synchronized in            Clocks that must run while held  What it clears
+==========  =========================  ===============================  ========================================
+rst_core_n  clk_core, clk_adc          clk_core, clk_cfg                the engine, descriptors, the result
+                                                                        register and both FIFO sides
+rst_adc_n   clk_adc, clk_core          clk_core                         capture, the timebase and the FIFO. It
+                                                                        completes accepted descriptors with the
+                                                                        aborted flag
+rst_cfg_n   clk_cfg                    clk_cfg                          the registers, ``CTRL.enable`` included
+==========  =========================  ===============================  ========================================
 
-Each reset can also be used alone:
+The 200 ns covers the slowest need, 72.7 ns in ``clk_cfg`` (two
+synchronizer stages and one edge, plus the 0.8 ns edge window), with margin
+for a reset source whose edges bear no relation to any clock.
+``rst_core_n`` must also reach the table access logic at a ``clk_cfg`` edge,
+which is why ``clk_cfg`` must run while it is held.
 
-* ``rst_core_n`` loses every accepted descriptor. Reset the framer's record of
-  outstanding descriptors with it.
-* ``rst_adc_n`` restarts the block's timebase at zero, so timestamps before
-  and after it belong to different timebases. Results of the descriptors that
-  were accepted before it return with the aborted flag, and ``desc_ready``
-  stays low until the framer has taken them.
-* ``rst_cfg_n`` abandons an AXI access in progress with no response. Reset the
-  AXI master with it.
+At power-up, start the clocks, assert all three resets, hold them for at
+least 200 ns, and release them in any order. Software then loads the code
+and twiddle tables while ``CTRL.enable`` is 0 and sets ``CTRL.enable`` to 1.
+No reset clears the tables, so they need loading only after power-up.
+
+Each reset can also be used alone. ``rst_core_n`` loses every accepted
+descriptor, so you must reset the framer's record of outstanding descriptors
+with it. ``rst_adc_n`` restarts the timebase at zero, and results of the
+descriptors accepted before it return with the aborted flag. ``rst_cfg_n``
+abandons an AXI access in progress with no response, so you must reset the
+AXI master with it. The full outcome of each reset is given in *PIGNUT-TDE
+interface*, section *Resets*.
 
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, that
-run through all three clock domains with lockup latches where they cross.
-``scan_mode`` must change only while every clock is stopped.
+``scan_mode`` selects ``scan_clk`` on every clock mux, holds the resets
+released and deselects the SRAMs. It may change only while every clock is
+stopped, because a mux switched with clocks running can cut a pulse shorter
+than the SRAMs' minimum. ``scan_en`` selects shift when high and opens every
+clock gate. It may change only while ``scan_clk`` is stopped, at least one
+``scan_clk`` period (40 ns) before the next rising edge. A chain
+shifts one bit per ``scan_clk`` cycle. You set ``scan_in`` and read
+``scan_out`` while ``scan_clk`` is low.
 
-To enter scan, stop ``clk_core``, ``clk_cfg`` and ``clk_adc``, raise
-``scan_mode``, and then run ``scan_clk`` with ``scan_en`` selecting shift or
-capture.
+To enter scan, stop ``clk_core``, ``clk_cfg`` and ``clk_adc``, set
+``scan_mode`` to 1, and then run ``scan_clk``. To leave scan, stop
+``scan_clk``, assert all three resets, set ``scan_mode`` to 0, start the
+functional clocks, and hold the resets for at least 200 ns before you release
+them. The block then leaves scan in its reset state. While ``scan_mode`` is
+1, and until those resets are released, the framer and AXI outputs carry
+shifted state, and the framer and the AXI master must ignore them.
 
-To leave scan, stop ``scan_clk``, assert all three resets, lower
-``scan_mode``, start the functional clocks, and hold the resets for at least
-200 ns before you release them. The block then leaves scan in its reset state.
-While ``scan_mode`` is high the framer and AXI outputs carry shifted state, so
-the framer and the AXI master must ignore them until the resets are released.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain passes the
+falling-edge sample registers, then ``clk_adc``, ``clk_core`` and
+``clk_cfg`` flops, with a lockup latch (``sky130_fd_sc_hd__dlxtn_1``) at each
+of its two changes of domain. The latches add no bit to the shift length.
+The lengths below are those of run 019, from the chain report that the
+flow's scan stitching writes (``scan_chains.txt`` in the flow's reports).
+They change with each placement.
 
-Port timing
------------
+=====  =====  ============  ========  =========  ========  ==============
+Chain  Flops  Falling edge  clk_adc   clk_core   clk_cfg   Lockup latches
+=====  =====  ============  ========  =========  ========  ==============
+0      682    4             74        578        26        2
+1      682    3             75        577        27        2
+2      682    3             75        577        27        2
+3      682    3             75        577        27        2
+4      681    3             75        577        26        2
+5      681    3             75        577        26        2
+6      681    3             75        577        26        2
+7      681    3             75        577        26        2
+all    5,452  25            599       4,617      211       16
+=====  =====  ============  ========  =========  ========  ==============
 
-The chip must leave the block these budgets. The sample port is timed at the
-pins against ``clk_adc``, which is forwarded with the data. Every other budget
-counts from the mean clock arrival at the block's port registers, which the
-block's Liberty models include.
+The report lists every element of each chain in shift order.
 
-==================================  =====  ===================================  ====================
-Ports                               Mode   Inputs valid (min, max)              Outputs (min, max)
-==================================  =====  ===================================  ====================
-adc_data, adc_window                func   1.0, 7.2 ns after the clk_adc edge
-                                           at the pin
-desc_*, res_*                       func   0.3, 7.9 ns                          0.0, 7.9 ns
-s_axi_*, irq                        func   0, 9.697 ns (40% of clk_cfg)         0, 9.697 ns
-scan_in, scan_en, scan_out          shift  0.0, 16.0 ns                         0.0, 16.0 ns
-==================================  =====  ===================================  ====================
+Pins and outline
+----------------
 
-For the sample port, route ``clk_adc`` and the 25 data pins so that each word
-stays valid at the block's pins from 7.2 ns after its rising ``clk_adc`` edge
-until 1.0 ns after the next one. The framer sits beyond the line DSP with no
-flops between, and the block leaves it 7.9 ns, 65% of the period, in each
-direction. Every framer output comes straight from a flip-flop and every
-framer input but ``res_ready`` goes straight into one.
+The current floorplan makes the core 1.5:1, about 2,879 x 1,918 um, in a die
+of about 2,899 x 1,948 um. Run 019's block, built before this change, had a
+core of 2,842.80 x 1,942.08 um (1.46:1) in a die of 2,863.04 x 1,972.00 um,
+with ``scan_in`` and ``scan_out`` on the south edge of the east region. A
+hand-off built from run 019's database therefore still has that outline and
+those pins, and the plan below holds from the next build. The LEF gives the exact pin positions.
 
-The framer must also meet the obligations in the interface, section *Framer
-obligations*. In short, it offers each descriptor between the start of the
-previous window and 32 ``clk_core`` cycles before its own window, holds it
-until it is accepted, and skips a descriptor whose window has passed.
+The SRAM rows cover the south and north edges except at their ends. The west
+strip lies west of the rows, and the east region east of them, about a
+quarter of the width.
+
+=====================================  ==================================================  =====
+Edge                                   Ports                                               Pins
+=====================================  ==================================================  =====
+west                                   adc_data[23:0], adc_window, and scan_in[7:0]        33
+                                       near mid-height beside them
+east                                   desc_*, res_*                                       128
+north, east region                     s_axi_*, irq, scan_out[7:0]                         115
+south, west strip                      clk_adc, rst_adc_n                                  2
+south, east region, west end           clk_core, clk_cfg                                   2
+south, east region                     scan_clk, rst_core_n, rst_cfg_n, scan_mode,          5
+                                       scan_en
+=====================================  ==================================================  =====
+
+The scan inputs sit beside the sample pins because the falling-edge sample
+registers at the west edge head every chain, and the scan outputs sit over
+the ``clk_cfg`` registers that end them. ``clk_core`` and ``clk_cfg`` enter
+at the point of the south edge nearest their sinks that the macro row leaves
+free.
 
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1``, for the standard cells and the SRAMs
-alike. The block's grid has met1 rails and met4 and met5 straps, and it is fed
-at the west and east ends of its met5 straps, where the chip grid must join
-it. The block's static IR analysis takes these feed points as ideal sources,
-6 mW for each of its eight SRAMs, and holds the drop inside the block to 3% of
-the supply on each rail. The chip grid's drop to the feed points adds to that,
-so the chip must keep it within its own share of the chip's limit.
+The block's supply pins are ``VDD`` and ``VSS``, which feed the standard
+cells and the SRAMs' ``vccd1`` and ``vssd1`` pins alike. The grid has met1
+rails, vertical met4 straps and horizontal met5 straps. The met5 straps are
+1.6 um wide, each net's at a 27.2 um pitch, with the two nets interleaved.
+Your grid must join every met5 strap at both of its ends, on the west and
+east edges of the core, where the block's static IR analysis places its
+sources. In run 019 that is 71
+straps on each net and 142 feed points on each, at x = 11.12 um and
+2,851.92 um, 1 um inside the strap ends. The points move with the outline.
+
+The analysis takes the feed points as ideal sources and the power of the
+sustained workload at tt, with 6 mW added for each SRAM. The drop of your
+grid up to the feed points adds to the block's own, so the sum must fit
+within the chip's limit. The figures rest on the SRAMs' typical-only views
+and the assumed 6 mW, so they are estimates.
+
+Run 019's sign-off gave these drops.
+
+========  ==============  ===============  =====  =============================================
+Rail      Worst drop      Of 1.80 V        Limit  Worst point (run 019)
+========  ==============  ===============  =====  =============================================
+VDD       6.06 mV         0.34%            3%     u_dft/u_twiddle1/u_macro, (1,803.17, 993.13) um
+VSS       6.09 mV         0.34%            3%     u_dft/u_twiddle1/u_macro, (1,803.17, 993.13) um
+========  ==============  ===============  =====  =============================================
+
+Run 019's power on the workload at tt was 106.8 mW, of which the SRAMs took
+69.6 mW (their view's power plus the 6 mW each) and the clock network
+13.5 mW.
+
+SRAM timing
+-----------
+
+The SRAM macros have Liberty views at the typical corner only, so every SRAM
+figure at ss and ff is an estimate. The constraints scale the views' delays
+and checks by the corner ratios of 17 common standard cells against
+tt_025C_1v80, with 10% on top, and only on the side that widens the window.
+The factors below are the derates that they set on the SRAM cells.
+
+=============  ==================  ==================  ==================  ==================
+Corner         Delay, early        Delay, late         Setup check         Hold check
+=============  ==================  ==================  ==================  ==================
+ss_100C_1v60   0.90                2.34 (2.13 x 1.1)   3.27 (2.97 x 1.1)   0
+tt_025C_1v80   0.90                1.10                1.10                1.0
+ff_n40C_1v95   0.59 (0.66 x 0.9)   1.10                1.10                0
+=============  ==================  ==================  ==================  ==================
+
+The view's hold time is -0.056 ns on every input pin. The macro's internal
+clock path slows at ss and speeds up at ff like any cell's, so a negative
+typical hold time is no margin there. At ss and ff the hold requirement at
+every SRAM input pin is therefore taken as zero plus the 50 ps hold
+uncertainty, and only tt keeps the view's -0.056 ns. Run 019 was signed off
+before this change, with -0.056 ns at every corner.
+
+=========================================  =================  =======
+Figure (run 019, estimate)                 Slack              Corner
+=========================================  =================  =======
+SRAM input pins, setup                     +8.16 ns           ss
+SRAM input pins, hold                      +0.134 ns          ff
+SRAM read data into its register, setup    +2.04 ns           ss
+=========================================  =================  =======
+
+The hold figure uses the view's -0.056 ns. With the requirement at zero the
+same path would have about +0.08 ns. That figure is worked out by hand and
+has not been run. The port arcs of the block's Liberty models run between
+pins and flip-flops only, so they do not depend on the SRAM views.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed block (``make views``), one
-session for each corner.
+``make handoff`` builds the views from the final database into
+``build/handoff``. CORNER stands for ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95.
 
-==============  ================================================================
-View            Contents
-==============  ================================================================
-GDS             the routed block, with the SRAM macros
-LEF             abstract with pins on their edges and obstructions on met1 to met5
-Liberty         timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                timing the sample port against the ``clk_adc`` pin and the
-                other ports from the mean clock arrival, as the block's sign-off
-                does
-netlist         gate-level Verilog of the routed block, with scan
-SPEF            parasitics extracted with maximum, nominal and minimum RC
-SDC             the block's constraints for the functional and scan shift modes
-hold buffers    the report of hold buffers by cause (crossing, macro, scan, I/O)
-==============  ================================================================
+==================================  ================================================================
+File                                Contents
+==================================  ================================================================
+pignut_tde.gds                      the block's layout with fill, as sign-off read it
+pignut_tde.lef                      the abstract, with the outline, the pins and obstructions on
+                                    met1 to met5
+pignut_tde_CORNER.lib               the timing model at each corner, one corner a session
+pignut_tde.v                        the gate-level netlist with scan
+pignut_tde_CORNER.spef              the block's parasitics, with maximum RC at ss, typical at tt
+                                    and minimum at ff
+pignut_tde_func.sdc,                the block's constraints by mode, reading no other file
+pignut_tde_shift.sdc
+hold_buffers.txt                    the hold buffers by cause (crossing, macro, scan, I/O)
+manifest.txt                        the list of the folder's files
+==================================  ================================================================
 
-The SRAM macros have typical-only timing models, scaled to the corners as the
-specification describes in *SRAM timing*. Their figures are estimates. The
-port arcs of the Liberty models run between pins and flip-flops only, so they
-do not depend on the SRAM models.
+Each Liberty model is written in its own session at its corner, from the
+block's constraints without their ``set_driving_cell``, so that your own
+drivers set the input slew. The models time the sample port against the
+``clk_adc`` pin and the other ports with the block's clock-tree latency
+included, as the block's sign-off does.
+
+The models contain no path inside the block, the ``clk_core`` to ``clk_cfg``
+paths included, so the phase window in `Clocks`_ is yours to meet. They are
+written in functional mode, so you time the scan shift ports from the budgets
+above and ``pignut_tde_shift.sdc``. They carry no power, which you take from
+`Power`_.
