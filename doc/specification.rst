@@ -479,6 +479,49 @@ leaf of the register tree, so that a macro and the
 registers that drive and capture its pins see the same latency within the
 skew limit.
 
+Tree structure
+^^^^^^^^^^^^^^
+
+Each clock enters through its ``clock_mux``, which is placed in the first row
+above its pin and drives a ``clkbuf_16`` beside it. That buffer drives the
+trunk to the tree's root near the centroid of the sinks. The trees are routed
+on met4 and met5 only, whose mean resistance is about half of met3's. The
+table gives the budget of each stage at ss_100C_1v60 for the latest sink.
+
+=========================  =========================================================  ===============
+Stage                      Structure                                                  Budget at ss
+=========================  =========================================================  ===============
+pin and mux                ``mux2_8`` in the first row over the pin                   0.35 ns
+trunk                      ``clkbuf_16`` beside the mux, met4 and met5 to the root    0.50 ns
+upper tree                 two ``clkbuf_16`` levels to the gates and branch roots     0.75 ns
+clock gate                 ``sdlclkp_4`` at the centroid of its registers             0.40 ns
+branches                   two or three ``clkbuf_16`` levels                          1.00 ns
+leaves                     ``clkbuf_16`` with about 15 sinks                          0.45 ns
+=========================  =========================================================  ===============
+
+The three clock gates of ``clk_core`` sit at the centroid of the registers
+that they clock, so that each gated tree stays inside its unit and the main
+tree reaches a gate as one more sink. The free-running registers of
+``clk_core`` have no gate, so the tree builder pads their tree with delay
+buffers to the gated trees' latency. ``clk_core`` then needs the whole budget,
+3.45 ns.
+
+``clk_cfg`` has about 200 registers under the AXI pins in the north-east, and
+its own tree reaches them in about 2.1 ns. Buffers at its root then delay it
+toward the mean latency of ``clk_core``, but never so far that its latest
+register passes ``clk_core``'s latest less 0.1 ns, so that it stays inside
+``clk_core``'s insertion and the combined skew.
+
+``clk_adc`` runs from the south end of the west strip up the strip, with no
+gate stage, in about 2.6 ns. Its falling-edge branch starts at an inverter
+below a leaf and has two levels of its own, so the rising-edge registers are
+padded to its latency. With ``scan_in`` on the west edge beside the
+falling-edge registers, the branch needs no delay of its own for the shift
+path, and it ends at the domain's mean latency.
+
+Every leaf is sized so that the clock pins see at most 150 ps of slew at
+tt_025C_1v80.
+
 Skew is held to 0.6 ns in each domain, and across ``clk_core`` and ``clk_cfg``
 together. The ``clk_cfg`` tree is therefore delayed at its root to the mean
 latency of ``clk_core``. Insertion, skew, hold buffers by cause and
