@@ -109,7 +109,7 @@ $(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $
 # The routed wires are extracted in a session of their own, since extraction changes the router's
 # patches. The change stage then buffers the ports, repairs slew, capacitance and setup, and repairs
 # hold at the three corners at once, routes the changed nets and repairs antennas again.
-eco: $(RESULTS)/5_4_eco.odb
+eco: $(RESULTS)/5_5_slew.odb
 
 # Each flow corner's parasitics come from a session of their own, with that corner's RC rules.
 RC_CORNERS := slow typical fast
@@ -128,11 +128,20 @@ $(RESULTS)/5_3_eco.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_3_eco.odb $(SET
 $(RESULTS)/5_4_eco.odb: flow/scripts/eco.tcl $(RESULTS)/5_3_eco.odb $(foreach c,$(RC_CORNERS),$(RESULTS)/5_3_eco.$(c).spef) $(SETUP)
 	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_PASS=2)
 
+# third pass
+# The second pass's routes leave a few nets too long for their slew, which no repair sees since it
+# estimates wires from their pins' span. The third pass splits each halfway along its route.
+$(RESULTS)/5_4_eco.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_4_eco.odb $(SETUP)
+	$(call RUN_TCL,$<,ECO_FROM=5_4_eco RC_CORNER=$*)
+
+$(RESULTS)/5_5_slew.odb: flow/scripts/eco.tcl $(RESULTS)/5_4_eco.odb $(foreach c,$(RC_CORNERS),$(RESULTS)/5_4_eco.$(c).spef) $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_4_eco ECO_TO=5_5_slew ECO_PASS=3)
+
 # final database and GDS
 # ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_4_eco.odb $(SETUP)
+$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_5_slew.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -169,17 +169,17 @@ if {$intruders > 5} {
 puts "halos checked: $intruders cells inside"
 
 # check the pin sides
-# The sample port and scan_in face west, the framer port east, the registers and scan_out north over the
-# east region, clk_adc and its reset south in the west strip, and the other clocks, resets and scan
-# controls south in the east region.
+# The sample port faces west, the framer port east, the registers north over the east region, clk_adc,
+# its reset and scan_in south in the west strip, and the other clocks, resets and scan pins south in
+# the east region.
 set west_strip_end [expr {[lindex [dict get $boxes u_ring/u_slot0/u_macro] 0] - $halo}]
 set east_region [lindex [dict get $boxes u_fit/u_bin_store/u_macro] 2]
 set sides {
-    {adc_data* adc_window scan_in*}                            west  {}
+    {adc_data* adc_window}                                     west  {}
     {desc_* res_*}                                             east  {}
-    {s_axi_* irq scan_out*}                                    north east
-    {clk_adc rst_adc_n}                                        south west
-    {clk_core clk_cfg scan_clk rst_core_n rst_cfg_n scan_mode scan_en} south east
+    {s_axi_* irq}                                              north east
+    {clk_adc rst_adc_n scan_in*}                               south west
+    {clk_core clk_cfg scan_clk rst_core_n rst_cfg_n scan_mode scan_en scan_out*} south east
 }
 set misplaced 0
 foreach bterm [$block getBTerms] {

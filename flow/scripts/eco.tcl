@@ -5,7 +5,8 @@ if {$flow_corner ne "all"} {
     error "this stage runs with FLOW_CORNER=all"
 }
 # the stage read and the stage written
-# The flow makes two passes: the second mends what the first pass's antenna diodes and routes left.
+# The flow makes three passes: the second mends what the first pass's antenna diodes and routes left,
+# and the third only splits the nets whose routes are too long for their slew.
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 set eco_pass $::env(ECO_PASS)
@@ -40,7 +41,7 @@ global_route -start_incremental
 # (the first sign-off run read 335 ps at u_seq/fit_start). It joins the nearest of those leaves instead.
 # Registers beside the tree builder's delay buffers keep their nets.
 set moved_clock_nets [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$eco_pass < 3 ? [$block getInsts] : {}}] {
     if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
         continue
     }
@@ -99,33 +100,129 @@ if {$eco_pass == 1} {
         -location [list $pin_x $row_y] -buffer_name scan_clk_pin_buffer -net_name scan_clk_pin_out
 }
 
-# read the routed wires' parasitics
-# Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
-# minimum at the fast, as sign-off times them. The placement estimate comes first so that the repair
-# can estimate the nets it makes or changes; the extraction then overrides it on every routed net.
-# Without it the repair sized new wire buffers with no wire load, and a clkbuf_1 drove 248 fF at
-# 4.5 ns of slew in sign-off (run 013). The edits above come first, since with the estimate in
-# place they stop the repair with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -placement
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $results_dir/$eco_from.$corner.spef
+# split the nets whose routes are too long
+# A net that the routes take around a macro can be three times as long as its pins' span, which the
+# repair's Steiner estimate never sees: in run 019 a wire buffer drove 3,020 um of route over an 883 um
+# span, round the twiddle macro, at 1.82 ns of slew at ss. The third pass reads the slow corner's
+# extraction of the second and gives each signal net whose slew misses the limit less 10% a buffer
+# halfway along its routed wire, where the route has shown a way past the macros. Clock nets are
+# left to the trees, since a buffer there would move their sinks' latency.
+proc route_midpoint {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set previous ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set previous ""
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne ""} {
+                lappend segments [concat $previous $point]
+            }
+            set previous $point
+        }
+    }
+    set total 0
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set walked 0
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length > 0 && $walked + $length >= $total / 2} {
+            set share [expr {double($total / 2 - $walked) / $length}]
+            return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $total]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    return ""
 }
-puts "routed, before the repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
 
-# repair slew, capacitance, setup and hold
-# The antenna diodes of the route stage add load that the placement repair never saw, so slew and
-# capacitance are repaired on the extracted wires. The margins leave room for the diodes that this
-# pass's antenna rounds add after the repair. A 50% slew margin kept the repair in the timer's
-# levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Hold is
-# repaired at all three corners at once.
-repair_clock_nets
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$eco_pass == 3} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $results_dir/$eco_from.$corner.spef
+    }
+    set_max_transition [expr {0.75 * 0.9}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set violations [sta::redirect_string_end]
+    set_max_transition 0.75 [current_design]
+    set slow_nets [dict create]
+    foreach line [split $violations \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+            continue
+        }
+        set pins [get_pins -quiet $pin_name]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pins]
+        if {[llength $net] == 0} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set slow_nets [$db_net getName] $db_net
+    }
+    set splits 0
+    foreach {name net} $slow_nets {
+        set middle [route_midpoint $net]
+        if {$middle eq ""} {
+            puts "net $name has no routed wire to split"
+            continue
+        }
+        lassign $middle x y routed
+        incr splits
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name slew_split_$splits -net_name slew_split_net_$splits
+        puts [format "net %s split at (%.1f, %.1f) um, halfway along %.0f um of route" $name \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$routed / 1000.0}]]
+    }
+    puts "nets split: $splits"
+} else {
+
+    # read the routed wires' parasitics
+    # Each corner reads its own extraction: maximum RC at the slow corner, nominal at the typical and
+    # minimum at the fast, as sign-off times them. The placement estimate comes first so that the repair
+    # can estimate the nets it makes or changes; the extraction then overrides it on every routed net.
+    # Without it the repair sized new wire buffers with no wire load, and a clkbuf_1 drove 248 fF at
+    # 4.5 ns of slew in sign-off (run 013). The edits above come first, since with the estimate in
+    # place they stop the repair with EST-0104 (inconsistent parasitics state).
+    estimate_parasitics -placement
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $results_dir/$eco_from.$corner.spef
+    }
+    puts "routed, before the repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+
+    # repair slew, capacitance, setup and hold
+    # The antenna diodes of the route stage add load that the placement repair never saw, so slew and
+    # capacitance are repaired on the extracted wires. The margins leave room for the diodes that this
+    # pass's antenna rounds add after the repair. A 50% slew margin kept the repair in the timer's
+    # levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Hold is
+    # repaired at all three corners at once.
+    repair_clock_nets
+    repair_design -slew_margin 30 -cap_margin 20
+    repair_timing -setup -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 # Resized cells keep the lock of their old size, so they are freed to be legalized with the new ones.
 foreach inst [$block getInsts] {
     set name [$inst getName]

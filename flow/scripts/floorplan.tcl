@@ -153,27 +153,25 @@ foreach inst [$block getInsts] {
 }
 
 # place the pins by interface
-# The sample port faces west, the framer port east, and the registers north over the east region.
-# clk_adc and its reset enter on the south edge of the west strip. clk_core and clk_cfg enter at the
-# west end of the east region's south edge, past the bin store's halo, the point of that edge nearest their sinks that the south
-# macro row leaves free, with scan_clk, the other resets and the scan controls beside them. Each scan_in
-# sits on the west edge beside the sample pins, where the falling-edge capture registers head the
-# chains, and each scan_out on the north edge of the east region, over the register block whose
-# clk_cfg flops end the chains.
+# The sample port faces west, the framer port east, and the registers north over the east region. The
+# clocks, resets and scan pins enter on the south edge, where the macro rows leave the west strip and
+# the east region free. clk_adc, its reset and scan_in sit below the west strip, beside the clk_adc
+# domain whose falling-edge capture registers head the scan chains. clk_core and clk_cfg sit at the
+# west end of the east region, past the bin store's halo, the point of that edge nearest their sinks,
+# with scan_clk, the other resets, the scan controls and scan_out east of them, beside the register
+# block whose clk_cfg flops end the chains.
 set west_strip_end [expr {$column0 - $halo}]
 set east_region [expr {$column2 + $table_width}]
-set core_middle [expr {($core_y0 + $core_y1) / 2}]
 set_io_pin_constraint -region left:* -pin_names [get_ports {adc_data[*] adc_window}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_middle - 80}] [expr {$core_middle + 80}]] \
-    -pin_names [get_ports {scan_in[*]}]
 set_io_pin_constraint -region right:* \
     -pin_names [get_ports {desc_valid desc_ready desc_window_start[*] desc_code[*] desc_burst_id[*] res_valid res_ready res_data[*]}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_region $core_x1] -pin_names [get_ports {s_axi_* irq scan_out[*]}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 $west_strip_end] -pin_names [get_ports {clk_adc rst_adc_n}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_region $core_x1] -pin_names [get_ports {s_axi_* irq}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 $west_strip_end] \
+    -pin_names [get_ports {clk_adc rst_adc_n scan_in[*]}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$east_region + $halo}] [expr {$east_region + $halo + 40}]] \
     -pin_names [get_ports {clk_core clk_cfg}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$east_region + $halo + 40}] $core_x1] \
-    -pin_names [get_ports {scan_clk rst_core_n rst_cfg_n scan_mode scan_en}]
+    -pin_names [get_ports {scan_clk rst_core_n rst_cfg_n scan_mode scan_en scan_out[*]}]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 
 # cut rows under the halos and add taps
