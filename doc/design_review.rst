@@ -12,6 +12,14 @@ R1 to R20 were fixed in the plan. R21 to R26 hold for the plan as well and are
 fixed in the specification. Testbench runs are those of the top-level
 testbench, selected with ``+test=NAME``.
 
+The change to the clock and pin plan was reviewed in the same way, against
+the requirements and the specification, by working cases through it: a scan
+shift cycle at each corner, the paths between ``clk_core`` and ``clk_cfg`` at
+both ends of the clock unit's edge window, the sample port at ss and ff, the
+stage budgets, skew and slew of the clock trees, routing around the macros,
+and the pin count of every edge. R27 to R34 are its findings, and their
+coverage is still open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 37 20
@@ -217,3 +225,113 @@ testbench, selected with ``+test=NAME``.
        The tables open only when none remains, and PREFIX and WINDOW_TIMEOUT
        are latched with each descriptor.
      - ``test=enable``
+   * - R27
+     - Software loads a twiddle word over AXI while the transform is idle and
+       its gate is closed. The twiddle wrappers' pin registers belong to the
+       transform, whose registers Clock gating puts behind the gate, and
+       Clock trees joins each SRAM clock pin to the nearest leaf of the
+       register tree. With the gate now at its registers' centroid, the
+       leaves beside twiddle 0's port 0 (bin A's datapath) are gated ones.
+       The write never reaches the macro, and every later frame uses the old
+       twiddle, with a wrong fraction and no flag. Bins that the transform
+       writes to the bin store while the fit's gate is closed are lost the
+       same way.
+     - serious
+     - The wrappers of all eight macros, pin and read capture registers, are
+       clocked from the free-running ``clk_core`` tree, and each SRAM clock
+       pin joins the nearest free-running leaf, never one below a gate. The
+       clock tree check confirms that no gate lies above any SRAM clock pin
+       or wrapper register.
+     - open
+   * - R28
+     - Scan says that ``scan_in`` is set while ``scan_clk`` is low. A tester
+       that changes it 0.2 ns after ``scan_clk`` falls at the pin beats the
+       falling-edge head registers, whose clock arrives about 2.6 ns after
+       that edge at ss, and 0.45 to 1.57 ns at ff by the plan's own corner
+       ratios. Every head takes the next bit a cycle early, so each pattern
+       loads shifted by one. The port table times the other window (0.0 to
+       16.0 ns after the rising edge), so sign-off passes while the tester
+       fails.
+     - serious
+     - State the tester timing from the port table. ``scan_in`` changes only
+       while ``scan_clk`` is high, 0.0 to 16.0 ns after the rising edge at
+       the registers (the pin edge plus the mean latency), and ``scan_out``
+       is strobed in the last 16.0 ns before the next rising edge.
+     - open
+   * - R29
+     - The requirements put clocks, scan and reset on the south edge. Pins
+       now puts the eight ``scan_in`` on the west edge and the eight
+       ``scan_out`` on the north edge.
+     - minor
+     - Put ``scan_in`` on the south edge of the west strip beside
+       ``clk_adc``, 10 pins in 180 um, with the sample pins and their head
+       registers at the south end of the west edge. The head path keeps
+       20.0 - 16.0 - 1.2 = 2.8 ns at ss for its wire and setup. Put
+       ``scan_out`` on the south edge of the east region, where the 22.8 ns
+       budget easily covers the run from the north-east. Otherwise the
+       requirement must be changed first.
+     - open
+   * - R30
+     - The change makes the core 2,879 x 1,917.6 um (705 rows), but Size,
+       Macros, Regions and Pins still derive and use 2,940 x 1,960 um. On the
+       new core the north row at y 1,543 ends at 1,959.5 um, 42 um past the
+       north edge, the pair is 30.5 um east of centre, the east region is 733
+       um wide, so the 115 north pins have a 6.4 um pitch, not 6.9 um, and
+       0.5 mm2 of cells gives (2.089 + 0.5) / 5.521 = 46.9%, not 45%.
+     - minor
+     - Derive the core again from the synthesized cell area (45% of 5.521
+       mm2 leaves 0.396 mm2 for cells), and give the macro positions,
+       channels, regions and pin pitches for it. The north row sits flush at
+       y 1,501.1 (code table 1,520.1), and the pair is centred at about (726,
+       751).
+     - open
+   * - R31
+     - Scan still says that the falling-edge registers' clock branch is
+       delayed behind its inverter until the ``scan_in`` paths meet, which
+       moves the functional sample point later. Clock trees says that the
+       branch has no delay of its own. With ``scan_in`` beside the heads the
+       path has 2.8 ns for its wire and setup and meets with no delay.
+       Sample port also places the capture at 11.0 ns behind a 3.0 ns tree,
+       while the tree reaches the registers in about 2.6 ns, so the capture
+       is at about 10.6 ns. The margins, 10.6 - 7.2 - 0.48 = 2.9 ns of setup
+       and 6.4 ns of hold, still hold.
+     - minor
+     - Remove the delay from Scan, and give the capture point in Sample port
+       from the tree's latency, 8.0 ns plus about 2.6 ns at ss.
+     - open
+   * - R32
+     - Bin A's datapath sits in the channel below the pair (y 416.5 to 772)
+       and bin B's in the channel above (y 1,188.5 to 1,543), so the
+       transform's registers have their centroid near (1,470, 980). That
+       point lies inside the pair (y 772 to 1,188.5) at its 60 um gap, which
+       the two 40 um halos cover. The gate cannot sit where Tree structure
+       puts it, and wherever it is legalized, half of its gated tree must
+       cross the pair.
+     - minor
+     - Give the transform one gate per channel, for bin A and bin B, with the
+       same enable, each at the centroid of its channel's registers, so that
+       no gated tree crosses the pair. The gate stage keeps its 0.40 ns.
+     - open
+   * - R33
+     - The stages sum to 3.45 ns at ss against the 3.5 ns target, a margin of
+       0.05 ns. The sign-off times with 5% OCV, and read with it the same
+       tree gives 3.45 x 1.05 = 3.62 ns on ``clk_core`` and up to 3.35 x 1.05
+       = 3.52 ns on ``clk_cfg``. The plan does not say which reading the
+       target takes. The ten SRAM clock pins also join leaves after the tree
+       is built, each adding its wire and pin load to a ``clkbuf_16``, which
+       cannot be sized up, with no allowance in the budget.
+     - minor
+     - State that insertion is read on the propagated clock at ss without
+       the derate, or else hold the stages to 3.33 ns. Budget the leaves that
+       take an SRAM clock pin from their load with the pin.
+     - open
+   * - R34
+     - Clock trees gives ``clk_cfg`` about 500 flops in its table and about
+       200 registers in the text below, and the 2.1 ns latency of its own
+       tree and the delay at its root rest on one of them. The table's 5,000
+       + 500 + 700 = 6,200 flops, all on the chains, make chains of about
+       775, while Scan gives 674 or 675 (5,392 to 5,400 in all).
+     - minor
+     - Give the sink counts once, from the synthesized netlist, and derive
+       the chain lengths and the ``clk_cfg`` latency from them.
+     - open
