@@ -466,18 +466,20 @@ Clock trees
 =========  ================================  ==========================================  ================
 Clock      Root                              Sinks                                       Insertion target
 =========  ================================  ==========================================  ================
-clk_core   south pin, east region            about 5,000 flops and 10 SRAM clock pins    3.5 ns at most
-clk_cfg    south pin, beside clk_core        about 500 flops in the north-east           3.5 ns at most
-clk_adc    south pin of the west strip       about 700 flops in the west strip           3.0 ns at most
+clk_core   south pin, east region            4,625 flops and 10 SRAM clock pins          3.5 ns at most
+clk_cfg    south pin, beside clk_core        211 flops in the north-east                 3.5 ns at most
+clk_adc    south pin of the west strip       632 flops in the west strip                 3.0 ns at most
 =========  ================================  ==========================================  ================
 
 The twiddle copies read on both ports, so both of their clock pins are
 sinks. The wrappers hold the port-1 clock pin of the six single-port macros
 low, so those are no sinks, and ``clk_core`` has 10 SRAM clock pins. The
-tree is built without the SRAM clock pins, and each then joins the nearest
-leaf of the register tree, so that a macro and the
-registers that drive and capture its pins see the same latency within the
-skew limit.
+flop counts are those of the frozen netlist, 5,468 with the 16 lockup
+latches' clock pins left out. The tree is built without the SRAM clock pins,
+and each then joins the nearest leaf of the free-running register tree, never
+one below a clock gate, so that a macro and the registers that drive and
+capture its pins see the same latency within the skew limit, and a table
+access reaches the macro while the unit that owns it is idle.
 
 Tree structure
 ^^^^^^^^^^^^^^
@@ -487,6 +489,9 @@ above its pin and drives a ``clkbuf_16`` beside it. That buffer drives the
 trunk to the tree's root near the centroid of the sinks. The trees are routed
 on met4 and met5 only, whose mean resistance is about half of met3's. The
 table gives the budget of each stage at ss_100C_1v60 for the latest sink.
+Insertion is read as the propagated latency midway between the early and
+late arrival, so that the constraints' 5% derates cancel, as the port budgets
+take it.
 
 =========================  =========================================================  ===============
 Stage                      Structure                                                  Budget at ss
@@ -501,12 +506,15 @@ leaves                     ``clkbuf_16`` with about 15 sinks                    
 
 The three clock gates of ``clk_core`` sit at the centroid of the registers
 that they clock, so that each gated tree stays inside its unit and the main
-tree reaches a gate as one more sink. The free-running registers of
+tree reaches a gate as one more sink. The transform's registers lie in the
+channels below and above the twiddle pair, so their centroid falls in the
+pair's gap and its gate is legalized to the nearest free row; half of its
+tree crosses the pair. The free-running registers of
 ``clk_core`` have no gate, so the tree builder pads their tree with delay
 buffers to the gated trees' latency. ``clk_core`` then needs the whole budget,
 3.45 ns.
 
-``clk_cfg`` has about 200 registers under the AXI pins in the north-east, and
+``clk_cfg`` has 211 registers under the AXI pins in the north-east, and
 its own tree reaches them in about 2.1 ns. Buffers at its root then delay it
 toward the mean latency of ``clk_core``, but never so far that its latest
 register passes ``clk_core``'s latest less 0.1 ns, so that it stays inside
@@ -515,16 +523,16 @@ register passes ``clk_core``'s latest less 0.1 ns, so that it stays inside
 ``clk_adc`` runs from the south end of the west strip up the strip, with no
 gate stage, in about 2.6 ns. Its falling-edge branch starts at an inverter
 below a leaf and has two levels of its own, so the rising-edge registers are
-padded to its latency. With ``scan_in`` on the west edge beside the
-falling-edge registers, the branch needs no delay of its own for the shift
-path, and it ends at the domain's mean latency.
+padded to its latency. With ``scan_in`` beside ``clk_adc`` below the west
+strip, the branch needs no delay of its own for the shift path, and it ends
+near the domain's mean latency.
 
 Every leaf is sized so that the clock pins see at most 150 ps of slew at
 tt_025C_1v80.
 
 Skew is held to 0.6 ns in each domain, and across ``clk_core`` and ``clk_cfg``
-together. The ``clk_cfg`` tree is therefore delayed at its root to the mean
-latency of ``clk_core``. Insertion, skew, hold buffers by cause and
+together. The ``clk_cfg`` tree is therefore delayed at its root toward the
+mean latency of ``clk_core``. Insertion, skew, hold buffers by cause and
 utilization are measured by the project's own scripts at the slow corner.
 
 Resets
@@ -616,16 +624,21 @@ floorplan, and the chains are stitched after global placement.
 Each chain runs in the same order: three or four falling-edge sample
 registers, then ``clk_adc``, ``clk_core`` (gated branches included) and
 ``clk_cfg``, with a lockup latch at each of the two domain changes. The
-chains hold 674 or 675 flops each, and the flow's chain report lists every
-element in order. A chain shifts one bit per ``scan_clk`` cycle, latches
-adding none: ``scan_in`` is set and ``scan_out`` read while ``scan_clk`` is
-low. ``scan_en`` changes only with ``scan_clk`` stopped, at least one period
+chains hold 681 or 682 flops each (5,452 scan flops), and the flow's chain
+report lists every element in order. A chain shifts one bit per ``scan_clk``
+cycle, latches adding none. The tester changes ``scan_in`` only while
+``scan_clk`` is high, 0.0 to 16.0 ns after its rising edge at the registers
+(the pin edge plus the mean latency), and strobes ``scan_out`` in the last
+16.0 ns before the next rising edge, as the port table gives. A change while
+``scan_clk`` is low would race the falling-edge registers that head the
+chains, whose clock arrives some nanoseconds after the falling pin edge.
+``scan_en`` changes only with ``scan_clk`` stopped, at least one period
 before its next rising edge.
 
 The falling-edge registers take ``scan_in`` half a period after the rising
-edge from which its budget counts, so their clock branch is delayed behind
-its inverter until those paths meet. In functional mode that moves the
-sample point later inside the window in which ``adc_*`` is stable.
+edge from which its budget counts. With ``scan_in`` beside ``clk_adc`` below
+the west strip, that path has 20.0 - 16.0 - 1.2 = 2.8 ns at ss for its wire
+and setup, so their clock branch needs no delay of its own.
 
 Port timing
 -----------
@@ -654,9 +667,9 @@ Sample port
 A word is valid at the pin from 7.2 ns after its ``clk_adc`` edge until the
 next word starts changing at 16.0 + 1.0 = 17.0 ns, an eye of 9.8 ns centred at
 12.1 ns. The input registers capture on the falling edge, at 8.0 ns at the pin,
-which reaches them at about 11.0 ns behind the 3.0 ns tree. That is close to
-the middle of the eye. It leaves 11.0 - 7.2 = 3.8 ns, less 0.48 ns of
-uncertainty, for the input wire and setup, and 17.0 - 11.0 = 6.0 ns of hold.
+which reaches them at about 10.6 ns behind the tree's 2.6 ns at ss. It leaves
+10.6 - 7.2 = 3.4 ns, less 0.48 ns of uncertainty, for the input wire and
+setup, and 17.0 - 10.6 = 6.4 ns of hold.
 A rising-edge capture behind the same tree would sample at 19.0 ns, after the
 next word has started at 17.0 ns, and would need about 2 ns of hold delay on
 25 inputs.
@@ -735,8 +748,8 @@ Floorplan
 
 The floorplan is laid out from the data flow. Samples enter on the west
 edge, pass the ring macros to the correlator and the transform in the middle,
-and results leave on the east edge. The figures below are the plan's until
-RTL freeze, when the outline is fixed from the synthesized cell area.
+and results leave on the east edge. The outline was fixed at RTL freeze from
+the synthesized cell area of the frozen netlist.
 
 Size
 ~~~~
@@ -755,12 +768,13 @@ Macro                    Count     Size (LEF)           Area
 total                    8                              2.089 mm2
 =======================  ========  ===================  =================
 
-With about 0.5 mm2 of standard cells, 45% needs (2.089 + 0.5) / 0.45 =
-5.75 mm2 of core. At 1.5:1, long east to west, that is a core of 2,940 x
-1,960 um (5.76 mm2, 44.9%). The cells then cover about 14% of the area between
-the macros, so the placement density target of about 0.6 keeps logic packed
-beside the macros that it talks to. The die keeps 10 um outside the core on
-every side, 2,960 x 1,980 um, because port 1 of the six single-port macros
+The frozen netlist has 395,888 um2 of standard cells, so 45% needs
+(2.089 + 0.396) / 0.45 = 5.521 mm2 of core. At 1.5:1, long east to west,
+that is 705 rows of 2.72 um, a core of 2,879.14 x 1,917.60 um (1.501:1) at
+(10.12, 19.04). The cells then cover about 12% of the area between the
+macros, so the placement density target of 0.6 keeps logic packed beside the
+macros that it talks to. The die keeps about 10 um outside the core on every
+side, 2,899.38 x 1,947.52 um, because port 1 of the six single-port macros
 faces the core edge and its tie-offs must be reached from outside the core.
 
 Macros
@@ -772,33 +786,36 @@ corners in the core, in um.
 =========================================  =================================  ===========  ===========================
 Macros                                     Position                           Orientation  Pins
 =========================================  =================================  ===========  ===========================
-ring 0, ring 1, bin store (south row)      (180, 0), (923, 0), (1,666, 0)     MX           port 0 faces north
-ring 2, ring 3, code table (north row)     (180, 1,543), (923, 1,543),        R0           port 0 faces south
-                                           (1,666, 1,562)
-twiddle 0, twiddle 1 (middle band)         (757, 772), (1,500, 772)           R0           port 0 south, port 1 north
+ring 0, ring 1, bin store (south row)      (176.2, 0), (919.3, 0),            MX           port 0 faces north
+                                           (1,662.4, 5.2)
+ring 2, ring 3, code table (north row)     (176.2, 1,497.6), (919.3,          R0           port 0 faces south
+                                           1,497.6), (1,662.4, 1,516.7)
+twiddle 0, twiddle 1 (middle band)         (726.3, 752.0), (1,469.4, 752.0)   R0           port 0 south, port 1 north
 =========================================  =================================  ===========  ===========================
 
-The rows sit flush with the south and north core edges. Neighbouring macros
-are 60 um apart (59.9 um at the whole-micron positions above), and each keeps
-a 40 um halo. The twiddle pair, 2 x 683.1 + 60 = 1,426 um wide, is centred in
-the 2,940 um core. Between the rows and the pair the channels are 355 um
-high, 275 um once the halos are taken off.
+The south row sits flush with the south core edge and the north row 3.4 um
+under the north edge. Every macro's top edge lies 0.8 to 1.6 um above a 6.9 um
+global routing cell boundary, which routes well at the macros' pins, so the
+bin store rises 5.2 um off the south edge. Neighbouring macros are 60 um apart,
+and each keeps a 40 um halo. The twiddle pair, 2 x 683.1 + 60 = 1,426.2 um
+wide, is centred in the core. Between the rows and the pair the channels are
+about 330 um high, 250 um once the halos are taken off.
 
 Regions
 ~~~~~~~
 
 West strip
-  x below 180 um. The ``clk_adc`` domain (capture, timebase, FIFO write side)
+  x below 176 um. The ``clk_adc`` domain (capture, timebase, FIFO write side)
   beside the sample pins.
 
 Middle band
-  The ring controller and the correlator west of the twiddle pair (x 180 to
-  717 um), bin A's datapath in the channel below the pair next to port 0, and
+  The ring controller and the correlator west of the twiddle pair (x 176 to
+  686 um), bin A's datapath in the channel below the pair next to port 0, and
   bin B's in the channel above next to port 1.
 
 East region
-  x from 2,146 um, the end of the two rows, to 2,940 um, free of macros except
-  that twiddle 1 reaches 37 um into it at mid-height. It holds the fit, the
+  x from 2,142 um, the end of the two rows, to 2,879 um, free of macros except
+  that twiddle 1 reaches 10 um into it at mid-height. It holds the fit, the
   sequencer, the framer registers at the east edge, and the AXI registers in
   its north part under their pins.
 
@@ -808,24 +825,24 @@ Pins
 ===========================  ============================================  =====
 Edge                         Ports                                         Pins
 ===========================  ============================================  =====
-west                         adc_data, adc_window, scan_in                 33
-south, west strip            clk_adc, rst_adc_n                            2
+west                         adc_data, adc_window                          25
+south, west strip            clk_adc, rst_adc_n, scan_in                   10
 east                         desc_*, res_*                                 128
-north, east region           s_axi_*, irq, scan_out                        115
+north, east region           s_axi_*, irq                                  107
 south, east region           clk_core, clk_cfg, at the west end            2
-south, east region           scan_clk, rst_core_n, rst_cfg_n, scan_mode,   5
-                             scan_en
+south, east region           scan_clk, rst_core_n, rst_cfg_n, scan_mode,   13
+                             scan_en, scan_out
 ===========================  ============================================  =====
 
-The clock, reset and scan control pins sit on the south edge of the east
-region and of the west strip, since the macro rows cover the rest of that
-edge. ``clk_core`` and ``clk_cfg`` enter at the west end of the east region's
-south edge, the free point of that edge nearest their sinks. Each
-``scan_in`` sits on the west edge beside the sample pins, because the
-falling-edge sample registers head the chains, and each ``scan_out`` on the
-north edge of the east region, over the ``clk_cfg`` registers that end the
-chains. The 107 AXI pins and the 8 scan outputs take 794 um of the north
-edge, a pitch of 6.9 um.
+The clock, reset and scan pins sit on the south edge of the east region and
+of the west strip, since the macro rows cover the rest of that edge.
+``clk_core`` and ``clk_cfg`` enter at the west end of the east region's south
+edge, the free point of that edge nearest their sinks. Each ``scan_in`` sits
+beside ``clk_adc`` below the west strip, where the ``clk_adc`` domain and the
+falling-edge registers that head the chains lie, about 1 mm north of the
+pins. Each ``scan_out`` sits with the other scan pins in the east region,
+whose ``clk_cfg`` registers end the chains. The 107 AXI pins take the 737 um
+of the north edge over the east region, a pitch of 6.9 um.
 
 Power grid
 ~~~~~~~~~~
