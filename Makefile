@@ -235,8 +235,14 @@ ci:
 	$(MAKE) --no-print-directory -k -j $(words $(CI_JOBS)) -O $(addprefix ci-job-,$(CI_JOBS)) || true
 	bash scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
 
+# The check list is a variable, since call would split its commas into arguments. The job passes only
+# when the command reports every listed check passed.
+CI_CHECKS      := lock,design,bench,mutants,coverage
+CI_CHECK_COUNT := 5
+
 ci-job-checks:
-	$(call CI_RUN,checks,signoff run signoff/pignut_tde.toml --only lock,design,bench,mutants,coverage -j $(CI_CHECK_JOBS))
+	$(call CI_RUN,checks,signoff run signoff/pignut_tde.toml --only $(CI_CHECKS) -j $(CI_CHECK_JOBS) | tee $(CI_DIR)/checks.out && \
+	    grep -Eq '^SIGNOFF PARTIAL pignut_tde \(not signed off\): $(CI_CHECK_COUNT) passed;' $(CI_DIR)/checks.out)
 
 ci-job-model:
 	$(call CI_RUN,model,python3 model/pignut_model.py --check)
