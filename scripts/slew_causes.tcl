@@ -55,9 +55,9 @@ if {[llength $diode_port] != 1} {
 }
 
 # read the design
+puts "reading $::env(DESIGN_ODB) at the $corner corner"
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
-puts "reading $::env(DESIGN_ODB) at the $corner corner"
 
 # unescape the tree builder's names
 # Under a kept module the tree builder writes clkbuf_leaf_0_u_fit\/gated_clk, where sign-off's layout and
@@ -213,12 +213,22 @@ proc sta_pin {db_pin} {
     return $pin
 }
 
+# find the SRAM boxes
+# A net whose pins lie on both sides of an SRAM must route around it, since the macros block met1 to met4.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # describe a net
 # Each net is measured once: driver, loads, diodes, routed length, the span of its pins and its
 # capacitance, and the class of its cause.
 set nets [dict create]
 proc describe_net {pin} {
-    global nets block register_clock_pins diode_master diode_port
+    global nets block register_clock_pins diode_master diode_port macro_boxes
     set db_net [db_net_of $pin]
     if {$db_net eq "NULL"} {
         stop "pin [get_full_name $pin] has no net"
@@ -307,18 +317,39 @@ proc describe_net {pin} {
     }
 
     # measure the routed length
+    # The router writes each length to a file of its own, since its log stops after 1,000 lengths.
     set length 0.0
     if {[$db_net getWire] ne "NULL"} {
-        utl::redirectStringBegin
-        grt::report_net_wire_length $db_net 0 1 0 ""
-        set text [utl::redirectStringEnd]
-        if {![regexp {detailed route wire length: ([\d.]+)um} $text -> length]} {
+        set length_file $::env(REPORT).lengths
+        grt::create_wl_report_file $length_file 0
+        grt::report_net_wire_length $db_net 0 1 0 $length_file
+        set lengths [open $length_file]
+        set text [read $lengths]
+        close $lengths
+        file delete $length_file
+        if {![regexp -line {^drt: \S+ ([\d.]+) \d+} $text -> length]} {
             stop "cannot read the routed length of $name: $text"
         }
     }
     set units [$block getDbUnitsPerMicron]
-    set span [expr {(max(0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
-        + max(0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    set span [expr {($x_high - $x_low + $y_high - $y_low) / double($units)}]
+
+    # count the SRAMs between the pins
+    set own {}
+    foreach iterm [$db_net getITerms] {
+        lappend own [[$iterm getInst] getName]
+    }
+    set macros 0
+    foreach box $macro_boxes {
+        lassign $box macro left bottom right top
+        if {$macro ni $own && $left < $x_high && $right > $x_low && $bottom < $y_high && $top > $y_low} {
+            incr macros
+        }
+    }
 
     # read the capacitance
     # The wire capacitance is the extraction's, the pin capacitance the Liberty's.
@@ -330,6 +361,7 @@ proc describe_net {pin} {
     set diode_cap [expr {$diodes * [$diode_port capacitance $scene max] * 1e15}]
     set diode_share [expr {$pin_cap > 0 ? 100.0 * $diode_cap / $pin_cap : 0.0}]
     set total_cap [expr {$pin_cap + $wire_cap}]
+    set diode_total_share [expr {$total_cap > 0 ? 100.0 * $diode_cap / $total_cap : 0.0}]
 
     # read the driver's capacitance limit
     set max_cap -
@@ -354,9 +386,9 @@ proc describe_net {pin} {
     }
     set clock_net [sta::is_clock $driver_pin]
     set facts [dict create net $name class $class driver $driver_name cell $cell strength $strength fanout $loads \
-        diodes $diodes diode_share $diode_share diode_cap $diode_cap clock_loads $clock_loads clock_net $clock_net \
-        length $length span $span pin_cap $pin_cap wire_cap $wire_cap total_cap $total_cap max_cap $max_cap \
-        driver_slew [pin_slew $driver_pin]]
+        diodes $diodes diode_share $diode_share diode_total_share $diode_total_share clock_loads $clock_loads \
+        clock_net $clock_net length $length span $span macros $macros wire_cap $wire_cap total_cap $total_cap \
+        max_cap $max_cap driver_slew [pin_slew $driver_pin]]
     dict set nets $name $facts
     return $facts
 }
@@ -429,21 +461,23 @@ say ""
 say "Classes, first match: diode (the net carries $diode_master cells), clock_leaf (the net feeds register"
 say "clock pins), port (the net meets a block port or its driver buffers one), other."
 say "clock is leaf for a net into register clock pins, tree for another net of a clock tree."
-say "fanout counts the loads without the diodes; diode% is the diodes' share of the net's pin capacitance."
+say "fanout counts the loads without the diodes; diode% is the diodes' share of the net's pin capacitance,"
+say "dtotal% their share of its total capacitance."
 say "wire is the routed length in the database, span the half perimeter of the net's pins, detour the ratio"
-say "of the two, capacitance in fF"
-say "(wire from the extraction, total with the pins), max_cap the driver's Liberty limit, slews in ns."
+say "of the two, srams the count of SRAMs inside the pins' box that the net does not connect to, capacitance in fF"
+say "(wire from the extraction, total with the pins), max_cap the driver's limit, drv_slew the driver's own slew, slews in ns."
 say ""
-set header [format "%-46s %7s %5s %-10s %-5s %-36s %-30s %-26s %4s %6s %6s %6s %8s %8s %6s %8s %8s %7s %7s" \
-    pin slew limit class clock net driver cell x fanout diodes diode% wire span detour wire_cap total max_cap drv_slew]
+set header [format "%-46s %7s %5s %-10s %-5s %-36s %-30s %-26s %4s %6s %6s %6s %7s %8s %8s %6s %6s %8s %8s %9s %8s" \
+    pin slew limit class clock net driver cell x fanout diodes diode% dtotal% wire span detour srams wire_cap total max_cap drv_slew]
 say $header
 set summary [dict create]
 foreach row [lsort -real -decreasing -index 2 $rows] {
     lassign $row name limit slew net facts
     dict with facts {
-        say [format "%-46s %7.3f %5.3f %-10s %-5s %-36s %-30s %-26s %4s %6d %6d %6.1f %8.1f %8.1f %6.2f %8.2f %8.2f %7s %7.3f" \
-            $name $slew $limit $class [expr {$clock_loads ? "leaf" : $clock_net ? "tree" : "-"}] $net $driver $cell $strength \
-            $fanout $diodes $diode_share $length $span [detour $length $span] $wire_cap $total_cap $max_cap $driver_slew]
+        set clock [expr {$clock_loads ? "leaf" : $clock_net ? "tree" : "-"}]
+        say [format "%-46s %7.3f %5.3f %-10s %-5s %-36s %-30s %-26s %4s %6d %6d %6.1f %7.1f %8.1f %8.1f %6.2f %6d %8.2f %8.2f %9s %8.3f" \
+            $name $slew $limit $class $clock $net $driver $cell $strength $fanout $diodes $diode_share $diode_total_share \
+            $length $span [detour $length $span] $macros $wire_cap $total_cap $max_cap $driver_slew]
     }
     if {[dict get $facts clock_net]} {
         dict incr summary clock_[dict get $facts class]
@@ -480,13 +514,13 @@ say $total_line
 say ""
 say "register clock pins over [format %.0f [expr {$clock_slew_limit * 1000}]] ps: [llength $clock_rows] of [llength $clocked_pins]"
 if {$corner eq "typical"} {
-    say [format "%-52s %7s %-36s %-30s %-26s %6s %8s %8s %6s %8s %7s" pin "slew ps" net buffer cell fanout wire span detour total \
-        drv_slew]
+    say [format "%-52s %7s %-36s %-30s %-26s %6s %8s %8s %6s %6s %8s %8s" pin "slew ps" net buffer cell fanout wire span detour srams \
+        total drv_slew]
     foreach row $clock_rows {
         lassign $row name slew net facts
         dict with facts {
-            say [format "%-52s %7.1f %-36s %-30s %-26s %6d %8.1f %8.1f %6.2f %8.2f %7.3f" $name [expr {$slew * 1000}] $net $driver \
-                $cell $fanout $length $span [detour $length $span] $total_cap $driver_slew]
+            say [format "%-52s %7.1f %-36s %-30s %-26s %6d %8.1f %8.1f %6.2f %6d %8.2f %8.3f" $name [expr {$slew * 1000}] $net $driver \
+                $cell $fanout $length $span [detour $length $span] $macros $total_cap $driver_slew]
         }
     }
 } elseif {[llength $clock_rows]} {
@@ -501,7 +535,11 @@ puts $total_line
 puts "register clock pins over [format %.0f [expr {$clock_slew_limit * 1000}]] ps: [llength $clock_rows] of [llength $clocked_pins]"
 puts "wrote $::env(REPORT)"
 if {[llength $rows] || ($corner eq "typical" && [llength $clock_rows])} {
-    puts "slew_causes: [llength $rows] pins over their slew limit at the $corner corner"
+    set finding "[llength $rows] pins over their slew limit at the $corner corner"
+    if {$corner eq "typical"} {
+        append finding ", [llength $clock_rows] register clock pins over [format %.0f [expr {$clock_slew_limit * 1000}]] ps"
+    }
+    puts "slew_causes: $finding"
     exit 1
 }
 puts "slew_causes: no pin over its slew limit at the $corner corner"

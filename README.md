@@ -134,6 +134,7 @@ the project's sign-off and is not part of this repository.
 | `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
+| `scripts/slew_causes.tcl` | the pins over their slew limit at one corner (`CORNER`, with that corner's `SPEF`), sorted by cause, and the register clock pins over 150 ps |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
