@@ -87,6 +87,36 @@ foreach inst $gates {
     $inst setPlacementStatus FIRM
 }
 
+# take the falling-edge branch off the tree
+# The tree builder pads every rising-edge register of clk_adc to the latency of the inverted branch
+# (three delay buffers, 0.7 ns at ss, in a trial on run 020's placement), although the two edges
+# are half a period apart. The branch's inverter joins the nearest leaf after the tree instead, and
+# drives its 25 registers, which lie within a few tens of um of each other, as a strong clock inverter.
+# It takes the input of the nearest leaf, since the inverter stands in for that leaf's stage.
+set falling_flops {}
+foreach inst [$block getInsts] {
+    if {[string match {u_capture/*$_DFF_N_} [$inst getName]]} {
+        lappend falling_flops $inst
+    }
+}
+if {[llength $falling_flops] != 25} {
+    error "expected 25 falling-edge capture registers, found [llength $falling_flops]"
+}
+set falling_inverter [[[[[lindex $falling_flops 0] findITerm CLK] getNet] getFirstOutput] getInst]
+if {![regexp {__(clk)?inv_} [[$falling_inverter getMaster] getName]]} {
+    error "the falling-edge registers are clocked by [$falling_inverter getName], not an inverter"
+}
+foreach inst $falling_flops {
+    if {[[[$inst findITerm CLK] getNet] getFirstOutput] eq "NULL" || \
+        [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] ne $falling_inverter} {
+        error "falling-edge register [$inst getName] is not on the inverter's net"
+    }
+}
+set falling_input [$falling_inverter findITerm A]
+set falling_root [[$falling_input getNet] getName]
+$falling_input disconnect
+$falling_inverter swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+
 # take the SRAM clocks off the tree
 # The tree builder puts macro clock pins on a tree of their own, balanced against the registers by
 # delay buffers. Each SRAM clock pin joins the nearest leaf of its register tree after the tree instead.
@@ -202,6 +232,85 @@ foreach entry $sram_clocks {
     puts [format "%s/%s on %s, %.0f um away" $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# hang the falling-edge branch on the clk_adc tree
+lassign [$falling_inverter getLocation] inverter_x inverter_y
+set best ""
+set best_distance 0
+foreach leaf [leaf_buffers $falling_root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $inverter_x) + abs($y - $inverter_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+    }
+}
+if {$best eq ""} {
+    error "no leaf buffer below $falling_root for the falling-edge branch"
+}
+$falling_input connect [[$best findITerm A] getNet]
+puts [format "falling-edge branch %s beside %s, %.0f um away" [$falling_inverter getName] [$best getName] [expr {$best_distance / 1000.0}]]
+
+# move far registers to a nearer leaf
+# The builder's clusters can leave a register far from its leaf (run 019: a clk_adc leaf drove
+# registers at x 90 and 2,386 um, 612 ps of clock slew at tt). A register more than 150 um from its
+# leaf joins the nearest leaf below the same tree root, the same gate or the same free-running tree.
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {__clkbuf_|__clkdlybuf} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set moved 0
+set leaves_of [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if {![regexp {__clkbuf_} [[$leaf getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 150000} {
+        continue
+    }
+    set root [tree_root $net]
+    if {![dict exists $leaves_of [$root getName]]} {
+        dict set leaves_of [$root getName] [leaf_buffers [$root getName]]
+    }
+    set best ""
+    set best_distance 0
+    foreach candidate [dict get $leaves_of [$root getName]] {
+        lassign [$candidate getLocation] candidate_x candidate_y
+        set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || $best eq $leaf} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm X] getNet]
+    incr moved
+    puts [format "%s moved from %s to %s, now %.0f um away" [$inst getName] [$leaf getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+puts "registers moved to a nearer leaf: $moved"
+
 # time against the built trees
 # The constraints are read again with the clocks propagated, so that the port budgets count from the
 # trees' mean arrival.
@@ -263,21 +372,11 @@ puts [format "clk_cfg after %d balance buffers: %.3f to %.3f ns, mean %.3f" $ste
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
 
-# delay the falling-edge capture clock
+# delay the falling-edge capture clock if shift needs it
 # The falling-edge sample registers head the scan chains, so in shift each takes scan_in half a
-# scan_clk period after the mean arrival that the scan_in budget counts from. Their branch, a short one
-# behind the inverter at the west strip, is delayed until those paths meet with 0.3 ns to spare, which
-# also brings them near the mean arrival at which the port registers are judged. In functional mode
-# the same delay moves the sample point later inside the 7.2 to 17.0 ns eye.
-set falling_flops {}
-foreach inst [$block getInsts] {
-    if {[string match {u_capture/*$_DFF_N_} [$inst getName]]} {
-        lappend falling_flops $inst
-    }
-}
-if {[llength $falling_flops] != 25} {
-    error "expected 25 falling-edge capture registers, found [llength $falling_flops]"
-}
+# scan_clk period after the mean arrival that the scan_in budget counts from. Should those paths miss
+# with 0.3 ns to spare, their branch is delayed behind its inverter until they meet, in steps of one
+# small clock buffer (about 0.2 ns at ss), so that the branch takes no more delay than shift needs.
 proc falling_scan_slack {} {
     global falling_flops
     set worst 1e9
@@ -307,7 +406,7 @@ set steps 0
 while {$scan_slack < 0.3 && $steps < 12} {
     incr steps
     set branch_net [[$driver findITerm Y] getNet]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -net [$branch_net getName] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$branch_net getName] \
         -location [list [expr {$inverter_x / 1000.0}] [expr {$inverter_y / 1000.0 + 2.72 * ($steps % 4)}]] \
         -buffer_name falling_delay_$steps -net_name falling_delay_net_$steps
     estimate_parasitics -placement

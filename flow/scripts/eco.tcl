@@ -216,10 +216,10 @@ if {$eco_pass == 3} {
     # The antenna diodes of the route stage add load that the placement repair never saw, so slew and
     # capacitance are repaired on the extracted wires. The margins leave room for the diodes that this
     # pass's antenna rounds add after the repair. A 50% slew margin kept the repair in the timer's
-    # levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Hold is
-    # repaired at all three corners at once.
-    repair_clock_nets
-    repair_design -slew_margin 30 -cap_margin 20
+    # levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Wires are
+    # held to 1,000 um, as in the global route stage. Hold is repaired at all three corners at once.
+    repair_clock_nets -max_wire_length 1000
+    repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1000
     repair_timing -setup -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }

@@ -155,14 +155,17 @@ foreach inst [$block getInsts] {
 # place the pins by interface
 # The sample port faces west, the framer port east, and the registers north over the east region. The
 # clocks, resets and scan pins enter on the south edge, where the macro rows leave the west strip and
-# the east region free. clk_adc, its reset and scan_in sit below the west strip, beside the clk_adc
-# domain whose falling-edge capture registers head the scan chains. clk_core and clk_cfg sit at the
+# the east region free. The sample pins take the south end of the west edge, so that their falling-edge
+# capture registers, which head the scan chains, lie beside scan_in, clk_adc and its reset below the
+# west strip. With the sample pins at the middle of that edge, the scan_in paths missed by 0.48 ns
+# at ss before the heads' clock branch was delayed (run 020). clk_core and clk_cfg sit at the
 # west end of the east region, past the bin store's halo, the point of that edge nearest their sinks,
 # with scan_clk, the other resets, the scan controls and scan_out east of them, beside the register
 # block whose clk_cfg flops end the chains.
 set west_strip_end [expr {$column0 - $halo}]
 set east_region [expr {$column2 + $table_width}]
-set_io_pin_constraint -region left:* -pin_names [get_ports {adc_data[*] adc_window}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 [expr {$core_y0 + 120}]] \
+    -pin_names [get_ports {adc_data[*] adc_window}]
 set_io_pin_constraint -region right:* \
     -pin_names [get_ports {desc_valid desc_ready desc_window_start[*] desc_code[*] desc_burst_id[*] res_valid res_ready res_data[*]}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_region $core_x1] -pin_names [get_ports {s_axi_* irq}]

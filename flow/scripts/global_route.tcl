@@ -27,9 +27,12 @@ report_tns
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
 
 # repair at the slow corner
-# Wires now follow their routes. Repaired cells are legalized and their nets routed again.
+# Wires now follow their routes. Repaired cells are legalized and their nets routed again. No wire
+# runs over 1,000 um without a buffer: at ss with maximum RC, the routed nets of strong buffers reach
+# the 0.75 ns limit at about 1,580 um, and the nets that the routes take round the SRAMs run up to
+# four times their pins' span (run 019).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design
+repair_design -max_wire_length 1000
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
