@@ -1,0 +1,148 @@
+Closure of the frozen netlist's block
+=====================================
+
+Run 020 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, at the
+Makefile's pinned 12 threads, on the frozen RTL with a new outline, new pin
+sides, a new clock tree structure, a third change pass and a hold rule at the
+SRAM pins. It was started three times. The first two starts were stopped in
+placement, once the design review below had found that the scan pins broke
+the requirements' south edge (R29), and once placement trials had shown that
+the scan_in paths from that edge still needed the falling-edge branch
+delayed. The third start, from ``0cb5798``, is the run whose figures follow.
+Later commits changed only sign-off's pending list, the own target scripts
+and documents, and were pulled into the clone before sign-off read them.
+
+Outline and pins
+----------------
+
+Runs 002 to 019 had a core of 1.46:1, because the row count was chosen so
+that the north macro row sat flush with the north edge on the router's 6.9 um
+band. The row count is now the one nearest the planned height, 705 rows, and
+the north row sits on the highest band under the north edge, 3.4 um below it.
+
+======================  ==========================  ==========================
+Figure                  Runs 017 and 019            Run 020
+======================  ==========================  ==========================
+core                    2,842.80 x 1,942.08 um      2,879.14 x 1,917.60 um
+aspect                  1.464:1                     1.501:1
+die                     2,863.04 x 1,972.00 um      2,899.38 x 1,947.52 um
+die area                5.646 mm2                   5.647 mm2 (goal 5.660)
+utilization, floorplan  45.00%                      45.00%
+======================  ==========================  ==========================
+
+``scripts/check_floorplan.tcl`` now holds the ratio to 1.5 within 1%. On run
+017's placed database it fails::
+
+    core 2842.80 x 1942.08 um, 1.4638:1
+    FAIL core is 2842.80 x 1942.08 um, 1.4638:1, not 1.5:1 within 1%
+
+The clock, reset and scan pins are all on the south edge. ``scan_in`` sits
+beside ``clk_adc`` below the west strip, and the 25 sample pins take the south
+end of the west edge, so that the falling-edge capture registers that head
+the chains lie beside ``scan_in``. ``scan_out`` sits with ``scan_clk`` and the
+scan controls in the east region, and ``clk_core`` and ``clk_cfg`` at its west
+end, past the bin store's halo. A first try put ``scan_in`` on the west edge
+and ``scan_out`` on the north edge, which the review found against the
+requirements (R29). With the sample pins at the middle of the west edge and
+``scan_in`` on the south edge, the shift paths into the heads missed by 0.48
+to 0.69 ns at ss before their branch was delayed (trials B1 and T8 below).
+
+Clock trees
+-----------
+
+The trials below ran the clock tree stage on one placement (``a31ac06``'s,
+with ``scan_in`` on the west edge; B1 and T8 on the south-edge placement of
+``277ab2c``), each with its own copy of the stage, and measured it with
+``scripts/clock_report.tcl`` on placement parasitics. Figures are the latest
+sink at ss in ns.
+
+=====  ===================================================  ========  ========  ========  ========  ========
+Trial  Structure                                            clk_core  skew      clk_cfg   clk_adc   skew
+=====  ===================================================  ========  ========  ========  ========  ========
+T0     run 019's stage                                      4.582     0.867     5.049     4.504     0.917
+T1     gates (sdlclkp_4) at their registers' centroid       4.357     0.958     4.685     4.504     0.917
+T2     T1, trees routed and estimated on met4 and met5      3.801     0.542     3.900     3.340     0.180
+T3     T2, clusters of 30 sinks within 100 um               3.771     0.814     3.882     3.386     0.418
+T5     T2, ``-delay_buffer_derate`` 0 or 0.5                same as T2
+T7     T2, falling-edge branch off the tree, far            3.707     0.448     3.621     2.999     0.378
+       registers on a nearer leaf, clk_cfg no later than
+       clk_core's latest less 0.1 ns
+B1     T2 on the south-edge placement, sample pins in the   3.693     0.689     3.509     3.870     0.948
+       middle of the west edge
+T8     T7 on the same placement                             (see the stage log)
+=====  ===================================================  ========  ========  ========  ========  ========
+
+The gates had been left by the placer beside the ``clk_core`` pin in the east,
+so each gated tree crossed the die behind its gate. The met3 estimate of the
+old stage and its routing gave the trunk and branches twice the resistance of
+met4 and met5. The tree builder padded every rising-edge ``clk_adc`` register
+by three delay buffers (0.7 ns) to the inverted branch, half a period away;
+the branch is now joined to a leaf after the tree and driven by one
+``clkinv_8``. Run 019's 612 ps clock pin at tt came from a ``clk_adc`` leaf that
+the builder gave registers 2.3 mm apart; registers over 150 um from their
+leaf now join the nearest leaf below the same root.
+
+The structure and its budget stand in the specification's Clock trees
+section.
+
+SRAM hold
+---------
+
+The SRAM views' hold time is -0.056 ns on every input pin. The constraints
+now take no credit for it at ss and ff: the early check derate on the SRAMs
+is 0 there, so the requirement is zero plus the clocks' 50 ps. On run 019's
+final database this costs 0.06 ns of hold slack at the worst SRAM pin at ss
+(+0.44 to +0.39 ns) and nothing elsewhere. Sign-off's sdc check reads the
+derate as help "by 100%", since it takes every check value as positive, so the
+item stands in signoff/pending as a tool row, and ``scripts/sram_hold.tcl``
+stands in. It reads 0.0000 ns at ss and ff, and -0.0560 ns with the derate at
+1, where it exits 1.
+
+Slew
+----
+
+``scripts/slew_causes.tcl`` sorted run 019's 117 pins over 0.75 ns at ss:
+
+==========  ====  ====  ========  ==============================================
+Class       Pins  Nets  Worst     Cause
+==========  ====  ====  ========  ==============================================
+diode       93    11    1.819 ns  long wire buffers' nets routed 1.2 to 3.0 mm,
+                                  1.2 to 4.1 times their pins' span, round the
+                                  twiddle pair; the diodes add 0.4 to 12% of
+                                  their capacitance
+clock leaf  5     1     0.925 ns  a ``clk_adc`` leaf with registers 2.3 mm apart
+port        0     0     --        cleared by the port buffers
+other       19    4     1.512 ns  a gated ``u_dft`` branch net across the pair
+                                  (2,446 um), and two long signal nets
+==========  ====  ====  ========  ==============================================
+
+With the diodes' capacitance set to zero in a scratch copy of the Liberty, 90
+of the 117 pins stayed over, so the diodes are not the cause. The repair
+never saw these nets, since it estimates wires from their pins' span. Three
+fixes follow: the global route stage and the change passes hold wires to
+1,000 um; a third change pass gives each signal net over 90% of the limit a
+buffer halfway along its routed wire and routes it again; and the clock tree
+stage moves far registers to a nearer leaf. Clock branch nets are not split,
+since a buffer would move their sinks' latency.
+
+On run 019's final database, with sign-off's extraction as the second pass's,
+the third pass split 23 nets in 44 minutes at 4 threads. The flow's slow
+extraction of its result reads 31 pins over (worst 1.48 ns, the ``u_dft``
+branch), against 117, with setup +0.30 and hold +0.38 ns.
+
+Design review
+-------------
+
+The clock and pin plan change was reviewed against the requirements and the
+specification alone. Its eight findings are R27 to R34 in the design review,
+each with the run or check that covers it.
+
+CI
+--
+
+CI now runs the bench with mutants and coverage (4 jobs), the model check,
+the four-state simulation and the flow through placement (10 threads) side by
+side. A first dry run passed every job in seconds, because ``call`` split the
+check list at its commas and the bench job ran only the lock check; the job
+now also fails unless the command reports all five checks passed. The second
+dry run failed its early sign-off on the sdc derate above.
