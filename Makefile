@@ -213,3 +213,5 @@ ci:
 	bash scripts/four_state.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/pignut_tde.toml --early $(RESULTS)/3_2_detail_place.odb
+
+include flow/models.mk
