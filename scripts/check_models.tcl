@@ -130,8 +130,17 @@ if {$step eq "flat"} {
     }
 
     # read the routed block
+    # A net or instance of the SPEF that the database lacks means that the SPEF was extracted from another database.
     read_db $odb
+    sta::redirect_string_begin
     read_spef $spef
+    set log [sta::redirect_string_end]
+    set strangers [regexp -all -line {^\[WARNING STA-(1648|1650)\]} $log]
+    if {$strangers} {
+        puts [lindex [split $log \n] 0]
+        stop "$strangers nets or instances of $spef are not in $odb"
+    }
+    puts -nonewline $log
     puts "timing $odb at $corner with $spef"
 
     # read the functional constraints as sign-off does
@@ -548,7 +557,8 @@ dict for {clock figures} $latency {
     lassign $figures pin early late
     puts [format "%s budgets count from %s: early %.3f ns, late %.3f ns" $clock $pin $early $late]
 }
-puts [format "%-11s %8s %8s %7s %7s %8s %8s %7s %7s %5s" "" setup setup "" largest hold hold "" largest ""]
+puts "worst slack in ns of the model and the block, their difference, and the largest difference of one arc beyond the derates"
+puts [format "%-11s %8s %8s %7s %7s %8s %8s %7s %7s %5s" "" setup setup setup setup hold hold hold hold ""]
 puts [format "%-11s %8s %8s %7s %7s %8s %8s %7s %7s %5s" group model block diff arc model block diff arc ports]
 foreach group $compared {
     puts [print_class $group $rows]
