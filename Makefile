@@ -161,16 +161,17 @@ $(REPORTS)/pignut_tde_routed.png: scripts/routed_image.py $(RESULTS)/6_final.gds
 	test -s $@
 
 # the project's own target scripts
-# Insertion delay, skew, hold buffers by cause and utilization, which the sign-off command does not
-# measure, on the final database with the sign-off run's slow-corner parasitics, and the scan shift
-# simulation through every chain of the final netlist. Each figure goes to own_targets.txt. The
-# target fails when a script cannot run, or when a figure misses and signoff/pending has no row for it.
+# Insertion delay, skew and utilization, which the sign-off command does not measure, on the final
+# database with the sign-off run's slow-corner parasitics, hold buffers by cause with its fast-corner
+# parasitics into hold_buffers.txt, and the scan shift simulation through every chain of the final
+# netlist. Each figure goes to own_targets.txt. The target fails when a script cannot run, or when a
+# figure misses and signoff/pending has no row for it.
 SIGNOFF_OUT := build/signoff/pignut_tde
 OWN_TARGETS := $(REPORTS)/own_targets.txt
 
 own-targets: $(RESULTS)/6_final.odb $(RESULTS)/2_1_floorplan.odb
 	MACRO_VIEWS=$(MACRO_VIEWS) RESULTS=$(RESULTS) REPORTS=$(REPORTS) SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	    OPENROAD="$(OPENROAD)" bash scripts/own_targets.sh $(OWN_TARGETS)
+	    HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef OPENROAD="$(OPENROAD)" bash scripts/own_targets.sh $(OWN_TARGETS)
 
 # sign-off
 # Rebuilds every result from the checkout to GDS, runs the whole sign-off command, then the project's

@@ -1,7 +1,8 @@
 # PIGNUT-TDE hold buffers by cause
 
-# usage: openroad -exit scripts/hold_buffers.tcl, with DESIGN_ODB, MACRO_VIEWS and REPORT (the summary file),
-# and SPEF if the design is extracted. TARGETS may tighten the target for a trial ("hold_buffer_area_pct=5"), never relax it.
+# usage: openroad -exit scripts/hold_buffers.tcl, with DESIGN_ODB, MACRO_VIEWS, SPEF (the fast corner's extracted
+# parasitics), REPORT (the hold buffer report) and FIGURES (the figure line for the own targets, optional).
+# TARGETS may tighten the target for a trial ("hold_buffer_area_pct=5"), never relax it.
 
 # The exit status is 1 when the figure misses its target and 2 when the check cannot run.
 proc stop {message} {
@@ -9,22 +10,29 @@ proc stop {message} {
     exit 2
 }
 
-foreach name {DESIGN_ODB MACRO_VIEWS REPORT} {
+foreach name {DESIGN_ODB MACRO_VIEWS SPEF REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
 }
-file delete $::env(REPORT)
-file mkdir [file dirname $::env(REPORT)]
+set figures [expr {[info exists ::env(FIGURES)] ? $::env(FIGURES) : ""}]
+foreach file [list $::env(REPORT) $figures] {
+    if {$file ne ""} {
+        file delete $file
+        file mkdir [file dirname $file]
+    }
+}
 
-# read the slow corner
-# The SRAMs have a typical view only, which the SDC scales to the corner.
-set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+# read the fast corner
+# Hold is closest at the fast corner, where the flow repairs it last. The SRAMs have a typical view only,
+# which the SDC scales to the corner.
+set corner ff_n40C_1v95
+set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
 foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     lappend libraries $::env(MACRO_VIEWS)/$master.lib
 }
 set sdc [file normalize [file join [file dirname [info script]] .. constraints pignut_tde_func.sdc]]
-foreach file [concat $libraries [list $::env(DESIGN_ODB) $sdc]] {
+foreach file [concat $libraries [list $::env(DESIGN_ODB) $::env(SPEF) $sdc]] {
     if {![file readable $file]} {
         stop "cannot read $file"
     }
@@ -44,7 +52,7 @@ puts "classifying the hold buffers of $::env(DESIGN_ODB)"
 # read the functional constraints with the trees built
 # STA-1062 comes once the clocks are propagated: clk_cfg's divider is outside the block, so no path joins
 # the clk_core and clk_cfg ports. STA-0469 is the SRAM derate above 2. Any other warning stops the check.
-set ::SIGNOFF_ROLE slow
+set ::SIGNOFF_ROLE fast
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
@@ -60,19 +68,17 @@ foreach line [split $log \n] {
 }
 
 # add the parasitics
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file readable $::env(SPEF)]} {
-        stop "cannot read $::env(SPEF)"
-    }
-    read_spef $::env(SPEF)
-    puts "parasitics from $::env(SPEF)"
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    puts "parasitics estimated from the global routes"
-} else {
-    estimate_parasitics -placement
-    puts "parasitics estimated from the placement"
+# A net or instance of the SPEF that the database lacks means that the SPEF was extracted from another database.
+sta::redirect_string_begin
+read_spef $::env(SPEF)
+set log [sta::redirect_string_end]
+set strangers [regexp -all -line {^\[WARNING STA-(1648|1650)\]} $log]
+if {$strangers} {
+    puts [lindex [split $log \n] 0]
+    stop "$strangers nets or instances of $::env(SPEF) are not in $::env(DESIGN_ODB)"
 }
+puts -nonewline $log
+puts "parasitics from $::env(SPEF)"
 
 # set the target
 set target 8.0
@@ -134,6 +140,11 @@ foreach inst [$block getInsts] {
 if {$cell_area == 0.0} {
     stop "the database has no standard cells"
 }
+# Every routed block of this design needs hold buffers, so none found means that their names changed.
+if {![llength $holds]} {
+    stop "no hold buffer found: no TIMING instance is named hold<N>"
+}
+puts "found [llength $holds] hold buffers"
 
 # classify each buffer
 # A buffer takes the cause of the worst hold path through it, checked in this order: a scan-in pin (SCD)
@@ -196,9 +207,11 @@ foreach cause $causes {
 }
 set setup_only 0
 set untimed {}
+set worst_fixed {}
 foreach inst $holds {
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
     set worst [worst_path $output min]
+    set held [expr {$worst ne ""}]
     if {$worst eq ""} {
         set worst [worst_path $output max]
         if {$worst ne ""} {
@@ -230,6 +243,14 @@ foreach inst $holds {
         } else {
             set cause skew
         }
+
+        # keep the cause's worst hold path
+        if {$held} {
+            set slack [get_property $worst slack]
+            if {![dict exists $worst_fixed $cause] || $slack < [lindex [dict get $worst_fixed $cause] 0]} {
+                dict set worst_fixed $cause [list $slack [get_full_name $start] [get_full_name $end] [$inst getName]]
+            }
+        }
     }
     dict incr count $cause
     dict set used $cause [expr {[dict get $used $cause] + [area [$inst getMaster]]}]
@@ -238,27 +259,60 @@ if {[llength $untimed]} {
     stop "[llength $untimed] hold buffers lie on no timed path and reach no scan input, such as [lindex $untimed 0]"
 }
 
-# report the causes
+# write the report
+# Each cause's worst hold path is the one of least slack among the hold paths through its buffers,
+# with the buffers in place.
 set total_area 0.0
-puts [format "%-17s %8s %11s %9s" cause buffers "area (um2)" "of cells"]
 foreach cause $causes {
     set total_area [expr {$total_area + [dict get $used $cause]}]
-    puts [format "%-17s %8d %11.1f %8.2f%%" [dict get $labels $cause] [dict get $count $cause] [dict get $used $cause] \
-        [expr {100.0 * [dict get $used $cause] / $cell_area}]]
 }
 set share [expr {100.0 * $total_area / $cell_area}]
-puts [format "%-17s %8d %11.1f %8.2f%%" total [llength $holds] $total_area $share]
-puts [format "standard-cell area %.1f um2, target under %s%%" $cell_area $target]
-puts "buffers classified by their setup path, having no hold path in mode func: $setup_only"
-
-# write the summary
 set verdict [expr {$share < $target ? "PASS" : "MISS"}]
-set result [format "hold_buffer_area_pct %.2f <%s %s" $share $target $verdict]
+set lines {}
+lappend lines "PIGNUT-TDE hold buffers"
+lappend lines ""
+lappend lines "database    $::env(DESIGN_ODB)"
+lappend lines "timing      mode func at $corner, parasitics $::env(SPEF)"
+lappend lines [format "cell area   %.1f um2 of standard cells, without fill, decap, tap cells and macros" $cell_area]
+lappend lines ""
+lappend lines [format "%-17s %8s %11s %9s" cause buffers "area (um2)" "of cells"]
+foreach cause $causes {
+    lappend lines [format "%-17s %8d %11.1f %8.2f%%" [dict get $labels $cause] [dict get $count $cause] [dict get $used $cause] \
+        [expr {100.0 * [dict get $used $cause] / $cell_area}]]
+}
+lappend lines [format "%-17s %8d %11.1f %8.2f%%   target under %s%%: %s" total [llength $holds] $total_area $share $target $verdict]
+lappend lines ""
+lappend lines "worst hold path that each cause's buffers fix, at $corner:"
+lappend lines [format "%-17s %9s  %s" cause "slack (ns)" "startpoint, endpoint, buffer"]
+foreach cause $causes {
+    if {[dict exists $worst_fixed $cause]} {
+        lassign [dict get $worst_fixed $cause] slack start end buffer
+        lappend lines [format "%-17s %9.3f  %s" [dict get $labels $cause] $slack $start]
+        lappend lines [format "%-17s %9s  %s" "" "" $end]
+        lappend lines [format "%-17s %9s  %s" "" "" $buffer]
+    } elseif {[dict get $count $cause]} {
+        lappend lines [format "%-17s %9s  %s" [dict get $labels $cause] - "no hold path in mode func"]
+    } else {
+        lappend lines [format "%-17s %9s  %s" [dict get $labels $cause] - "no buffers"]
+    }
+}
+lappend lines ""
+lappend lines "Buffers that mode func times for setup only, classified by their setup path: $setup_only"
 set channel [open $::env(REPORT) w]
-puts $channel $result
+puts $channel [join $lines \n]
 close $channel
-puts $result
+puts [join $lines \n]
 puts "wrote $::env(REPORT)"
+
+# write the figure
+set result [format "hold_buffer_area_pct %.2f <%s %s" $share $target $verdict]
+if {$figures ne ""} {
+    set channel [open $figures w]
+    puts $channel $result
+    close $channel
+    puts "wrote $figures"
+}
+puts $result
 if {$verdict eq "MISS"} {
     puts "hold_buffers: the hold buffers take [format %.2f $share]% of the standard-cell area"
     exit 1

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # PIGNUT-TDE own target scripts
 
-# usage: scripts/own_targets.sh SUMMARY, with RESULTS, REPORTS, MACRO_VIEWS and SPEF (the slow corner's
-# extracted parasitics) set, as 'make own-targets' does.
+# usage: scripts/own_targets.sh SUMMARY, with RESULTS, REPORTS, MACRO_VIEWS, SPEF (the slow corner's extracted
+# parasitics) and HOLD_SPEF (the fast corner's, by default beside SPEF) set, as 'make own-targets' does.
 # Each figure line is "key value target PASS|MISS". A figure that misses needs a row under its key in
 # signoff/pending, and a row whose figure passes must go. The exit status is 1 when a script cannot run,
 # a miss has no row, or a row is stale.
@@ -13,6 +13,7 @@ summary=${1:?usage: scripts/own_targets.sh SUMMARY}
 results=${RESULTS:?RESULTS is not set}
 reports=${REPORTS:?REPORTS is not set}
 spef=${SPEF:?SPEF is not set}
+hold_spef=${HOLD_SPEF:-$(dirname "$spef")/ff_n40C_1v95.spef}
 openroad_command=${OPENROAD:-openroad -no_init -no_splash -threads 8 -exit}
 pending=signoff/pending
 status=0
@@ -20,7 +21,7 @@ mkdir -p "$(dirname "$summary")" "$reports"
 : > "$summary"
 
 # check the inputs
-for file in "$results/6_final.odb" "$results/2_1_floorplan.odb" "$results/6_final.v" "$reports/scan_chains.txt" "$spef"; do
+for file in "$results/6_final.odb" "$results/2_1_floorplan.odb" "$results/6_final.v" "$reports/scan_chains.txt" "$spef" "$hold_spef"; do
     if [ ! -s "$file" ]; then
         echo "own_targets: missing $file"
         exit 1
@@ -28,26 +29,34 @@ for file in "$results/6_final.odb" "$results/2_1_floorplan.odb" "$results/6_fina
 done
 
 # run one OpenROAD script
+# A script writes its figures to REPORT, or to FIGURES where one is given, with its report in REPORT.
 # A script that exits 2, or leaves no figures, could not run.
 run_script() {
     local name=$1
     shift
     local report=$reports/$name.txt
-    rm -f "$report"
+    local figures=$report
+    local setting
+    for setting in "$@"; do
+        case $setting in
+            FIGURES=*) figures=${setting#FIGURES=} ;;
+        esac
+    done
+    rm -f "$report" "$figures"
     # shellcheck disable=SC2086
     env "$@" MACRO_VIEWS="$MACRO_VIEWS" REPORT="$report" $openroad_command "scripts/$name.tcl" > "$reports/$name.log" 2>&1
     local code=$?
-    if [ "$code" -ge 2 ] || [ ! -s "$report" ]; then
+    if [ "$code" -ge 2 ] || [ ! -s "$figures" ]; then
         echo "own_targets: scripts/$name.tcl could not run (exit $code); see $reports/$name.log"
         status=1
         return
     fi
-    cat "$report" >> "$summary"
+    cat "$figures" >> "$summary"
 }
 
 # clock trees, hold buffers, utilization
 run_script clock_report DESIGN_ODB="$results/6_final.odb" SPEF="$spef"
-run_script hold_buffers DESIGN_ODB="$results/6_final.odb" SPEF="$spef"
+run_script hold_buffers DESIGN_ODB="$results/6_final.odb" SPEF="$hold_spef" FIGURES="$reports/hold_buffers_figures.txt"
 run_script utilization DESIGN_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_1_floorplan.odb"
 
 # scan shift through every chain
