@@ -500,6 +500,10 @@ foreach entry $ports {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         set flat_side [dict get $flat $name $side]
         set model_side [dict get $model_paths $name $side]
+        # Every sample and framer port has a budget at both ends, so a side that neither times is a fault.
+        if {$group in $criterion && ![dict size $flat_side] && ![dict size $model_side]} {
+            lappend failures "$name $check: neither the model nor the block times it"
+        }
         foreach key [lsort -unique [concat [dict keys $flat_side] [dict keys $model_side]]] {
             set reason [apart $name $group $check $direction $key]
             set judged [expr {$group in $compared && $reason eq ""}]
