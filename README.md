@@ -133,6 +133,7 @@ the project's sign-off and is not part of this repository.
 | `make own-targets` | insertion, skew, hold buffers, utilization and the scan shift, against signoff/pending |
 | `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make check-models` | times the Liberty models in `HANDOFF_DIR` with the port budgets and compares each port arc with the routed block at ss, tt and ff |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
 
 Build output goes to `build/`, which may be a link to a cache folder.
