@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 5_1_grt
+set_routing_layers -signal met1-met5 -clock met3-met5
 if {![grt::have_routes]} {
     error "the global route stage left no routes"
 }

@@ -13,6 +13,9 @@ set eco_pass $::env(ECO_PASS)
 read_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
+
+# route clock nets on met3 to met5, as the global route stage does
+set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
 
 # make the SRAMs' early delays the fast corner's
