@@ -127,23 +127,66 @@ so the chip must keep it within its own share of the chip's limit.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed block (``make views``), one
-session for each corner.
+``make -j4 handoff HANDOFF_RUN=NNN`` writes the views into ``build/handoff``
+after a finished ``make signoff``, from the final database, sign-off's
+extractions and its report. NNN is the run in runs/ that built the
+database. The target starts no flow stage. It fails when a source is
+missing, when an extraction is older than the database, when the GDS or the
+database differs from the files that sign-off read, when the hold buffer
+report is missing, or when one of its checks fails.
 
-==============  ================================================================
-View            Contents
-==============  ================================================================
-GDS             the routed block, with the SRAM macros
-LEF             abstract with pins on their edges and obstructions on met1 to met5
-Liberty         timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                timing the sample port against the ``clk_adc`` pin and the
-                other ports from the mean clock arrival, as the block's sign-off
-                does
-netlist         gate-level Verilog of the routed block, with scan
-SPEF            parasitics extracted with maximum, nominal and minimum RC
-SDC             the block's constraints for the functional and scan shift modes
-hold buffers    the report of hold buffers by cause (crossing, macro, scan, I/O)
-==============  ================================================================
+================================  ==========================================================
+File                              Contents
+================================  ==========================================================
+pignut_tde.gds                    the routed block with fill and the SRAM macros, as sign-off
+                                  read it
+pignut_tde.lef                    abstract with the pins on their edges, one obstruction over
+                                  the whole outline on every layer up to met5, and antenna
+                                  gate and diffusion areas on the signal pins
+pignut_tde.v                      gate-level Verilog of the routed block, with scan, fill and
+                                  tap cells
+pignut_tde_CORNER.spef            sign-off's extraction, with maximum RC at ss_100C_1v60,
+                                  nominal at tt_025C_1v80 and minimum at ff_n40C_1v95
+pignut_tde_CORNER.lib             timing model of the functional mode
+pignut_tde_shift_CORNER.lib       timing model of the scan shift mode
+pignut_tde_func.sdc               constraints of the functional mode
+pignut_tde_shift.sdc              constraints of the scan shift mode
+hold_buffers.txt                  the hold buffers by cause (crossing, macro, scan, I/O)
+manifest.txt                      commit, run, sign-off verdict, check results, and the size
+                                  and sha256 of every file
+================================  ==========================================================
+
+The constraints need no other file. Set ``::SIGNOFF_ROLE`` to ``slow``,
+``typical`` or ``fast`` before you read them, because the SRAM derates and
+the port delays differ by corner. Every budget that the block's own
+constraints count from the mean clock arrival at its registers is written as
+a number: the budget plus the clock arrival at the register nearest that
+mean for an input, and the budget minus that arrival for an output, with the
+early arrival in ``-min`` delays and the late one in ``-max`` delays. On the
+netlist and SPEF of the folder they give the same worst slack, and the same
+worst slack at every port, as the block's constraints, within 0.1 ps. The
+check reports these warnings, which are expected: the fill and tap cells
+have no Liberty and are linked as empty boxes, ``clk_cfg`` has no path from
+``clk_core`` inside the block (STA-1062), and the SRAM derate passes 2 at the
+slow corner (STA-0469).
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD
+session with one corner, sign-off's extraction at that corner and the mode's
+constraints without their driving cells, which the tool would count into
+every arc. Your own drivers take their place. The models time each port
+against its clock pin, with the block's clock tree inside the arcs. The
+functional mode holds ``scan_mode`` and ``scan_en`` low and leaves the scan
+ports untimed, so use the shift models in your scan shift mode. They time
+``scan_in`` and ``scan_out`` against ``scan_clk``. ``scan_en`` has no arc,
+since the shift constraints hold it high. The framer and AXI outputs also
+get arcs from ``scan_clk``, because they carry shifted state, and you can
+leave those paths untimed.
+
+The block routes signals on met1 to met5 and its grid straps cover the core
+on met4 and met5, so the abstract leaves no layer open for the chip to route
+across. The antenna gate area of a pin is the gate area of every cell input
+on its net inside the block, and its diffusion area is that of the drivers
+and antenna diodes on the net, both from the cells' LEF.
 
 The SRAM macros have typical-only timing models, scaled to the corners as the
 specification describes in *SRAM timing*. Their figures are estimates. The

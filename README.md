@@ -131,6 +131,7 @@ the project's sign-off and is not part of this repository.
 | `make eco` | the two passes of the change stage on the routed database |
 | `make final` | fill, the final database, DEF and netlist, and the GDS |
 | `make own-targets` | insertion, skew, hold buffers, utilization and the scan shift, against signoff/pending |
+| `make -j4 handoff HANDOFF_RUN=NNN` | the hand-off views in build/handoff from the signed-off database, with their checks and manifest |
 | `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
