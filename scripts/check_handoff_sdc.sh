@@ -56,16 +56,19 @@ run_session original "constraints/pignut_tde_$mode.sdc" $openroad_command
 # OpenROAD notes their missing Liberty. The SRAM derate passes 2 at the slow corner. clk_cfg's divider
 # lies outside the block, so no path joins the clk_core and clk_cfg ports. clk_core and clk_adc have no
 # common period, and every path between them is bounded by a maximum delay or a false path.
-expected='(198|ORD-2011): .*sky130_fd_sc_hd__(fill_[1248]|tapvpwrvgnd_1) (not found\. Creating black box|has no liberty cell)'
-expected+='|1062: generated clock clk_cfg source pin clk_cfg missing paths from master clock clk_core\.$'
-expected+='|1010: No common period was found between clocks clk_core and clk_adc\.$'
+expected='(STA-198|ORD-2011): .*sky130_fd_sc_hd__(fill_[1248]|tapvpwrvgnd_1) (not found\. Creating black box|has no liberty cell)'
+expected+='|STA-1062: generated clock clk_cfg source pin clk_cfg missing paths from master clock clk_core\.$'
+expected+='|STA-1010: No common period was found between clocks clk_core and clk_adc\.$'
 if [ "$corner" = ss_100C_1v60 ]; then
-    expected+='|469: .*derating factor greater than 2\.0\.$'
+    expected+='|STA-469: .*derating factor greater than 2\.0\.$'
 fi
+
+# OpenROAD writes "[WARNING STA-0469] text", sta "Warning 469: text"; both become "WARNING STA-469: text".
 status=0
 for side in handoff original; do
-    unexpected=$(sed -E -e 's/^\[WARNING (STA|ORD)-0*([0-9]+)\] /\1-\2: /' -e 's/^Warning ([0-9]+): /\1: /' \
-        -e 's/^STA-([0-9]+): /\1: /' "$work/$side.log" | grep -iE 'warn|error' | grep -vE "^($expected)" || true)
+    unexpected=$(sed -E -e 's/^\[(WARNING|ERROR) ([A-Z]+)-0*([0-9]+)\] /\1 \2-\3: /' \
+        -e 's/^Warning: /WARNING STA-0: /' -e 's/^Warning ([0-9]+): /WARNING STA-\1: /' -e 's/^Error( [0-9]+)?: /ERROR\1: /' "$work/$side.log" \
+        | grep -E '^(WARNING|ERROR)' | grep -vE "^WARNING ($expected)" || true)
     if [ -n "$unexpected" ]; then
         echo "$unexpected" | head -n 10
         echo "check_handoff_sdc: the $side session gave $(echo "$unexpected" | wc -l) unexpected warnings or errors; see $work/$side.log"
