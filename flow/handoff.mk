@@ -29,11 +29,12 @@ HANDOFF_CHECKS := $(HANDOFF_WORK)/check_lef.txt \
                   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(m)_$(c).txt))
 
 # sources
-# The database, its extractions and the report come from a finished sign-off run and are named in no rule's
-# prerequisites, so that the hand-off never starts a flow stage. The stamp, their names, sizes and times,
+# The database and its extractions come from a finished sign-off run and are named in no rule's
+# prerequisites, so that the hand-off never starts a flow stage. The stamp, their sizes and times in a fixed order,
 # changes when one of them does. An extraction older than the database was made by an earlier sign-off run.
+# The manifest reads sign-off's report on every call, so the report is not part of the stamp.
 HANDOFF_SOURCES := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
-                   $(foreach c,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(c).spef) $(SIGNOFF_OUT)/report.json \
+                   $(foreach c,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(c).spef) \
                    $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                    $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 HANDOFF_STAMP   := $(HANDOFF_WORK)/sources.txt
@@ -41,14 +42,14 @@ HANDOFF_STAMP   := $(HANDOFF_WORK)/sources.txt
 .PHONY: handoff-sources
 $(HANDOFF_STAMP): handoff-sources
 	@mkdir -p $(@D)
-	@for file in $(HANDOFF_SOURCES); do \
+	@for file in $(HANDOFF_SOURCES) $(SIGNOFF_OUT)/report.json; do \
 	    test -s $$file || { echo "handoff: missing $$file"; exit 1; }; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	    test $(SIGNOFF_OUT)/parasitics/$$corner.spef -nt $(RESULTS)/6_final.odb || \
 	        { echo "handoff: $(SIGNOFF_OUT)/parasitics/$$corner.spef is older than $(RESULTS)/6_final.odb"; exit 1; }; \
 	done
-	@stat -c '%n %s %Y' $(abspath $(HANDOFF_SOURCES)) > $@.new
+	@stat -L -c '%s %Y' $(abspath $(HANDOFF_SOURCES)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: sources changed"; fi
 
 .PHONY: handoff

@@ -17,9 +17,10 @@ run=${HANDOFF_RUN:-}
 report=$signoff_out/report.json
 project=$(cd "$(dirname "$0")/../.." && pwd)
 
+partial=""
 stop() {
     echo "handoff_manifest: $1"
-    rm -f "$manifest.partial"
+    [ -n "$partial" ] && rm -f "$partial"
     exit 1
 }
 
@@ -92,6 +93,8 @@ EOF
 ) || stop "sign-off's report cannot serve this hand-off"
 
 # write the manifest
+# It is written beside the views under a hidden name, which the file list skips, and then moved.
+partial=$(mktemp -p "$(dirname "$manifest")" .manifest.XXXXXX) || stop "cannot write beside $manifest"
 {
     echo "PIGNUT-TDE hand-off views"
     echo
@@ -112,7 +115,8 @@ EOF
     for file in $(cd "$handoff" && ls | grep -v '^manifest\.txt$'); do
         printf '  %12d  %s  %s\n' "$(stat -c %s "$handoff/$file")" "$(sha256sum "$handoff/$file" | cut -d' ' -f1)" "$file"
     done
-} > "$manifest.partial" || stop "cannot write $manifest"
-mv "$manifest.partial" "$manifest"
+} > "$partial" || stop "cannot write $manifest"
+chmod 644 "$partial"
+mv "$partial" "$manifest"
 echo "handoff_manifest: $verdict"
 echo "handoff_manifest: wrote $manifest"
