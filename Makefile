@@ -259,3 +259,4 @@ ci-job-layout:
 
 # the hand-off views
 include flow/models.mk
+include flow/handoff.mk

@@ -322,21 +322,6 @@ pins and flip-flops only, so they do not depend on the SRAM views.
 Hand-off views
 --------------
 
-File                                Contents
-==================================  ================================================================
-pignut_tde.gds                      the block's layout with fill, as sign-off read it
-pignut_tde.lef                      the abstract, with the outline, the pins and obstructions on
-                                    met1 to met5
-pignut_tde_CORNER.lib               the timing model at each corner, one corner a session
-pignut_tde.v                        the gate-level netlist with scan
-pignut_tde_CORNER.spef              the block's parasitics, with maximum RC at ss, typical at tt
-                                    and minimum at ff
-pignut_tde_func.sdc,                the block's constraints by mode, reading no other file
-pignut_tde_shift.sdc
-hold_buffers.txt                    the hold buffers by cause (crossing, macro, scan, I/O)
-manifest.txt                        the list of the folder's files
-==================================  ================================================================
-=======
 ``make -j4 handoff HANDOFF_RUN=NNN`` writes the views into ``build/handoff``
 after a finished ``make signoff``, from the final database, sign-off's
 extractions and its report. NNN is the run in runs/ that built the
