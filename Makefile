@@ -186,7 +186,8 @@ own-targets: $(RESULTS)/6_final.odb $(RESULTS)/2_1_floorplan.odb
 
 # sign-off
 # Rebuilds every result from the checkout to GDS, runs the whole sign-off command, then the project's
-# own target scripts. Both run whatever the other gives; the target fails if either fails.
+# own target scripts, the hand-off views and the models' check against the block. Each runs whatever
+# the others give; the target fails if any fails. HANDOFF_RUN names the run in the manifest.
 # SIGNOFF_ARGS passes options to the command, such as --record for a run whose figures are recorded.
 SIGNOFF_ARGS ?=
 
@@ -194,6 +195,8 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/pignut_tde_routed.png
 	status=0; \
 	signoff run signoff/pignut_tde.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-targets || status=1; \
+	$(MAKE) --no-print-directory -j 4 handoff HANDOFF_RUN=$(or $(HANDOFF_RUN),unrecorded) || status=1; \
+	$(MAKE) --no-print-directory check-models || status=1; \
 	exit $$status
 
 # checks
