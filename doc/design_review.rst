@@ -17,8 +17,8 @@ the requirements and the specification, by working cases through it: a scan
 shift cycle at each corner, the paths between ``clk_core`` and ``clk_cfg`` at
 both ends of the clock unit's edge window, the sample port at ss and ff, the
 stage budgets, skew and slew of the clock trees, routing around the macros,
-and the pin count of every edge. R27 to R34 are its findings, and their
-coverage is still open.
+and the pin count of every edge. R27 to R34 are its findings. R32 is left
+open, since its fix would change the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,9 @@ coverage is still open.
        pin joins the nearest free-running leaf, never one below a gate. The
        clock tree check confirms that no gate lies above any SRAM clock pin
        or wrapper register.
-     - open
+     - the RTL clocks all eight wrappers from ``clk``; the clock tree stage
+       hangs each SRAM clock pin on a leaf reached through clock buffers only;
+       in run 020 none of the 10 clock pins has a gate above it (runs/020)
    * - R28
      - Scan says that ``scan_in`` is set while ``scan_clk`` is low. A tester
        that changes it 0.2 ns after ``scan_clk`` falls at the pin beats the
@@ -257,7 +259,8 @@ coverage is still open.
        while ``scan_clk`` is high, 0.0 to 16.0 ns after the rising edge at
        the registers (the pin edge plus the mean latency), and ``scan_out``
        is strobed in the last 16.0 ns before the next rising edge.
-     - open
+     - Scan in the specification; the shift mode times ``scan_in`` 0.0 to 16.0
+       ns after the rising edge (sign-off, run 020)
    * - R29
      - The requirements put clocks, scan and reset on the south edge. Pins
        now puts the eight ``scan_in`` on the west edge and the eight
@@ -270,7 +273,8 @@ coverage is still open.
        ``scan_out`` on the south edge of the east region, where the 22.8 ns
        budget easily covers the run from the north-east. Otherwise the
        requirement must be changed first.
-     - open
+     - ``scan_in`` below the west strip and ``scan_out`` in the east region, on
+       the south edge; ``scripts/check_floorplan.tcl`` (run 020)
    * - R30
      - The change makes the core 2,879 x 1,917.6 um (705 rows), but Size,
        Macros, Regions and Pins still derive and use 2,940 x 1,960 um. On the
@@ -284,7 +288,8 @@ coverage is still open.
        channels, regions and pin pitches for it. The north row sits flush at
        y 1,501.1 (code table 1,520.1), and the pair is centred at about (726,
        751).
-     - open
+     - Size, Macros, Regions and Pins in the specification, from run 020's
+       floorplan
    * - R31
      - Scan still says that the falling-edge registers' clock branch is
        delayed behind its inverter until the ``scan_in`` paths meet, which
@@ -298,7 +303,8 @@ coverage is still open.
      - minor
      - Remove the delay from Scan, and give the capture point in Sample port
        from the tree's latency, 8.0 ns plus about 2.6 ns at ss.
-     - open
+     - Scan and Sample port in the specification; the branch takes one 0.2 ns
+       step in run 020 (runs/020)
    * - R32
      - Bin A's datapath sits in the channel below the pair (y 416.5 to 772)
        and bin B's in the channel above (y 1,188.5 to 1,543), so the
@@ -311,7 +317,9 @@ coverage is still open.
      - Give the transform one gate per channel, for bin A and bin B, with the
        same enable, each at the centroid of its channel's registers, so that
        no gated tree crosses the pair. The gate stage keeps its 0.40 ns.
-     - open
+     - not fixed: one gate per channel would change the frozen RTL; the gate is
+       legalized beside the pair's gap and half its tree crosses the pair
+       (runs/020)
    * - R33
      - The stages sum to 3.45 ns at ss against the 3.5 ns target, a margin of
        0.05 ns. The sign-off times with 5% OCV, and read with it the same
@@ -324,7 +332,8 @@ coverage is still open.
      - State that insertion is read on the propagated clock at ss without
        the derate, or else hold the stages to 3.33 ns. Budget the leaves that
        take an SRAM clock pin from their load with the pin.
-     - open
+     - Tree structure in the specification: insertion is read midway between
+       the early and late arrival, as ``scripts/clock_report.tcl`` does
    * - R34
      - Clock trees gives ``clk_cfg`` about 500 flops in its table and about
        200 registers in the text below, and the 2.1 ns latency of its own
@@ -334,4 +343,4 @@ coverage is still open.
      - minor
      - Give the sink counts once, from the synthesized netlist, and derive
        the chain lengths and the ``clk_cfg`` latency from them.
-     - open
+     - the sink counts of the frozen netlist in Clock trees and Scan

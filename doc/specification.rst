@@ -486,9 +486,10 @@ Tree structure
 
 Each clock enters through its ``clock_mux``, which is placed in the first row
 above its pin and drives a ``clkbuf_16`` beside it. That buffer drives the
-trunk to the tree's root near the centroid of the sinks. The trees are routed
-on met4 and met5 only, whose mean resistance is about half of met3's. The
-table gives the budget of each stage at ss_100C_1v60 for the latest sink.
+trunk to the tree's root near the centroid of the sinks. The trees are built
+against the mean RC of met4 and met5, whose resistance is about half of
+met3's, and routed on met3 to met5, since global routing did not converge
+with clock nets held to the two upper layers. The table gives the budget of each stage at ss_100C_1v60 for the latest sink.
 Insertion is read as the propagated latency midway between the early and
 late arrival, so that the constraints' 5% derates cancel, as the port budgets
 take it.
@@ -497,7 +498,7 @@ take it.
 Stage                      Structure                                                  Budget at ss
 =========================  =========================================================  ===============
 pin and mux                ``mux2_8`` in the first row over the pin                   0.35 ns
-trunk                      ``clkbuf_16`` beside the mux, met4 and met5 to the root    0.50 ns
+trunk                      ``clkbuf_16`` beside the mux, upper layers to the root     0.50 ns
 upper tree                 two ``clkbuf_16`` levels to the gates and branch roots     0.75 ns
 clock gate                 ``sdlclkp_4`` at the centroid of its registers             0.40 ns
 branches                   two or three ``clkbuf_16`` levels                          1.00 ns
