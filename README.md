@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 011 (see runs/), metal layers only:
+The picture is the routed GDS of run 011 (see runs/), on the 1.46:1 outline, metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,96 +20,94 @@ grid over the whole core.
 
 ## Status
 
-**Not signed off.** One routed GDS of the full design has been through the
-whole `signoff run` in both modes at ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 (run 011): 26 checks pass, and slack (setup), electrical and rtl fail
-with every miss listed in signoff/pending. The project's own target scripts
-miss the clock insertion and skew targets, also listed there. `make signoff`
-from a clean checkout of `f803d12` gave the same block and every sign-off
-figure of run 011 to the digit (run 014).
+**Not signed off.** The last whole sign-off is run 019's, of the frozen
+netlist on the 1.46:1 outline: `SIGNOFF FAIL pignut_tde: 25 passed; failed:
+slack, clocks, electrical`, with setup (+0.303 ns) and hold (+0.095 ns) met
+at every corner and mode. What failed there was slew (117 pins over 0.75 ns
+at ss, 37 at tt, 24 at ff), clock-pin slew at tt (612 ps on 11 pins) and two
+pending rows that no longer failed. The figures below are run 019's, from a
+clone of `a30cb17` on run 017's routed block at 14 threads (runs 017 and 019).
 
-**RTL freeze.** The RTL was frozen at commit `6d4e44f` (the phase fit's
-multiplier split, run 007). Two changes followed, each with its reason in
-its run: packed register arrays, so that synthesis keeps the register
-names that the rtl check compares (`8589c98`, run 012), and the transform's
-output word read through a wire, which Icarus needs for the four-state
-simulation that CI runs (`f530483`). The frozen RTL is that of `f530483`.
-On it, synthesis gives 61,497 cells (sign-off's `synth_cells`) with
-395,888 um2 of cell area, and 45% utilization at the floorplan gives a core
-of 2,842.80 x 1,942.08 um at (10.12, 19.04) in a die of 2,863.04 x
-1,972.00 um (run 017). A later RTL change needs a reason from a report, a
-review or a failing test, recorded in its run.
+**Run 020, the closure run.** Since run 019 the outline is the
+specification's 1.5:1, every clock, reset and scan pin is on the south edge
+with the sample pins at the south end of the west edge, the clock trees have
+a new structure, a third change pass splits nets whose routes are too long
+for their slew, and the SRAM inputs take no hold credit at ss and ff. Run 020
+is `make signoff SIGNOFF_ARGS=--record` from a clean clone at the pinned 12
+threads: placement and the trees from `0cb5798`, global routing on from
+`4a78e62` (the clock nets' routing layers, runs/020). At the clock tree stage
+it read, on placement parasitics:
 
-**The frozen netlist's block.** A clean build of the frozen RTL reached a
-routed block with 0 detailed routing violations and 0 antenna nets (run
-017). Its change stage first stopped on a placement padding check
-(DPL-0033, run 017), then twice with signal 11 in the timer's incremental
-levelization, which overflowed the default stack, and twice more ran for
-over 20 minutes in one repair (run 019). The cause was the 50% slew margin
-of that commit; with 30% the first pass repaired the block in a few
-minutes (run 019). No run of the frozen netlist has reached sign-off yet,
-so the figures below are still run 011's, on the netlist before the two
-RTL changes.
+| clock | insertion (target) | skew (target 0.6 ns) | run 019, routed |
+|---|---|---|---|
+| clk_core | 3.677 ns (3.5) | 0.401 ns | 5.165 / 1.342 ns |
+| clk_cfg | 3.615 ns (3.5) | 0.241 ns; 0.401 ns with clk_core | 4.602 / 0.303 ns |
+| clk_adc | 3.012 ns (3.0) | 0.541 ns | 6.847 / 3.338 ns |
 
-Figures come from commit `951b4ae` (its RTL, flow stages and constraints):
-the sign-off figures from run 011 (`signoff run signoff/pignut_tde.toml -j
-14 --record`, runs/signoff.csv), the own targets from `make own-targets` on
-the same database. Run 014 repeated them from a clean checkout of
-`f803d12`, which has the same files.
+Global routing converged after 11 congestion iterations, and its repair left
+-0.07 ns of setup (TNS -0.53 ns) and -0.05 ns of hold at ss on the flow's
+estimate. Unless this README names run 020's sign-off below, that run did not
+finish in its session.
+
+**RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
+synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
+cell area. The outline is fixed from it at 45%: a core of 2,879.14 x
+1,917.60 um (1.501:1, 705 rows) at (10.12, 19.04) in a die of 2,899.38 x
+1,947.52 um, 5.647 mm2 against the goal of 5.660 mm2 (run 020). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 011, bench |
-| testbench runs, RTL and both netlists | all pass | 12 of 12; gatesim 24 of 24 | 011 |
-| coverage, lines / branches | 90% / 90% | 99.71% / 99.53% | 011 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | 011 |
-| equivalence, netlist to netlist / to RTL | proved | proved / 312 registers differ (naming, see pending) | 011 |
-| setup, ss, func / shift | no negative slack | -0.401 ns (2 endpoints) / +0.337 ns | 011 |
-| hold, ss, tt and ff, both modes | no negative slack | met, worst +0.088 ns | 011 |
-| slew, capacitance | the SDC's and Liberty's | 258 slew and 4 capacitance misses at ss (antenna diodes) | 011 |
-| DRC, LVS, antennas, routing | clean | clean, clean, clean, 0 markers | 011 |
-| static IR drop | 3% per rail | 0.34% (6.1 mV), 6 mW per SRAM | 011 |
-| power on the workload, tt | reported | 106.69 mW (SRAMs 69.59, clock 13.40, leakage 0.13) | 011 |
-| insertion delay, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.80 / 4.67 / 5.92 ns | 011, `scripts/clock_report.tcl` |
-| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 0.84 / 0.33 / 2.67 / 0.84 ns | 011, `scripts/clock_report.tcl` |
-| hold buffers | under 8% of cell area | 1.49% (811 buffers: crossing 216, scan 294, I/O 78, within one clock 223) | 011, `scripts/hold_buffers.tcl` |
-| utilization at the floorplan / placed | 45% | 45.00% / 48.59% | 011, `scripts/utilization.tcl` |
-| scan shift through all eight chains | pass | 8 of 8 (681 or 682 flops each) | 011, `scripts/scan_shift.sh` |
-| four-state reset simulation | no unknown control output | 0 unknown | `scripts/four_state.sh` |
-| synthesized cells | about 38,000 (ceiling 76,000) | 60,348; 61,497 on the frozen RTL | 011; 017 |
-| core outline | 1.5:1 | 1.46:1 | 007 |
+| testbench runs, RTL and the synthesized netlist | all pass | pass (bench and gatesim checks) | 019 |
+| coverage, lines / branches | 90% / 90% | 99.715% / 99.525% | 019 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | 019 |
+| equivalence and rtl check | proved | 5,452 of 5,452 registers proved; rtl 5,607 of 5,608 registers | 019 |
+| setup, ss, both modes | no negative slack | +0.303 ns | 019 |
+| hold, ss, tt and ff, both modes | no negative slack | +0.095 ns | 019 |
+| slew at ss / tt / ff | 0.75 ns | 117 / 37 / 24 pins over (worst 1.819 ns) | 019 |
+| clock-pin slew at tt | 150 ps | 612 ps, 11 of 5,468 pins over | 019 |
+| capacitance, fanout | Liberty's | met | 019 |
+| DRC, LVS, antennas, routing | clean | clean | 019 |
+| static IR drop | 3% per rail | 0.338% (6.09 mV, VSS) | 019 |
+| power on the workload, tt | reported | 106.77 mW (SRAMs 69.58, clock 13.51) | 019 |
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 5.165 / 4.602 / 6.847 ns (run 020 at placement: 3.677 / 3.615 / 3.012) | 019, `scripts/clock_report.tcl` |
+| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 1.342 / 0.303 / 3.338 / 1.342 ns (run 020 at placement: 0.401 / 0.241 / 0.541 / 0.401) | 019 |
+| hold buffers | under 8% of cell area | 0.98% (542: crossing 181, scan 201, I/O 90, within one clock 70, macro 0) | 019, `scripts/hold_buffers.tcl` |
+| core outline | 1.5:1 within 1% | 1.46:1 (run 020: 1.501:1) | 019, 020 |
+| die area | 5,660,000 um2 at most | 5,645,915 (run 020: 5,646,601) | 019, 020 |
+| scan shift through all eight chains | pass | 8 of 8 (681 or 682 flops each) | 011 |
+| four-state reset simulation | no unknown control output | 0 unknown | CI |
+| synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 017 |
 
-Open items, each in signoff/pending with its figure unless it is a
-deviation from the plan:
+Open items, each in signoff/pending with its figure:
 
-* The frozen netlist's change stage has not finished (runs 017 and 019),
-  so that netlist's block has not been through sign-off.
-* Setup misses by 0.40 ns on two transform accumulator bits at ss, behind
-  the first-product flag's long wires; the flow's own extraction read it as
-  met. The change stage now reads each corner's own extraction (run 013).
-* Antenna diodes from global route load some nets past the slew and
-  capacitance limits at ss under sign-off's maximum RC. With each corner's
-  extraction the change stage left 36 pins over in a trial on run 011's
-  block: the scan_clk pin, which now gets a buffer, and clock leaf inputs
-  behind overloaded branch nets (run 013). A split of those nets made the
-  repair stop (run 019) and was taken out.
-* The rtl check compared 312 accumulator registers against the wrong RTL
-  bits because synthesis named them by memory word. Packed arrays keep the
-  names (run 012), and the check passes on the frozen netlist's placed
-  database (run 017), with one of 17,036 compare points
-  (`u_ring.window_coarse[0]`) resting on 20,000 random cycles instead of a
-  proof.
-* Clock insertion misses on all three clocks, and skew on clk_core and
-  clk_adc (the latter by design of the delayed falling-edge branch, which
-  the scan chain heads need). The tree builder's settings gain at most
-  0.33 ns of the 1.3 ns miss (run 018); meeting it needs another tree
-  structure.
-* The change stage's second pass put a second buffer behind each of the 146
-  output port buffers of run 011's block (run 009). The stage now buffers
-  the ports in its first pass only (run 013).
-* The cell count is 59% over the planned 38,000, the core 1.46:1 instead of
-  1.5:1, and the correlator sits north-east of the twiddle pair instead of
-  west of it (runs 001 and 002).
+* Slew at all three corners, from nets that the routes take round the
+  twiddle pair at up to four times their pins' span, which the repair's
+  estimate never sees (run 020 sorts run 019's pins by cause). The third
+  change pass and a 1,000 um wire limit in repair are the fix; on run 019's
+  block the third pass left 31 of 117 pins over on the flow's extraction,
+  most of them on a gated clock branch across the pair, which it does not
+  split.
+* Clock insertion misses on all three clocks by 0.01 to 0.18 ns at
+  placement in run 020, after seven structures were tried (runs 018, 020).
+* The sign-off's sdc check reads the SRAMs' early check derate of 0 at ss and
+  ff, which raises their -0.056 ns hold time to zero, as help. The item
+  stands as a tool row in signoff/pending, and `scripts/sram_hold.tcl`, in
+  `make own-targets`, stands in. For the same reason CI runs no early
+  sign-off, since an early run applies no pending row.
+* The transform's clock gate sits in the twiddle pair's gap and half its
+  tree crosses the pair (design review R32); one gate per channel would
+  change the frozen RTL.
+* The model check (`make check-models`) failed at ss on stand-in models of
+  run 019's block: three hold arcs, one of them a framer port, differ from
+  the routed block by 50 to 63 ps against a 50 ps tolerance, from the input
+  slew that the models are written without. It passed at tt and ff.
+* The clock tree stage estimates clock wires at the mean RC of met4 and
+  met5, and the routes use met3 to met5 (runs/020), so the stage's figures
+  are optimistic against the routed block.
+* The cell count is 62% over the planned 38,000, and the correlator sits
+  north-east of the twiddle pair instead of west of it (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
   by the standard cells' corner ratios, so they are estimates.
 
@@ -123,12 +121,12 @@ the project's sign-off and is not part of this repository.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what continuous integration runs |
-| `make signoff` | rebuilds everything to GDS, runs the whole sign-off and the own target scripts |
+| `make signoff` | rebuilds everything to GDS, runs the whole sign-off, the own target scripts, the hand-off views and the model check |
 | `make synth` | ORFS synthesis with the SRAM views copied at run time |
 | `make place` | floorplan, macros, pins, scan flops, power grid, placement, scan stitching and repair |
 | `make cts` | the clock trees, with setup and hold repair at ss and hold repair at ff |
 | `make route` | global routing with repair and antenna repair, then detailed routing |
-| `make eco` | the two passes of the change stage on the routed database |
+| `make eco` | the three passes of the change stage on the routed database |
 | `make final` | fill, the final database, DEF and netlist, and the GDS |
 | `make own-targets` | insertion, skew, hold buffers, utilization and the scan shift, against signoff/pending |
 | `make -j4 handoff HANDOFF_RUN=NNN` | the hand-off views in build/handoff from the signed-off database, with their checks and manifest |
