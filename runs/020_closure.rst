@@ -8,9 +8,37 @@ SRAM pins. It was started three times. The first two starts were stopped in
 placement, once the design review below had found that the scan pins broke
 the requirements' south edge (R29), and once placement trials had shown that
 the scan_in paths from that edge still needed the falling-edge branch
-delayed. The third start, from ``0cb5798``, is the run whose figures follow.
-Later commits changed only sign-off's pending list, the own target scripts
-and documents, and were pulled into the clone before sign-off read them.
+delayed. The third start, from ``0cb5798``, built placement and the trees.
+Its global routing did not converge with the clock nets held to met4 and
+met5 (below), so it was stopped after an hour, and the same build went on
+from global routing with ``4a78e62``, which routes the clock nets on met3 to
+met5 again. The commits between changed no file that placement or the trees
+read. Later commits changed only sign-off's pending list, the own target
+scripts and documents, and were pulled into the clone before they were read.
+
+Global routing
+--------------
+
+With ``set_routing_layers -clock met4-met5`` the first global route ran over
+100 congestion iterations in an hour, dropping the trees' non-default rules
+net by net::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk
+    [INFO GRT-0102] Start extra iteration 49/50
+
+The 591 clock nets' leaf pins sit among the met4 straps, and met5 has 74,023
+derated resources against met4's 399,500. On met3 to met5 the route
+converged in 11 iterations (669 s). The clock tree stage still estimates
+clock wires at met4 and met5's mean RC, so its figures are optimistic
+against the routed trees; the extracted figures below show by how much.
+
+==========================  ====================  ====================
+Global route, ss, flow's     before repair         after repair
+==========================  ====================  ====================
+setup WNS / TNS             -1.58 / -99.54 ns     -0.07 / -0.53 ns
+hold WNS                    -0.01 ns              -0.05 ns
+==========================  ====================  ====================
 
 Outline and pins
 ----------------
@@ -56,21 +84,28 @@ with ``scan_in`` on the west edge; B1 and T8 on the south-edge placement of
 ``scripts/clock_report.tcl`` on placement parasitics. Figures are the latest
 sink at ss in ns.
 
-=====  ===================================================  ========  ========  ========  ========  ========
-Trial  Structure                                            clk_core  skew      clk_cfg   clk_adc   skew
-=====  ===================================================  ========  ========  ========  ========  ========
-T0     run 019's stage                                      4.582     0.867     5.049     4.504     0.917
-T1     gates (sdlclkp_4) at their registers' centroid       4.357     0.958     4.685     4.504     0.917
-T2     T1, trees routed and estimated on met4 and met5      3.801     0.542     3.900     3.340     0.180
-T3     T2, clusters of 30 sinks within 100 um               3.771     0.814     3.882     3.386     0.418
-T5     T2, ``-delay_buffer_derate`` 0 or 0.5                same as T2
-T7     T2, falling-edge branch off the tree, far            3.707     0.448     3.621     2.999     0.378
-       registers on a nearer leaf, clk_cfg no later than
-       clk_core's latest less 0.1 ns
-B1     T2 on the south-edge placement, sample pins in the   3.693     0.689     3.509     3.870     0.948
-       middle of the west edge
-T8     T7 on the same placement                             (see the stage log)
-=====  ===================================================  ========  ========  ========  ========  ========
+=====  ==========================================================  ========  ========  ========  ========  ========
+Trial  Structure                                                   clk_core  skew      clk_cfg   clk_adc   skew
+=====  ==========================================================  ========  ========  ========  ========  ========
+T0     run 019's stage                                             4.582     0.867     5.049     4.504     0.917
+T1     gates (sdlclkp_4) at their registers' centroid              4.357     0.958     4.685     4.504     0.917
+T2     T1, trees estimated and routed on met4 and met5             3.801     0.542     3.900     3.340     0.180
+T3     T2, clusters of 30 sinks within 100 um                      3.771     0.814     3.882     3.386     0.418
+T5     T2, ``-delay_buffer_derate`` 0 or 0.5                       3.801     0.542     3.900     3.340     0.180
+T7     T2, falling-edge branch on a leaf, far registers moved      3.707     0.448     3.621     2.999     0.378
+B1     T2 on the south-edge placement, sample pins mid-edge        3.693     0.689     3.509     3.870     0.948
+T8     T7 on that placement, branch on a leaf's input              3.685     0.406     3.642     3.714     0.889
+020    run 020's stage, sample pins at the edge's south end        3.677     0.401     3.615     3.012     0.541
+=====  ==========================================================  ========  ========  ========  ========  ========
+
+T7 also holds clk_cfg no later than clk_core's latest register less 0.1 ns.
+In B1 and T8 the shift paths from ``scan_in`` on the south edge to the heads
+at the middle of the west edge missed by 0.48 and 0.69 ns, and the branch took
+one 1.0 ns step (B1) or five 0.2 ns steps (T8). In run 020, with the sample
+pins and so the heads at the south end of the west edge, the paths read
++0.034 ns and took one 0.2 ns step to reach the 0.3 ns margin. The combined
+``clk_core`` and ``clk_cfg`` skew is 0.642 ns in T2, 0.448 in T7, 0.485 in T8
+and 0.401 in run 020.
 
 The gates had been left by the placer beside the ``clk_core`` pin in the east,
 so each gated tree crossed the die behind its gate. The met3 estimate of the

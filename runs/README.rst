@@ -30,7 +30,9 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 016  mutant tests              bench           --        --        --         --        --   no survivor caught, 28/30 and 14/20
 017  clean build, frozen RTL   detailed route  -0.07     -0.11     0.20       0         --   61,497 cells, flow's figures at GRT
 018  clock tree settings       clock tree      --        --        --         --        --   best clk_core insertion 4.755 ns
-019  change stage, frozen RTL  change stage    --        --        --         --        --   signal 11 twice; stack limit lifted
+019  change stage, frozen RTL  sign-off        +0.303    --        +0.095     0         0    25 passed; slew, clock slew fail
+020  clock trees at placement  clock tree      -0.11     --        +0.10      --        --   trials T0 to T8, clk_core 3.68 ns
+020  1.5:1, south-edge pins    global route    -0.07     -0.53     -0.05      0         --   11 congestion iterations
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -54,3 +56,4 @@ Records:
 * 017_clean_route.rst: a clean build of the frozen RTL to the routed block, and the change stage's padding stop.
 * 018_clock_tree_settings.rst: where the clock insertion delay goes, and the tree settings tried.
 * 019_change_frozen.rst: the change stage and sign-off on the frozen netlist's routed block.
+* 020_closure.rst: the 1.5:1 outline, south-edge pins, the new clock trees, the third change pass and the SRAM hold rule.
