@@ -27,8 +27,8 @@ net by net::
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk
     [INFO GRT-0102] Start extra iteration 49/50
 
-The 591 clock nets' leaf pins sit among the met4 straps, and met5 has 74,023
-derated resources against met4's 399,500. On met3 to met5 the route
+The likely cause is room: the 591 clock nets reach their pins among the met4
+straps, and met5 has 74,023 derated resources against met4's 399,500. On met3 to met5 the route
 converged in 11 iterations (669 s). The clock tree stage still estimates
 clock wires at met4 and met5's mean RC, so its figures are optimistic
 against the routed trees; the extracted figures below show by how much.
@@ -180,4 +180,16 @@ the four-state simulation and the flow through placement (10 threads) side by
 side. A first dry run passed every job in seconds, because ``call`` split the
 check list at its commas and the bench job ran only the lock check; the job
 now also fails unless the command reports all five checks passed. The second
-dry run failed its early sign-off on the sdc derate above.
+dry run failed its early sign-off on the sdc derate above: an early run
+applies no pending row, so CI now runs no early sign-off, and ``make signoff``
+runs those checks in full. The third dry run, of ``cde6d6d`` in a clean clone
+with an empty HOME beside run 020's detailed routing, passed::
+
+    ci: checks passed in 1089 s
+    ci: model passed in 1 s
+    ci: four_state passed in 1 s
+    ci: layout passed in 1213 s
+    ci: 4 passed, 0 failed
+
+That is 20 minutes, against about 40 for the sequential CI of run 017's dry
+run; the bench job and the flow share the machine with the 12-thread run.
