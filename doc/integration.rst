@@ -4,14 +4,14 @@ PIGNUT-TDE integration notes
 PIGNUT-TDE is delivered as one hard block, ``pignut_tde``, for a sky130hd
 chip. It takes ADC samples on its west edge, descriptors from the framer and
 results back to it on its east edge, and AXI4-Lite register accesses on the
-north edge. Clocks, resets and the scan controls enter on the south edge, and
-the scan chains' inputs and outputs sit with the sample and AXI pins. The
+north edge. Clocks, resets and every scan pin enter on the south edge. The
 block uses met1 to met5 for its signals and its grid, so you route nothing
 over it. The ports and registers are specified in *PIGNUT-TDE interface*, and
 the datapath, the clocking and the floorplan in *PIGNUT-TDE specification*.
 
 Several figures below come from a routed run of the block and change with
-the next one. Each names its run, and run 019 is the latest.
+the next one. Each names its run. Run 019 is the latest run signed off, on
+the earlier 1.46:1 outline; run 020 builds the current floorplan.
 
 .. contents::
    :local:
@@ -59,11 +59,12 @@ that is 17.0 ns, at every corner. The budget outside the block is 1.0 ns at
 least and 7.2 ns at most.
 
 The block takes the word on the falling edge, 8.0 ns after the rising edge at
-the pin, in registers at the west edge with no logic ahead of them. Their
-clock branch is delayed behind its inverter, because these registers head
-the scan chains and must take ``scan_in`` after its budget in shift. The
-sample point therefore lies after the falling pin edge by the branch's
-latency.
+the pin, in registers at the south end of the west edge with no logic ahead
+of them. The sample point lies after the falling pin edge by the latency of
+their clock branch, which is about the domain's mean latency (run 020 adds a
+0.2 ns step to it so that these registers, which head the scan chains, take
+``scan_in`` with 0.3 ns to spare in shift). In run 019 the branch carried a
+delay of about 2.6 ns for the same reason, which the figures below include.
 
 ==========================================  ==================  ===================
 Figure (run 019)                            Value               Corner
@@ -182,8 +183,11 @@ stopped, because a mux switched with clocks running can cut a pulse shorter
 than the SRAMs' minimum. ``scan_en`` selects shift when high and opens every
 clock gate. It may change only while ``scan_clk`` is stopped, at least one
 ``scan_clk`` period (40 ns) before the next rising edge. A chain
-shifts one bit per ``scan_clk`` cycle. You set ``scan_in`` and read
-``scan_out`` while ``scan_clk`` is low.
+shifts one bit per ``scan_clk`` cycle. You change ``scan_in`` only while
+``scan_clk`` is high, 0.0 to 16.0 ns after its rising edge at the registers
+(the pin edge plus the mean latency), and strobe ``scan_out`` in the last
+16.0 ns before the next rising edge. A change while ``scan_clk`` is low races
+the falling-edge registers that head the chains (design review R28).
 
 To enter scan, stop ``clk_core``, ``clk_cfg`` and ``clk_adc``, set
 ``scan_mode`` to 1, and then run ``scan_clk``. To leave scan, stop
@@ -220,12 +224,12 @@ The report lists every element of each chain in shift order.
 Pins and outline
 ----------------
 
-The current floorplan makes the core 1.5:1, about 2,879 x 1,918 um, in a die
-of about 2,899 x 1,948 um. Run 019's block, built before this change, had a
-core of 2,842.80 x 1,942.08 um (1.46:1) in a die of 2,863.04 x 1,972.00 um,
-with ``scan_in`` and ``scan_out`` on the south edge of the east region. A
-hand-off built from run 019's database therefore still has that outline and
-those pins, and the plan below holds from the next build. The LEF gives the exact pin positions.
+The core is 2,879.14 x 1,917.60 um (1.5:1) at (10.12, 19.04) in a die of
+2,899.38 x 1,947.52 um (run 020). Run 019's block, the last one signed off,
+had a core of 2,842.80 x 1,942.08 um (1.46:1) in a die of 2,863.04 x
+1,972.00 um, with the scan pins on the south edge of the east region. A
+hand-off built from run 019's database still has that outline and those
+pins. The LEF gives the exact pin positions.
 
 The SRAM rows cover the south and north edges except at their ends. The west
 strip lies west of the rows, and the east region east of them, about a
@@ -234,21 +238,21 @@ quarter of the width.
 =====================================  ==================================================  =====
 Edge                                   Ports                                               Pins
 =====================================  ==================================================  =====
-west                                   adc_data[23:0], adc_window, and scan_in[7:0]        33
-                                       near mid-height beside them
+west, south end                        adc_data[23:0], adc_window                          25
 east                                   desc_*, res_*                                       128
-north, east region                     s_axi_*, irq, scan_out[7:0]                         115
-south, west strip                      clk_adc, rst_adc_n                                  2
+north, east region                     s_axi_*, irq                                        107
+south, west strip                      clk_adc, rst_adc_n, scan_in[7:0]                    10
 south, east region, west end           clk_core, clk_cfg                                   2
-south, east region                     scan_clk, rst_core_n, rst_cfg_n, scan_mode,          5
-                                       scan_en
+south, east region                     scan_clk, rst_core_n, rst_cfg_n, scan_mode,         13
+                                       scan_en, scan_out[7:0]
 =====================================  ==================================================  =====
 
-The scan inputs sit beside the sample pins because the falling-edge sample
-registers at the west edge head every chain, and the scan outputs sit over
-the ``clk_cfg`` registers that end them. ``clk_core`` and ``clk_cfg`` enter
-at the point of the south edge nearest their sinks that the macro row leaves
-free.
+The sample pins sit at the south end of the west edge and the scan inputs
+beside ``clk_adc``, because the falling-edge sample registers head every
+chain. The scan outputs sit with the other scan pins in the east region,
+whose ``clk_cfg`` registers end the chains. ``clk_core`` and ``clk_cfg``
+enter at the point of the south edge nearest their sinks that the macro row
+leaves free.
 
 Power
 -----
