@@ -117,6 +117,25 @@ the branch is now joined to a leaf after the tree and driven by one
 the builder gave registers 2.3 mm apart; registers over 150 um from their
 leaf now join the nearest leaf below the same root.
 
+On the routed block before the change stage, with the flow's slow extraction
+(maximum RC), ``scripts/clock_report.tcl`` read:
+
+========  ==================  ==================  ==================
+Clock     at placement        routed, extracted   target
+========  ==================  ==================  ==================
+clk_core  3.677 / 0.401 ns    4.760 / 1.345 ns    3.5 / 0.6 ns
+clk_cfg   3.615 / 0.241 ns    3.715 / 0.226 ns    3.5 / 0.6 ns
+clk_adc   3.012 / 0.541 ns    3.076 / 0.634 ns    3.0 / 0.6 ns
+========  ==================  ==================  ==================
+
+The latest ``clk_core`` sink is ``u_dft/g_digits[1].odd_digits[12]``, below the
+transform's gate, whose tree crosses the twiddle pair through its 60 um gap
+(design review R32). Its routed branches, on met3 to met5 against the stage's
+met4 and met5 estimate, cost about 1.1 ns over placement. The other clocks
+moved by 0.1 ns or less. Detailed routing took 4,831 s at 12 threads and
+ended with 0 violations; before the change stage the flow's extraction read
++0.01 ns of setup and -0.31 ns of hold over the three corners.
+
 The structure and its budget stand in the specification's Clock trees
 section.
 
