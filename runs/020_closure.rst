@@ -212,3 +212,20 @@ with an empty HOME beside run 020's detailed routing, passed::
 
 That is 20 minutes, against about 40 for the sequential CI of run 017's dry
 run; the bench job and the flow share the machine with the 12-thread run.
+
+Change stage
+------------
+
+The first pass took 3,334 s at 12 threads: it changed 2,321 cells, routed
+6,544 nets again and mended 74 antenna nets in two rounds. Its own slow,
+typical and fast extractions then read, before the second pass's repair::
+
+    worst slack max 0.11
+    worst slack min -0.05
+    tns max 0.00
+
+with 222 pins over a slew or capacitance limit in the report. The second
+pass, the third pass and sign-off had not finished when the session that ran
+them ended, so this record has no sign-off figures of run 020's block, and
+the README's sign-off figures stay run 019's. Resuming the same build with
+``make signoff SIGNOFF_ARGS=--record`` reruns only what is missing.

@@ -46,8 +46,13 @@ it read, on placement parasitics:
 
 Global routing converged after 11 congestion iterations, and its repair left
 -0.07 ns of setup (TNS -0.53 ns) and -0.05 ns of hold at ss on the flow's
-estimate. Unless this README names run 020's sign-off below, that run did not
-finish in its session.
+estimate. Detailed routing ended with 0 violations. On the routed block's
+slow extraction the trees read 4.760 / 1.345 ns (clk_core, whose latest sink
+lies below the transform's gate across the twiddle pair), 3.715 / 0.226 ns
+(clk_cfg) and 3.076 / 0.634 ns (clk_adc). After the first change pass the
+flow's extractions read +0.11 ns of setup and -0.05 ns of hold. The second
+and third passes and sign-off did not finish in the session that ran them,
+so run 020's block has not been through sign-off.
 
 **RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
 synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
