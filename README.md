@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 011 (see runs/), on the 1.46:1 outline, metal layers only:
+The picture is the routed GDS of run 020 (see runs/), metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,39 +20,24 @@ grid over the whole core.
 
 ## Status
 
-**Not signed off.** The last whole sign-off is run 019's, of the frozen
-netlist on the 1.46:1 outline: `SIGNOFF FAIL pignut_tde: 25 passed; failed:
-slack, clocks, electrical`, with setup (+0.303 ns) and hold (+0.095 ns) met
-at every corner and mode. What failed there was slew (117 pins over 0.75 ns
-at ss, 37 at tt, 24 at ff), clock-pin slew at tt (612 ps on 11 pins) and two
-pending rows that no longer failed. The figures below are run 019's, from a
-clone of `a30cb17` on run 017's routed block at 14 threads (runs 017 and 019).
+**Not signed off.** Run 020, the frozen netlist on the fixed 1.5:1 outline,
+went through the whole `signoff run` in both modes at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95: `SIGNOFF FAIL pignut_tde (not signed off): 25
+passed; failed: placement; open: clocks, electrical, sdc`. Setup (+0.073 ns)
+and hold (+0.083 ns) are met at every corner and mode. Placement fails on 21
+cells up to 20.47 um from a tap, new in this run and not yet analyzed. Slew
+(141 pins at ss, 9 at tt, none at ff), clock-pin slew at tt (362 ps) and the
+sdc check's reading of the SRAM hold derate stand in signoff/pending, the
+last as a tool row. `make own-targets` passes, with the clock insertion and
+skew misses in signoff/pending.
 
-**Run 020, the closure run.** Since run 019 the outline is the
-specification's 1.5:1, every clock, reset and scan pin is on the south edge
-with the sample pins at the south end of the west edge, the clock trees have
-a new structure, a third change pass splits nets whose routes are too long
-for their slew, and the SRAM inputs take no hold credit at ss and ff. Run 020
-is `make signoff SIGNOFF_ARGS=--record` from a clean clone at the pinned 12
-threads: placement and the trees from `0cb5798`, global routing on from
-`4a78e62` (the clock nets' routing layers, runs/020). At the clock tree stage
-it read, on placement parasitics:
-
-| clock | insertion (target) | skew (target 0.6 ns) | run 019, routed |
-|---|---|---|---|
-| clk_core | 3.677 ns (3.5) | 0.401 ns | 5.165 / 1.342 ns |
-| clk_cfg | 3.615 ns (3.5) | 0.241 ns; 0.401 ns with clk_core | 4.602 / 0.303 ns |
-| clk_adc | 3.012 ns (3.0) | 0.541 ns | 6.847 / 3.338 ns |
-
-Global routing converged after 11 congestion iterations, and its repair left
--0.07 ns of setup (TNS -0.53 ns) and -0.05 ns of hold at ss on the flow's
-estimate. Detailed routing ended with 0 violations. On the routed block's
-slow extraction the trees read 4.760 / 1.345 ns (clk_core, whose latest sink
-lies below the transform's gate across the twiddle pair), 3.715 / 0.226 ns
-(clk_cfg) and 3.076 / 0.634 ns (clk_adc). After the first change pass the
-flow's extractions read +0.11 ns of setup and -0.05 ns of hold. The second
-and third passes and sign-off did not finish in the session that ran them,
-so run 020's block has not been through sign-off.
+Run 020 is `make signoff SIGNOFF_ARGS=--record` from a clean clone at the
+pinned 12 threads. Placement and the clock trees come from `0cb5798`; the
+same build went on from global routing with `4a78e62`, which routes the
+clock nets on met3 to met5 after the first global route did not converge on
+met4 and met5 alone. No file that the earlier stages read changed between
+the two. The figures below come from that run (runs/020_closure.rst,
+runs/signoff.csv). Its hand-off views and the model check were not run.
 
 **RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
 synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
@@ -63,39 +48,45 @@ change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 011, bench |
-| testbench runs, RTL and the synthesized netlist | all pass | pass (bench and gatesim checks) | 019 |
-| coverage, lines / branches | 90% / 90% | 99.715% / 99.525% | 019 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | 019 |
-| equivalence and rtl check | proved | 5,452 of 5,452 registers proved; rtl 5,607 of 5,608 registers | 019 |
-| setup, ss, both modes | no negative slack | +0.303 ns | 019 |
-| hold, ss, tt and ff, both modes | no negative slack | +0.095 ns | 019 |
-| slew at ss / tt / ff | 0.75 ns | 117 / 37 / 24 pins over (worst 1.819 ns) | 019 |
-| clock-pin slew at tt | 150 ps | 612 ps, 11 of 5,468 pins over | 019 |
-| capacitance, fanout | Liberty's | met | 019 |
-| DRC, LVS, antennas, routing | clean | clean | 019 |
-| static IR drop | 3% per rail | 0.338% (6.09 mV, VSS) | 019 |
-| power on the workload, tt | reported | 106.77 mW (SRAMs 69.58, clock 13.51) | 019 |
-| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 5.165 / 4.602 / 6.847 ns (run 020 at placement: 3.677 / 3.615 / 3.012) | 019, `scripts/clock_report.tcl` |
-| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 1.342 / 0.303 / 3.338 / 1.342 ns (run 020 at placement: 0.401 / 0.241 / 0.541 / 0.401) | 019 |
-| hold buffers | under 8% of cell area | 0.98% (542: crossing 181, scan 201, I/O 90, within one clock 70, macro 0) | 019, `scripts/hold_buffers.tcl` |
-| core outline | 1.5:1 within 1% | 1.46:1 (run 020: 1.501:1) | 019, 020 |
-| die area | 5,660,000 um2 at most | 5,645,915 (run 020: 5,646,601) | 019, 020 |
-| scan shift through all eight chains | pass | 8 of 8 (681 or 682 flops each) | 011 |
+| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 020, bench |
+| testbench runs, RTL and the synthesized netlist | all pass | pass (bench 18 of 18, gatesim 24 of 24) | 020 |
+| coverage, lines / branches | 90% / 90% | pass | 020 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | pass | 020 |
+| equivalence and rtl check | proved | pass (equiv 6 of 6, rtl 7 of 7) | 020 |
+| setup, ss, both modes | no negative slack | +0.073 ns | 020 |
+| hold, ss, tt and ff, both modes | no negative slack | +0.083 ns | 020 |
+| slew at ss / tt / ff | 0.75 ns | 141 / 9 / 0 pins over (worst 1.132 ns, a gated clock branch) | 020 |
+| clock-pin slew at tt | 150 ps | 362 ps, 27 of 5,468 pins over | 020 |
+| taps | 15 um | 21 cells over, worst 20.47 um | 020 |
+| DRC, LVS, antennas, routing | clean | clean | 020 |
+| static IR drop | 3% per rail | 0.343% | 020 |
+| power on the workload, tt | reported | 105.98 mW | 020 |
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.968 / 4.175 / 3.990 ns (at placement 3.677 / 3.615 / 3.012) | 020, `scripts/clock_report.tcl` |
+| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 1.338 / 0.468 / 1.183 / 1.338 ns (at placement 0.401 / 0.241 / 0.541 / 0.401) | 020 |
+| hold buffers | under 8% of cell area | 1.37% (crossing 339, macro 11, and the rest) | 020, `scripts/hold_buffers.tcl` |
+| SRAM hold requirement at ss / ff | at least 0 | 0.0000 / 0.0000 ns | 020, `scripts/sram_hold.tcl` |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.75% | 020 |
+| core outline | 1.5:1 within 1% | 2,879.14 x 1,917.60 um, 1.501:1 | 020 |
+| die area | 5,660,000 um2 at most | 5,646,601 | 020 |
+| scan shift through all eight chains | pass | 8 of 8 | 020, `scripts/scan_shift.sh` |
 | four-state reset simulation | no unknown control output | 0 unknown | CI |
-| synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 017 |
+| synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 020 |
 
 Open items, each in signoff/pending with its figure:
 
-* Slew at all three corners, from nets that the routes take round the
-  twiddle pair at up to four times their pins' span, which the repair's
-  estimate never sees (run 020 sorts run 019's pins by cause). The third
-  change pass and a 1,000 um wire limit in repair are the fix; on run 019's
-  block the third pass left 31 of 117 pins over on the flow's extraction,
-  most of them on a gated clock branch across the pair, which it does not
-  split.
-* Clock insertion misses on all three clocks by 0.01 to 0.18 ns at
-  placement in run 020, after seven structures were tried (runs 018, 020).
+* Slew at ss and tt. Signal nets routed round the twiddle pair were the
+  cause in run 019 (117 pins at ss); the 1,000 um wire limit and the third
+  change pass, which split 18 nets in run 020, took most of those away. What
+  is left is mostly the transform's gated clock branches, which cross the
+  pair and which the third pass does not split (141 pins at ss, 9 at tt,
+  run 020).
+* Clock insertion misses on all three clocks and skew on clk_core and
+  clk_adc. At placement the trees came within 0.01 to 0.18 ns of the
+  insertion targets with every skew met, after nine structures were tried
+  (runs 018, 020). Routing cost clk_core about 1.1 ns behind the transform's
+  gate, whose tree crosses the twiddle pair (design review R32), and the
+  change stage's repairs added the rest.
+* Placement's tap check fails on 21 cells, new in run 020 and not analyzed.
 * The sign-off's sdc check reads the SRAMs' early check derate of 0 at ss and
   ff, which raises their -0.056 ns hold time to zero, as help. The item
   stands as a tool row in signoff/pending, and `scripts/sram_hold.tcl`, in
@@ -104,7 +95,8 @@ Open items, each in signoff/pending with its figure:
 * The transform's clock gate sits in the twiddle pair's gap and half its
   tree crosses the pair (design review R32); one gate per channel would
   change the frozen RTL.
-* The model check (`make check-models`) failed at ss on stand-in models of
+* The hand-off views and the model check were not run on run 020's block.
+  The model check (`make check-models`) failed at ss on stand-in models of
   run 019's block: three hold arcs, one of them a framer port, differ from
   the routed block by 50 to 63 ps against a 50 ps tolerance, from the input
   slew that the models are written without. It passed at tt and ff.
