@@ -225,7 +225,42 @@ typical and fast extractions then read, before the second pass's repair::
     tns max 0.00
 
 with 222 pins over a slew or capacitance limit in the report. The second
-pass, the third pass and sign-off had not finished when the session that ran
-them ended, so this record has no sign-off figures of run 020's block, and
-the README's sign-off figures stay run 019's. Resuming the same build with
-``make signoff SIGNOFF_ARGS=--record`` reruns only what is missing.
+pass changed 445 cells and routed 1,250 nets again. The third pass split 18
+nets (1,012 s).
+
+Sign-off
+--------
+
+::
+
+    FAIL  placement    3 of 4 items passed
+            fail taps: 20.47 um (at most 15), from u_dft/_19982_ at (1492.7, 712.64) to a tap; 21 cells are too far
+    OPEN  electrical   15 of 19 items passed
+            fail slew/func/ss_100C_1v60: 141 pins over; worst clkbuf_leaf_21_u_dft/gated_clk/A 1.132 ns (at most 0.75)
+            fail slew/func/tt_025C_1v80: 9 pins over; worst clkbuf_leaf_21_u_dft/gated_clk/A 0.7576 ns (at most 0.75)
+    PASS  slack        42 of 42 items passed
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 362.43 ps (at most 150), u_capture/capture_data[0]$_DFF_N_/CLK; 27 of 5468 pins over
+    OPEN  sdc          22 of 23 items passed
+    SIGNOFF FAIL pignut_tde (not signed off): 25 passed; failed: placement; open: clocks, electrical, sdc
+
+==========================  ===============  ===============
+Figure                      run 019          run 020
+==========================  ===============  ===============
+setup, worst                +0.303 ns        +0.073 ns
+hold, worst                 +0.095 ns        +0.083 ns
+slew, ss / tt / ff          117 / 37 / 24    141 / 9 / 0
+clock-pin slew at tt        612 ps, 11 pins  362 ps, 27 pins
+clk_core insertion / skew   5.165 / 1.342    4.968 / 1.338
+clk_cfg insertion           4.602            4.175
+clk_adc insertion / skew    6.847 / 3.338    3.990 / 1.183
+hold buffers                0.98%            1.37%
+cell area                   549,924 um2      554,295 um2
+power, tt                   106.77 mW        105.98 mW
+==========================  ===============  ===============
+
+The slew misses moved from signal nets to the transform's gated clock
+branches, which the third pass leaves alone. The tap failure is new and was
+not analyzed. ``make own-targets`` passed against signoff/pending. The
+hand-off views and the model check were not run on this block, since
+``make signoff`` gained them after the run had started.
