@@ -33,7 +33,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 019  change stage, frozen RTL  sign-off        +0.303    --        +0.095     0         0    25 passed; slew, clock slew fail
 020  clock trees at placement  clock tree      -0.11     --        +0.10      --        --   trials T0 to T8, clk_core 3.68 ns
 020  1.5:1, south-edge pins    global route    -0.07     -0.53     -0.05      0         --   11 congestion iterations
-020  closure run              sign-off        +0.073    --        +0.083     0         0    25 passed; taps fail; 3 open
+020  closure run               sign-off        +0.073    --        +0.083     0         0    25 passed; taps fail; 3 open
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
