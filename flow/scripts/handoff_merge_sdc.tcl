@@ -53,6 +53,41 @@ foreach role $roles file [list $slow $typical $fast] {
         stop "$file still names a reference pin"
     }
 }
+# restore derates that write_sdc leaves out
+# write_sdc writes no derate of 1, so a derate that is 1 at one corner only (the SRAMs' early check
+# derate, 0 at ss and ff and 1 at tt) is missing there. Each such command gets its value of 1 back at
+# the same place, so that the corners line up command by command.
+proc derate_key {command} {
+    if {![regexp {^set_timing_derate (.*) [0-9.]+ (\[.*\])$} $command -> flags objects]} {
+        return ""
+    }
+    return "$flags $objects"
+}
+set longest slow
+foreach role $roles {
+    if {[llength $corner_commands($role)] > [llength $corner_commands($longest)]} {
+        set longest $role
+    }
+}
+foreach role $roles {
+    set aligned {}
+    set index 0
+    foreach command $corner_commands($longest) {
+        set own [lindex $corner_commands($role) $index]
+        set key [derate_key $command]
+        if {$key ne "" && [derate_key $own] ne $key} {
+            regexp {^set_timing_derate (.*) [0-9.]+ (\[.*\])$} $command -> flags objects
+            lappend aligned "set_timing_derate $flags 1.000000 $objects"
+        } else {
+            lappend aligned $own
+            incr index
+        }
+    }
+    if {$index == [llength $corner_commands($role)]} {
+        set corner_commands($role) $aligned
+    }
+}
+
 set count [llength $corner_commands(slow)]
 foreach role {typical fast} {
     if {[llength $corner_commands($role)] != $count} {
