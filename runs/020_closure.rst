@@ -261,6 +261,23 @@ power, tt                   106.77 mW        105.98 mW
 
 The slew misses moved from signal nets to the transform's gated clock
 branches, which the third pass leaves alone. The tap failure is new and was
-not analyzed. ``make own-targets`` passed against signoff/pending. The
-hand-off views and the model check were not run on this block, since
-``make signoff`` gained them after the run had started.
+not analyzed. ``make own-targets`` passed against signoff/pending.
+
+``make signoff`` gained the hand-off views and the model check after the run
+had started, so they ran afterwards in the same clone at ``ded7a0a``. The
+first ``make handoff`` stopped because write_sdc leaves out a derate of 1,
+so the SRAMs' early check derate was missing at tt only (888 commands at ss,
+886 at tt); the merge now restores it. Then every view check passed, and the
+model check read::
+
+    MODEL_CHECK ss_100C_1v60 FAIL: 7 arcs differ or are missing
+    MODEL_CHECK tt_025C_1v80 PASS: every compared arc within its tolerance
+    MODEL_CHECK ff_n40C_1v95 PASS: every compared arc within its tolerance
+
+The seven are framer input arcs (``desc_code[0:1]``,
+``desc_window_start[0:1,4]``), up to 77 ps beyond the derates against the
+50 ps tolerance. The models are written with no input slew, and at ss the
+ports see 0.15 to 0.25 ns behind the SDC's buf_2 driver. The hold buffers are
+758, 1.37% of the cell area, 11 of them for the SRAM pins (macro class).
+
+A CI dry run of ``c025b6b`` passed 4 of 4 jobs in 1,087 s.

@@ -37,7 +37,7 @@ same build went on from global routing with `4a78e62`, which routes the
 clock nets on met3 to met5 after the first global route did not converge on
 met4 and met5 alone. No file that the earlier stages read changed between
 the two. The figures below come from that run (runs/020_closure.rst,
-runs/signoff.csv). Its hand-off views and the model check were not run.
+runs/signoff.csv). `make -j 4 handoff HANDOFF_RUN=020` then built the hand-off views from it with every view check passing, and `make check-models` passed at tt and ff and failed at ss.
 
 **RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
 synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
@@ -63,13 +63,14 @@ change needs a reason from a report, a review or a failing test.
 | power on the workload, tt | reported | 105.98 mW | 020 |
 | insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.968 / 4.175 / 3.990 ns (at placement 3.677 / 3.615 / 3.012) | 020, `scripts/clock_report.tcl` |
 | skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 1.338 / 0.468 / 1.183 / 1.338 ns (at placement 0.401 / 0.241 / 0.541 / 0.401) | 020 |
-| hold buffers | under 8% of cell area | 1.37% (crossing 339, macro 11, and the rest) | 020, `scripts/hold_buffers.tcl` |
+| hold buffers | under 8% of cell area | 1.37% (758 buffers, 7,567 um2; crossing 339, macro 11) | 020, `scripts/hold_buffers.tcl` |
 | SRAM hold requirement at ss / ff | at least 0 | 0.0000 / 0.0000 ns | 020, `scripts/sram_hold.tcl` |
 | utilization at the floorplan / placed | 45% | 45.00% / 48.75% | 020 |
 | core outline | 1.5:1 within 1% | 2,879.14 x 1,917.60 um, 1.501:1 | 020 |
 | die area | 5,660,000 um2 at most | 5,646,601 | 020 |
 | scan shift through all eight chains | pass | 8 of 8 | 020, `scripts/scan_shift.sh` |
 | four-state reset simulation | no unknown control output | 0 unknown | CI |
+| CI, `make ci` in a clean clone | passes | 4 of 4 jobs in 1,087 s (commit `c025b6b`) | dry run |
 | synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 020 |
 
 Open items, each in signoff/pending with its figure:
@@ -95,11 +96,11 @@ Open items, each in signoff/pending with its figure:
 * The transform's clock gate sits in the twiddle pair's gap and half its
   tree crosses the pair (design review R32); one gate per channel would
   change the frozen RTL.
-* The hand-off views and the model check were not run on run 020's block.
-  The model check (`make check-models`) failed at ss on stand-in models of
-  run 019's block: three hold arcs, one of them a framer port, differ from
-  the routed block by 50 to 63 ps against a 50 ps tolerance, from the input
-  slew that the models are written without. It passed at tt and ff.
+* The model check (`make check-models`) fails at ss on run 020's hand-off
+  models: 7 framer arcs (`desc_code[0:1]`, `desc_window_start[0:1,4]`) differ
+  from the routed block by up to 77 ps beyond the derates, against a 50 ps
+  tolerance, from the input slew that the models are written without. It
+  passes at tt and ff. Release 1.0 was not made.
 * The clock tree stage estimates clock wires at the mean RC of met4 and
   met5, and the routes use met3 to met5 (runs/020), so the stage's figures
   are optimistic against the routed block.
