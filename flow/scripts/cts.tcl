@@ -375,8 +375,10 @@ estimate_parasitics -placement
 # delay the falling-edge capture clock if shift needs it
 # The falling-edge sample registers head the scan chains, so in shift each takes scan_in half a
 # scan_clk period after the mean arrival that the scan_in budget counts from. Should those paths miss
-# with 0.3 ns to spare, their branch is delayed behind its inverter until they meet, in steps of one
-# small clock buffer (about 0.2 ns at ss), so that the branch takes no more delay than shift needs.
+# with 0.3 ns to spare, their branch is delayed until they meet, in steps of one small clock buffer
+# (about 0.2 ns at ss), so that the branch takes no more delay than shift needs. The steps go ahead of
+# the inverter, which still drives the 25 registers: a step behind it left a clkbuf_2 driving them,
+# at 0.55 ns of clock slew at ss and 362 ps at tt in sign-off (run 020).
 proc falling_scan_slack {} {
     global falling_flops
     set worst 1e9
@@ -405,8 +407,9 @@ puts [format "falling-edge branch behind %s, scan_in setup slack %.3f ns" [$driv
 set steps 0
 while {$scan_slack < 0.3 && $steps < 12} {
     incr steps
-    set branch_net [[$driver findITerm Y] getNet]
+    set branch_net [[$driver findITerm A] getNet]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$branch_net getName] \
+        -load_pins [get_pins [$driver getName]/A] \
         -location [list [expr {$inverter_x / 1000.0}] [expr {$inverter_y / 1000.0 + 2.72 * ($steps % 4)}]] \
         -buffer_name falling_delay_$steps -net_name falling_delay_net_$steps
     estimate_parasitics -placement

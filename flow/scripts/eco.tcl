@@ -28,9 +28,15 @@ set_timing_derate -early [expr {0.90 * 0.66}] -cell_delay $srams
 # Only cells that the repair adds or resizes may move, and the tie cells. The legalizer keeps the
 # tie cells' padding only for cells that it may move, so a locked tie cell could be abutted by a new
 # cell (DPL-0033 in run 017).
+# Each cell's status is restored at the end of the stage, after the antenna rounds, whose diodes are
+# legalized among the routed cells: the taps are LOCKED from the floorplan on, and a stage that set
+# every locked cell PLACED after its legalization left them free to move in later steps (21 cells
+# lay up to 20.47 um from a tap in run 020's sign-off, against 15 um).
 set masters [dict create]
+set statuses [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
     }
@@ -109,7 +115,7 @@ if {$eco_pass == 1} {
 # span, round the twiddle macro, at 1.82 ns of slew at ss. The third pass reads the slow corner's
 # extraction of the second and gives each signal net whose slew misses the limit less 10% a buffer
 # halfway along its routed wire, where the route has shown a way past the macros. Clock nets are
-# left to the trees, since a buffer there would move their sinks' latency.
+# split in the second pass instead, ahead of its repairs, since a buffer there moves their sinks' latency.
 proc route_midpoint {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -152,10 +158,9 @@ proc route_midpoint {net} {
     return ""
 }
 
-if {$eco_pass == 3} {
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $results_dir/$eco_from.$corner.spef
-    }
+# split each net of the given signal types whose slew at ss misses the limit less 10%
+# The timer must hold the extracted parasitics. Each such net gets the buffer halfway along its route.
+proc split_slow_nets {sig_types buffer_cell prefix} {
     set_max_transition [expr {0.75 * 0.9}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -175,7 +180,7 @@ if {$eco_pass == 3} {
             continue
         }
         set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "SIGNAL"} {
+        if {[$db_net getSigType] ni $sig_types} {
             continue
         }
         dict set slow_nets [$db_net getName] $db_net
@@ -189,13 +194,20 @@ if {$eco_pass == 3} {
         }
         lassign $middle x y routed
         incr splits
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name \
+        insert_buffer -buffer_cell $buffer_cell -net $name \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name slew_split_$splits -net_name slew_split_net_$splits
-        puts [format "net %s split at (%.1f, %.1f) um, halfway along %.0f um of route" $name \
-            [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$routed / 1000.0}]]
+            -buffer_name ${prefix}_$splits -net_name ${prefix}_net_$splits
+        puts [format "net %s (%s) split at (%.1f, %.1f) um, halfway along %.0f um of route" $name \
+            [$net getSigType] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$routed / 1000.0}]]
     }
-    puts "nets split: $splits"
+    puts "nets split with $buffer_cell: $splits"
+}
+
+if {$eco_pass == 3} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $results_dir/$eco_from.$corner.spef
+    }
+    split_slow_nets {SIGNAL} sky130_fd_sc_hd__buf_8 slew_split
 } else {
 
     # read the routed wires' parasitics
@@ -221,6 +233,15 @@ if {$eco_pass == 3} {
     # pass's antenna rounds add after the repair. A 50% slew margin kept the repair in the timer's
     # levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Wires are
     # held to 1,000 um, as in the global route stage. Hold is repaired at all three corners at once.
+    # split the slow clock nets
+    # The tree stage estimates clock wires from their pins' span, and the routes take some branch
+    # nets round the twiddle pair: in run 020 the transform's gated branches reached 1.13 ns of slew at
+    # ss in sign-off, and leaf nets of the free tree 0.77 ns at global route. The second pass gives each
+    # clock net whose extracted slew misses the limit less 10% a clock buffer halfway along its route,
+    # ahead of the repairs, so that setup and hold are repaired with the sinks' new latency.
+    if {$eco_pass == 2} {
+        split_slow_nets {CLOCK} sky130_fd_sc_hd__clkbuf_8 clock_split
+    }
     repair_clock_nets -max_wire_length 1000
     repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1000
     repair_timing -setup -repair_tns 100 -skip_pin_swap
@@ -236,11 +257,6 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 # route the changed nets again
 # Each net on a new, resized or moved cell loses its wires, so that the router lays them afresh.
@@ -287,6 +303,18 @@ for {set round 1} {$round <= 2} {incr round} {
 check_antennas -report_file $reports_dir/${eco_to}_antennas.rpt
 if {![design_is_routed]} {
     error "nets are left unrouted"
+}
+
+# restore the cells' statuses
+# Cells that this stage locked are PLACED again, and the taps stay LOCKED, so that the next stage
+# starts as this one did.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+        if {[$inst getPlacementStatus] ne [dict get $statuses $name]} {
+            $inst setPlacementStatus [dict get $statuses $name]
+        }
+    }
 }
 
 write_stage $eco_to
