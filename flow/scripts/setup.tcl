@@ -44,13 +44,15 @@ if {$flow_corner ne "all"} {
     }
 }
 
-# route the clock trees on met4 and met5
-# The trees run on the two upper layers, whose wires carry the long trunk and branches with less
-# resistance than met3. The estimate for clock nets is the mean of the two layers' RC, since the
-# branches alternate between the vertical met4 and the horizontal met5.
+# route the clock trees on met3 to met5
+# Held to met4 and met5, clock nets did not converge in global routing (run 020). On met3 to met5 the
+# router lays them almost only on met3 and met4 (52,193 and 31,901 um against 896 um of met5 in a
+# trial on run 021's placement), so clock wires are estimated at the mean of met3's and met4's RC.
+# With the met4 and met5 mean used before, the tree stage put clk_core at 3.457 to 3.877 ns and the
+# global routes at 3.606 to 4.595 ns; with this estimate, 3.606 to 4.170 ns against 3.647 to 4.169 ns.
 proc clock_layers {} {
-    set_routing_layers -signal met1-met5 -clock met4-met5
-    set_wire_rc -clock -resistance 8.73e-05 -capacitance 1.511e-04
+    set_routing_layers -signal met1-met5 -clock met3-met5
+    set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.8155e-04
 }
 
 # read a saved stage
