@@ -486,10 +486,11 @@ Tree structure
 
 Each clock enters through its ``clock_mux``, which is placed in the first row
 above its pin and drives a ``clkbuf_16`` beside it. That buffer drives the
-trunk to the tree's root near the centroid of the sinks. The trees are built
-against the mean RC of met4 and met5, whose resistance is about half of
-met3's, and routed on met3 to met5, since global routing did not converge
-with clock nets held to the two upper layers. The table gives the budget of each stage at ss_100C_1v60 for the latest sink.
+trunk to the tree's root near the centroid of the sinks. The trees are routed
+on met3 to met5, since global routing did not converge with clock nets held
+to met4 and met5. The router then lays them on met3 and met4 almost only, so
+the trees are built against the mean RC of those two layers. The table gives
+the budget of each stage at ss_100C_1v60 for the latest sink.
 Insertion is read as the propagated latency midway between the early and
 late arrival, so that the constraints' 5% derates cancel, as the port budgets
 take it.
@@ -509,8 +510,9 @@ The three clock gates of ``clk_core`` sit at the centroid of the registers
 that they clock, so that each gated tree stays inside its unit and the main
 tree reaches a gate as one more sink. The transform's registers lie in the
 channels below and above the twiddle pair, so their centroid falls in the
-pair's gap and its gate is legalized to the nearest free row; half of its
-tree crosses the pair. The free-running registers of
+pair's gap and its gate is legalized to the nearest free row. Half of its
+tree crosses the pair, and the builder buffers those branches on the routed
+layers' RC. The free-running registers of
 ``clk_core`` have no gate, so the tree builder pads their tree with delay
 buffers to the gated trees' latency. ``clk_core`` then needs the whole budget,
 3.45 ns.
@@ -522,11 +524,14 @@ register passes ``clk_core``'s latest less 0.1 ns, so that it stays inside
 ``clk_core``'s insertion and the combined skew.
 
 ``clk_adc`` runs from the south end of the west strip up the strip, with no
-gate stage, in about 2.6 ns. Its falling-edge branch starts at an inverter
-below a leaf and has two levels of its own, so the rising-edge registers are
-padded to its latency. With ``scan_in`` beside ``clk_adc`` below the west
-strip, the branch needs no delay of its own for the shift path, and it ends
-near the domain's mean latency.
+gate stage, in about 2.6 ns. Its falling-edge branch is built apart from the
+tree. One ``clkinv_8`` drives the 25 capture registers and takes the input
+of the nearest leaf, so the rising-edge registers are not padded to it. In
+shift the capture registers head the chains and take ``scan_in`` half a
+``scan_clk`` period after the mean arrival of ``scan_clk``, which lies with
+``clk_core``. The branch is therefore delayed ahead of its inverter, in steps
+of one ``clkbuf_2`` (about 0.2 ns at ss), until those paths meet with 0.3 ns
+to spare.
 
 Every leaf is sized so that the clock pins see at most 150 ps of slew at
 tt_025C_1v80.
