@@ -84,7 +84,7 @@ $(HANDOFF)/pignut_tde.lef: flow/scripts/handoff_lef.tcl $(HANDOFF_STAMP)
 
 # constraints of one mode and corner
 # Each is the mode's SDC as sign-off reads it on the final database, written out with the clock arrivals
-# of its port budgets as numbers.
+# of its port budgets as numbers. Beside it go the transitions that the driving cells give the inputs.
 define handoff_corner_sdc
 $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: flow/scripts/handoff_sdc.tcl constraints/pignut_tde_$(1).sdc $(SIGNOFF_HELPER) \
         $(HANDOFF_STAMP) $(HANDOFF)/pignut_tde_$(2).spef
@@ -97,7 +97,7 @@ $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handof
 
 # constraints by mode
 # The three corners' files become one, with a switch on ::SIGNOFF_ROLE where they differ. The models'
-# copy leaves out the driving cells.
+# copy gives each input its driving cell's transition at each corner in place of the cell.
 HANDOFF_CORNER_SDCS = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(1)_$(c).sdc)
 
 $(HANDOFF)/pignut_tde_func.sdc $(HANDOFF)/pignut_tde_shift.sdc: $(HANDOFF)/pignut_tde_%.sdc: \

@@ -436,8 +436,8 @@ proc expected_difference {check delay margin} {
 # What remains of a correct model's difference from the flat block is at most 50 ps. Its output arcs
 # interpolate between loads of 5.7 and 19.3 fF, where the delay is nearly linear (a few ps). It holds each
 # port net as a pin capacitance where the block has the extracted RC (a few ps). It was written with no
-# driving cell, so its ports and clock pins saw edges with no slew where the block sees buf_2's, which
-# moves the first cell's delay by up to about 40 ps at ss.
+# driving cell but with buf_2's transition at each port and clock pin, so only the port net's own delay
+# differs, since the model's edge starts at the pin where the block's starts behind the driver (a few ps).
 set tolerance 0.05
 if {[info exists ::env(TOLERANCE)] && $::env(TOLERANCE) ne ""} {
     if {![string is double -strict $::env(TOLERANCE)] || $::env(TOLERANCE) > $tolerance} {

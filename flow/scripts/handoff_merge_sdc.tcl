@@ -4,7 +4,8 @@
 # SLOW, TYPICAL and FAST are one mode's constraints as flow/scripts/handoff_sdc.tcl writes them at
 # ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The commands that all three share are written once, and
 # the others go into a switch on the corner's role. With "model" the driving cells are left out, for
-# the timing models, since write_timing_model would count a driving cell into every arc.
+# the timing models, since write_timing_model would count a driving cell into every arc. Each port gets
+# instead the transition that handoff_sdc.tcl recorded beside its corner's file (FILE.transitions).
 proc stop {message} {
     puts "ERROR handoff_merge_sdc: $message"
     exit 1
@@ -95,6 +96,64 @@ foreach role {typical fast} {
     }
 }
 
+# replace the driving cells by transitions
+# A scalar check in the models holds the first stage's delay at the port's transition, so each port
+# keeps the transition of its driving cell at that corner and loses only the cell's delay.
+proc read_transitions {file} {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+    set channel [open $file]
+    set found {}
+    foreach line [split [string trimright [read $channel] \n] \n] {
+        lassign [split $line \t] port rise fall
+        dict set found $port [list $rise $fall]
+    }
+    close $channel
+    return $found
+}
+set replaced 0
+if {$variant eq "model"} {
+    foreach role $roles file [list $slow $typical $fast] {
+        set transitions($role) [read_transitions $file.transitions]
+        set replaced_commands($role) {}
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set ports {}
+        foreach role $roles {
+            set command [lindex $corner_commands($role) $index]
+            if {[string match "set_driving_cell *" $command]} {
+                if {![regexp {\[get_ports \{([^\}]+)\}\]$} $command -> port]} {
+                    stop "cannot read the port of: $command"
+                }
+                lappend ports $port
+            }
+        }
+        if {![llength $ports]} {
+            foreach role $roles {
+                lappend replaced_commands($role) [lindex $corner_commands($role) $index]
+            }
+            continue
+        }
+        if {[llength $ports] != 3 || [llength [lsort -unique $ports]] != 1} {
+            stop "the corners' driving cells differ at command [expr {$index + 1}]"
+        }
+        foreach role $roles {
+            if {![dict exists $transitions($role) $port]} {
+                stop "no transition recorded for $port at $role"
+            }
+            lassign [dict get $transitions($role) $port] rise fall
+            lappend replaced_commands($role) "set_input_transition -rise $rise \[get_ports {$port}\]"
+            lappend replaced_commands($role) "set_input_transition -fall $fall \[get_ports {$port}\]"
+        }
+        incr replaced
+    }
+    foreach role $roles {
+        set corner_commands($role) $replaced_commands($role)
+    }
+    set count [llength $corner_commands(slow)]
+}
+
 # write the header
 set title [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set channel [open $output w]
@@ -109,6 +168,7 @@ puts $channel "# at the register nearest the mean, early for -min and late for -
 puts $channel "# off an output delay."
 if {$variant eq "model"} {
     puts $channel "# This copy has no driving cells, which write_timing_model would count into every arc of the models."
+    puts $channel "# Each input port has instead the transition that its driving cell gives it at that corner."
 }
 puts $channel ""
 puts $channel "# select the corner"
@@ -126,7 +186,6 @@ puts $channel ""
 
 # write the commands
 set differing 0
-set dropped 0
 set block {}
 proc write_block {} {
     global channel block roles corner_commands
@@ -147,15 +206,6 @@ proc write_block {} {
 }
 for {set index 0} {$index < $count} {incr index} {
     set command [lindex $corner_commands(slow) $index]
-    if {$variant eq "model" && [string match "set_driving_cell *" $command]} {
-        foreach role {typical fast} {
-            if {![string match "set_driving_cell *" [lindex $corner_commands($role) $index]]} {
-                stop "the corners' constraints differ in order at command [expr {$index + 1}]"
-            }
-        }
-        incr dropped
-        continue
-    }
     if {$command eq [lindex $corner_commands(typical) $index] && $command eq [lindex $corner_commands(fast) $index]} {
         write_block
         puts $channel $command
@@ -172,4 +222,4 @@ for {set index 0} {$index < $count} {incr index} {
 }
 write_block
 close $channel
-puts "handoff_merge_sdc: $count commands, $differing of them by corner, $dropped driving cells left out, wrote $output"
+puts "handoff_merge_sdc: $count commands, $differing of them by corner, $replaced driving cells replaced by transitions, wrote $output"

@@ -1,8 +1,8 @@
 # PIGNUT-TDE timing model of one mode and corner
 
 # usage: openroad -exit flow/scripts/handoff_model.tcl, with RESULTS, MACRO_VIEWS, MODE, CORNER, SPEF
-# (sign-off's extraction at that corner), SDC (the mode's hand-off constraints without driving cells)
-# and OUTPUT (the Liberty to write).
+# (sign-off's extraction at that corner), SDC (the mode's hand-off constraints with each driving cell
+# replaced by the transition that it gives its port) and OUTPUT (the Liberty to write).
 # One corner a session: with several corners loaded, write_timing_model gives the fast view the slow
 # corner's clock-to-output delays.
 proc stop {message} {
@@ -58,6 +58,25 @@ foreach line [split $log \n] {
 if {[llength [all_clocks]] == 0} {
     stop "the constraints define no clock"
 }
+
+# check the input transitions
+# The scalar checks of the model hold the port's transition, so an input without one would give an
+# ideal edge, which no driver gives.
+set ideal {}
+set slowest 0.0
+foreach port [all_inputs] {
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    if {$rise == 0.0 || $fall == 0.0} {
+        lappend ideal [get_full_name $port]
+    }
+    set slowest [expr {max($slowest, $rise, $fall)}]
+}
+if {[llength $ideal]} {
+    stop "[llength $ideal] inputs have no transition, such as [lrange $ideal 0 4]"
+}
+puts [format "handoff_model: %d inputs with their driving cells' transitions, the slowest %.3f ns" \
+    [llength [all_inputs]] $slowest]
 
 # write the model
 set library [file rootname [file tail $::env(OUTPUT)]]

@@ -2,7 +2,8 @@
 
 # usage: openroad -exit flow/scripts/handoff_sdc.tcl, with RESULTS, MACRO_VIEWS, MODE (func or shift),
 # CORNER (ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95), SPEF (sign-off's extraction at that corner),
-# SDC (the mode's constraints) and OUTPUT (the SDC to write).
+# SDC (the mode's constraints) and OUTPUT (the SDC to write). OUTPUT.transitions gets each input's
+# rise and fall transition in ns, a line each.
 # The constraints are read as sign-off reads them and written out with write_sdc. Each port delay that
 # at_mean_arrival tied to a reference pin is written as a number instead, with the clock arrival at that
 # pin added (inputs) or taken off (outputs), so that the file needs neither the helper nor the clock tree.
@@ -67,6 +68,21 @@ sta::set_gated_clk_checks_enabled 1
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "handoff_sdc: original constraints on the database: setup %.6f ns, hold %.6f ns" $setup $hold]
+
+# record each input's transition
+# The models' constraints give each input this transition in place of its driving cell, whose delay
+# write_timing_model would count into every arc. With ideal edges instead, run 020's models missed the
+# block's timing by up to 77 ps beyond the derates at ss.
+set transitions [open $::env(OUTPUT).transitions w]
+set slowest 0.0
+foreach port [all_inputs] {
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    puts $transitions [join [list [get_full_name $port] [format %.6f $rise] [format %.6f $fall]] \t]
+    set slowest [expr {max($slowest, $rise, $fall)}]
+}
+close $transitions
+puts [format "handoff_sdc: %d input transitions recorded, the slowest %.3f ns" [llength [all_inputs]] $slowest]
 
 # find a clock's arrival at a reference pin
 # The early arrival serves -min delays and the late one -max delays, as OpenSTA takes them.
