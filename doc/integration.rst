@@ -381,6 +381,22 @@ since the shift constraints hold it high. The framer and AXI outputs also
 get arcs from ``scan_clk``, because they carry shifted state, and you can
 leave those paths untimed.
 
+The input setup and hold arcs and the clock tree arcs are single values, not
+tables of the input transition, and the clock-to-output arcs are tables of
+the output load only. They all assume one transition at each input pin,
+clock pins included: the one that ``sky130_fd_sc_hd__buf_2``, driven by an
+ideal edge, gives that port's load inside the block at the model's corner.
+The port's load is the pin capacitance in the model, so a ``buf_2`` on the
+pin in your own timing run gives nearly the same transition. The hand-off
+measures each transition with the driving cell of the block's constraints on
+sign-off's extraction, and writes the models with the transitions alone,
+without the driving cell's delay. A different transition at a pin changes
+the delay of the block's first stage behind it, which the models do not
+show. Behind a clock pin that stage is part of the clock tree, so the clock
+tree arcs and every arc of that clock move with it. Check the transitions at
+the block's pins in your timing, in particular at ss, where the difference
+is largest.
+
 The block routes signals on met1 to met5 and its grid straps cover the core
 on met4 and met5, so the abstract leaves no layer open for the chip to route
 across. The antenna gate area of a pin is the gate area of every cell input
