@@ -18,7 +18,7 @@ shift cycle at each corner, the paths between ``clk_core`` and ``clk_cfg`` at
 both ends of the clock unit's edge window, the sample port at ss and ff, the
 stage budgets, skew and slew of the clock trees, routing around the macros,
 and the pin count of every edge. R27 to R34 are its findings. R32 is left
-open, since its fix would change the frozen RTL.
+open, since its fix, tried in the layout, made the free-running tree later.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +317,12 @@ open, since its fix would change the frozen RTL.
      - Give the transform one gate per channel, for bin A and bin B, with the
        same enable, each at the centroid of its channel's registers, so that
        no gated tree crosses the pair. The gate stage keeps its 0.40 ns.
-     - not fixed: one gate per channel would change the frozen RTL; the gate is
-       legalized beside the pair's gap and half its tree crosses the pair
-       (runs/020)
+     - not fixed: a cloned gate north and east of the pair, made in the
+       layout, took the gated tree off the pair but put clk_core's free tree
+       0.5 ns later (runs/021, trial clone), so one gate crosses the pair.
+       With clock wires estimated on the routed layers, the builder buffers
+       the crossing branches, and none missed the slew limit at global route
+       (runs/021, trial fixB)
    * - R33
      - The stages sum to 3.45 ns at ss against the 3.5 ns target, a margin of
        0.05 ns. The sign-off times with 5% OCV, and read with it the same
