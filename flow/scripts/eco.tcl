@@ -208,6 +208,50 @@ if {$eco_pass == 3} {
         read_spef -corner $corner $results_dir/$eco_from.$corner.spef
     }
     split_slow_nets {SIGNAL} sky130_fd_sc_hd__buf_8 slew_split
+
+    # give far registers a clock buffer of their own
+    # A register with no leaf near it stays on a far one: clk_cfg's reset synchronizer sits by its
+    # pin on the south edge, 900 um from the nearest clk_cfg leaf, at 198 ps of clock slew at tt in the
+    # flow's extraction of run 021's first pass. Registers over 500 um from their clock driver get a
+    # clock buffer at their centroid.
+    set far_sinks [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getFirstOutput] eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [[[[$clock_pin getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 500000} {
+            dict lappend far_sinks [[$clock_pin getNet] getName] $inst
+        }
+    }
+    set far_buffers 0
+    foreach {net_name insts} $far_sinks {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst $insts {
+            set pin [get_pins -quiet "[$inst getName]/CLK"]
+            if {[llength $pin] == 0} {
+                error "no clock pin found for [$inst getName]"
+            }
+            lappend pins $pin
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        incr far_buffers
+        set x [expr {$sum_x / [llength $insts] / 1000.0}]
+        set y [expr {$sum_y / [llength $insts] / 1000.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net_name -load_pins $pins \
+            -location [list $x $y] -buffer_name far_clock_$far_buffers -net_name far_clock_net_$far_buffers
+        puts [format "%d registers of %s get a clock buffer at (%.1f, %.1f) um" [llength $insts] $net_name $x $y]
+    }
+    puts "far registers' clock buffers: $far_buffers"
 } else {
 
     # read the routed wires' parasitics
