@@ -109,7 +109,7 @@ $(RESULTS)/5_2_route.odb: flow/scripts/detail_route.tcl $(RESULTS)/5_1_grt.odb $
 # The routed wires are extracted in a session of their own, since extraction changes the router's
 # patches. The change stage then buffers the ports, repairs slew, capacitance and setup, and repairs
 # hold at the three corners at once, routes the changed nets and repairs antennas again.
-eco: $(RESULTS)/5_5_slew.odb
+eco: $(RESULTS)/5_6_falling.odb
 
 # Each flow corner's parasitics come from a session of their own, with that corner's RC rules.
 RC_CORNERS := slow typical fast
@@ -137,11 +137,21 @@ $(RESULTS)/5_4_eco.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_4_eco.odb $(SET
 $(RESULTS)/5_5_slew.odb: flow/scripts/eco.tcl $(RESULTS)/5_4_eco.odb $(foreach c,$(RC_CORNERS),$(RESULTS)/5_4_eco.$(c).spef) $(SETUP)
 	$(call RUN_TCL,$<,FLOW_CORNER=all ECO_FROM=5_4_eco ECO_TO=5_5_slew ECO_PASS=3)
 
+# falling-edge branch trim
+# The capture registers' delay steps, which the tree stage sizes for the shift paths on estimated wires,
+# can leave them over sign-off's 0.5 ns from clk_adc's mean arrival once routed. The steps nearest
+# their inverter are taken out until the lead is 0.4 ns or less at ss.
+$(RESULTS)/5_5_slew.%.spef: flow/scripts/extract.tcl $(RESULTS)/5_5_slew.odb $(SETUP)
+	$(call RUN_TCL,$<,ECO_FROM=5_5_slew RC_CORNER=$*)
+
+$(RESULTS)/5_6_falling.odb: flow/scripts/falling_trim.tcl $(RESULTS)/5_5_slew.odb $(RESULTS)/5_5_slew.slow.spef $(SETUP)
+	$(call RUN_TCL,$<,FLOW_CORNER=slow)
+
 # final database and GDS
 # ORFS streams the DEF with the kit's cell and SRAM layouts into the GDS.
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_5_slew.odb $(SETUP)
+$(RESULTS)/6_final.odb: flow/scripts/final.tcl $(RESULTS)/5_6_falling.odb $(SETUP)
 	$(call RUN_TCL,$<)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

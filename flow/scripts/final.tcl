@@ -1,7 +1,7 @@
 # PIGNUT-TDE final database
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 5_5_slew
+read_stage 5_6_falling
 
 # fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
