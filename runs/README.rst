@@ -34,6 +34,8 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 020  clock trees at placement  clock tree      -0.11     --        +0.10      --        --   trials T0 to T8, clk_core 3.68 ns
 020  1.5:1, south-edge pins    global route    -0.07     -0.53     -0.05      0         --   11 congestion iterations
 020  closure run               sign-off        +0.073    --        +0.083     0         0    25 passed; taps fail; 3 open
+021  tree trials at GRT        global route    -0.07     -0.23     +0.22      0         --   met3/met4 estimate, no cloned gate
+021  release run               sign-off        +0.259    --        +0.074     0         0    26 passed; open: electrical, sdc
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -58,3 +60,4 @@ Records:
 * 018_clock_tree_settings.rst: where the clock insertion delay goes, and the tree settings tried.
 * 019_change_frozen.rst: the change stage and sign-off on the frozen netlist's routed block.
 * 020_closure.rst: the 1.5:1 outline, south-edge pins, the new clock trees, the third change pass and the SRAM hold rule.
+* 021_release.rst: clock tree trials, the taps, the falling-edge trim stage and the release run.
