@@ -10,8 +10,11 @@ over it. The ports and registers are specified in *PIGNUT-TDE interface*, and
 the datapath, the clocking and the floorplan in *PIGNUT-TDE specification*.
 
 Several figures below come from a routed run of the block and change with
-the next one. Each names its run. Run 019 is the latest run signed off, on
-the earlier 1.46:1 outline; run 020 builds the current floorplan.
+the next one. Each names its run. The released design is run 021, built at
+commit ``20ec8d4``. Its sign-off reads SIGNOFF OPEN with 26 checks passed.
+Two groups stay open. The electrical group finds 38 pins over the slew limit
+at ss, and the constraint group objects to the SRAM hold derate described
+in `SRAM timing`_. The block is therefore not signed off.
 
 .. contents::
    :local:
@@ -44,8 +47,9 @@ both ends of it. Outside the window nothing is covered. The Liberty models
 contain no path between the two clocks, so a chip timing run with them cannot
 check the window for you.
 
-Inside the block the ``clk_cfg`` tree is delayed to the mean latency of the
-``clk_core`` tree (see the latencies under `Port budgets`_).
+Inside the block the ``clk_cfg`` tree is built toward the mean latency of
+the ``clk_core`` tree. In run 021 its mean arrival is 0.50 ns earlier at ss
+(see the latencies under `Port budgets`_).
 
 Sample port
 -----------
@@ -61,19 +65,28 @@ least and 7.2 ns at most.
 The block takes the word on the falling edge, 8.0 ns after the rising edge at
 the pin, in registers at the south end of the west edge with no logic ahead
 of them. The sample point lies after the falling pin edge by the latency of
-their clock branch, which is about the domain's mean latency (run 020 adds a
-0.2 ns step to it so that these registers, which head the scan chains, take
-``scan_in`` with 0.3 ns to spare in shift). In run 019 the branch carried a
-delay of about 2.6 ns for the same reason, which the figures below include.
+their clock branch, which ends in one ``clkinv_8`` for all 25 registers.
+These registers also head the scan chains, so the tree stage puts delay
+steps ahead of the inverter to give the shift paths from ``scan_in`` their
+margin. In run 021 it put three ``clkbuf_2`` steps there. The trim stage on
+the routed block (``flow/scripts/falling_trim.tcl``) then took out the two
+nearest the inverter, so one step remains. The capture registers now lie
+within 0.5 ns of the mean ``clk_adc`` arrival, as sign-off's port check
+requires (0.34 ns at ss in run 021), and the shift paths from ``scan_in``
+keep +0.34 ns of setup slack at ss.
 
 ==========================================  ==================  ===================
-Figure (run 019)                            Value               Corner
+Figure (run 021)                            Value               Corner
 ==========================================  ==================  ===================
-falling-edge branch, latest register        6.85 ns             ss
-sample point after the rising pin edge      about 14.8 ns       ss
-worst setup slack on ``adc_*``              +2.59 ns            ff
-worst hold slack on ``adc_*``               +2.11 ns            ss
+falling-edge branch, latest register        3.46 ns             ss
+sample point after the rising pin edge      about 11.5 ns       ss
+worst setup slack on ``adc_*``              +1.34 ns            ff
+worst hold slack on ``adc_*``               +5.65 ns            ss
 ==========================================  ==================  ===================
+
+The branch latency is taken midway between the early and the late arrival
+of the falling edge at that register (3.29 and 3.64 ns), as sign-off takes
+register arrivals.
 
 Setup is closest at ff, where the tree is fastest and the sample point
 earliest, and hold at ss, where it is latest.
@@ -86,20 +99,22 @@ clock at the block's registers, as the block's sign-off takes them. The
 sample port counts from the ``clk_adc`` pin. An output budget is the time
 left outside the block before the far register's edge.
 
-The last two columns give run 019's worst slacks over the three corners, with
-the corner where each was found.
+The last two columns give run 021's worst slacks over the three corners, with
+the corner where each was found. They are the block's own constraints on the
+hand-off netlist and sign-off's extraction, timed port by port in the
+hand-off's constraint check, whose worst slacks equal sign-off's.
 
 =============  ========================================  =====================  =============  ==============  ==============
-Ports          Names                                     Counted from           Min, max       Setup, run 019  Hold, run 019
+Ports          Names                                     Counted from           Min, max       Setup, run 021  Hold, run 021
 =============  ========================================  =====================  =============  ==============  ==============
-sample in      adc_data[23:0], adc_window                rising clk_adc at pin  1.0, 7.2 ns    +2.59 ns (ff)   +2.11 ns (ss)
-framer in      desc_valid, desc_window_start,            mean clk_core arrival  0.3, 7.9 ns    +1.30 ns (ss)   +0.26 ns (ff)
+sample in      adc_data[23:0], adc_window                rising clk_adc at pin  1.0, 7.2 ns    +1.34 ns (ff)   +5.65 ns (ss)
+framer in      desc_valid, desc_window_start,            mean clk_core arrival  0.3, 7.9 ns    +1.99 ns (ss)   +0.19 ns (tt)
                desc_code, desc_burst_id, res_ready
-framer out     desc_ready, res_valid, res_data           mean clk_core arrival  0.0, 7.9 ns    +1.48 ns (ss)   +0.24 ns (ff)
-AXI4-Lite in   s_axi_* inputs                            mean clk_cfg arrival   0.0, 9.697 ns  +9.95 ns (ss)   +0.27 ns (ff)
-AXI4-Lite out  s_axi_* outputs, irq                      mean clk_cfg arrival   0.0, 9.697 ns  +9.78 ns (ss)   +0.20 ns (ff)
-scan in        scan_in[7:0], scan_en (shift mode)        mean scan_clk arrival  0.0, 16.0 ns   +1.60 ns (ss)   not reported
-scan out       scan_out[7:0] (shift mode)                mean scan_clk arrival  0.0, 16.0 ns   +19.19 ns (ss)  +0.36 ns (ff)
+framer out     desc_ready, res_valid, res_data           mean clk_core arrival  0.0, 7.9 ns    +1.39 ns (ss)   +0.26 ns (ff)
+AXI4-Lite in   s_axi_* inputs                            mean clk_cfg arrival   0.0, 9.697 ns  +10.05 ns (ss)  +0.12 ns (ff)
+AXI4-Lite out  s_axi_* outputs, irq                      mean clk_cfg arrival   0.0, 9.697 ns  +8.73 ns (ss)   +0.30 ns (ff)
+scan in        scan_in[7:0], scan_en (shift mode)        mean scan_clk arrival  0.0, 16.0 ns   +0.34 ns (ss)   +20.21 ns (ff)
+scan out       scan_out[7:0] (shift mode)                mean scan_clk arrival  0.0, 16.0 ns   +18.94 ns (ss)  +0.21 ns (ff)
 resets         rst_core_n, rst_cfg_n, rst_adc_n          none, asynchronous     see `Resets`_
 =============  ========================================  =====================  =============  ==============  ==============
 
@@ -121,12 +136,15 @@ phase window above is yours to meet, because the models cannot check it.
 ============  ========  ========  ========
 Mean latency  ss        tt        ff
 ============  ========  ========  ========
-clk_core      4.30 ns   2.41 ns   1.60 ns
-clk_cfg       4.41 ns   2.42 ns   1.61 ns
-scan_clk      5.87 ns   3.31 ns   2.20 ns
+clk_core      4.34 ns   2.41 ns   1.60 ns
+clk_cfg       3.84 ns   2.12 ns   1.41 ns
+scan_clk      6.48 ns   3.64 ns   2.42 ns
 ============  ========  ========  ========
 
-These are the mean latencies to the port registers in run 019's sign-off.
+These are the mean clock arrivals at the block's registers in run 021's
+sign-off, which the budgets count from. Sign-off's port check holds every
+port register near that mean. At ss the farthest lies 0.22 ns from it in
+``clk_core``, 0.52 ns in ``clk_cfg`` and 1.05 ns in ``scan_clk``.
 
 The framer must also meet the obligations in *PIGNUT-TDE interface*, section
 *Framer obligations*.
@@ -201,7 +219,7 @@ Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain passes the
 falling-edge sample registers, then ``clk_adc``, ``clk_core`` and
 ``clk_cfg`` flops, with a lockup latch (``sky130_fd_sc_hd__dlxtn_1``) at each
 of its two changes of domain. The latches add no bit to the shift length.
-The lengths below are those of run 019, from the chain report that the
+The lengths below are those of run 021, from the chain report that the
 flow's scan stitching writes (``scan_chains.txt`` in the flow's reports).
 They change with each placement.
 
@@ -225,11 +243,9 @@ Pins and outline
 ----------------
 
 The core is 2,879.14 x 1,917.60 um (1.5:1) at (10.12, 19.04) in a die of
-2,899.38 x 1,947.52 um (run 020). Run 019's block, the last one signed off,
-had a core of 2,842.80 x 1,942.08 um (1.46:1) in a die of 2,863.04 x
-1,972.00 um, with the scan pins on the south edge of the east region. A
-hand-off built from run 019's database still has that outline and those
-pins. The LEF gives the exact pin positions.
+2,899.38 x 1,947.52 um (run 021). The hand-off views are built from run
+021's database and have this outline and the pins below. The LEF gives the
+exact pin positions.
 
 The SRAM rows cover the south and north edges except at their ends. The west
 strip lies west of the rows, and the east region east of them, about a
@@ -263,9 +279,9 @@ rails, vertical met4 straps and horizontal met5 straps. The met5 straps are
 1.6 um wide, each net's at a 27.2 um pitch, with the two nets interleaved.
 Your grid must join every met5 strap at both of its ends, on the west and
 east edges of the core, where the block's static IR analysis places its
-sources. In run 019 that is 71
-straps on each net and 142 feed points on each, at x = 11.12 um and
-2,851.92 um, 1 um inside the strap ends. The points move with the outline.
+sources. In run 021 that is 70 straps on ``VDD`` and 71 on ``VSS``, with
+140 and 142 feed points, at x = 11.12 um and 2,888.26 um, 1 um inside the
+strap ends. The points move with the outline.
 
 The analysis takes the feed points as ideal sources and the power of the
 sustained workload at tt, with 6 mW added for each SRAM. The drop of your
@@ -273,18 +289,18 @@ grid up to the feed points adds to the block's own, so the sum must fit
 within the chip's limit. The figures rest on the SRAMs' typical-only views
 and the assumed 6 mW, so they are estimates.
 
-Run 019's sign-off gave these drops.
+Run 021's sign-off gave these drops.
 
 ========  ==============  ===============  =====  =============================================
-Rail      Worst drop      Of 1.80 V        Limit  Worst point (run 019)
+Rail      Worst drop      Of 1.80 V        Limit  Worst point (run 021)
 ========  ==============  ===============  =====  =============================================
-VDD       6.06 mV         0.34%            3%     u_dft/u_twiddle1/u_macro, (1,803.17, 993.13) um
-VSS       6.09 mV         0.34%            3%     u_dft/u_twiddle1/u_macro, (1,803.17, 993.13) um
+VDD       6.20 mV         0.34%            3%     u_dft/u_twiddle1/u_macro, (1,821.11, 979.33) um
+VSS       6.02 mV         0.33%            3%     u_dft/u_twiddle1/u_macro, (1,821.11, 979.33) um
 ========  ==============  ===============  =====  =============================================
 
-Run 019's power on the workload at tt was 106.8 mW, of which the SRAMs took
-69.6 mW (their view's power plus the 6 mW each) and the clock network
-13.5 mW.
+Run 021's power on the workload at tt was 106.40 mW, of which the SRAMs took
+69.58 mW (their view's power plus the 6 mW each) and the clock network
+12.75 mW.
 
 SRAM timing
 -----------
@@ -307,20 +323,19 @@ The view's hold time is -0.056 ns on every input pin. The macro's internal
 clock path slows at ss and speeds up at ff like any cell's, so a negative
 typical hold time is no margin there. At ss and ff the hold requirement at
 every SRAM input pin is therefore taken as zero plus the 50 ps hold
-uncertainty, and only tt keeps the view's -0.056 ns. Run 019 was signed off
-before this change, with -0.056 ns at every corner.
+uncertainty, and only tt keeps the view's -0.056 ns. Run 021 was signed off
+with this rule. Sign-off's constraint check counts the zero derate as one
+that helps, which keeps its constraint group open.
 
 =========================================  =================  =======
-Figure (run 019, estimate)                 Slack              Corner
+Figure (run 021, estimate)                 Slack              Corner
 =========================================  =================  =======
-SRAM input pins, setup                     +8.16 ns           ss
-SRAM input pins, hold                      +0.134 ns          ff
-SRAM read data into its register, setup    +2.04 ns           ss
+SRAM input pins, setup                     +8.13 ns           ss
+SRAM input pins, hold                      +0.106 ns          ff
+SRAM read data into its register, setup    +1.79 ns           ss
 =========================================  =================  =======
 
-The hold figure uses the view's -0.056 ns. With the requirement at zero the
-same path would have about +0.08 ns. That figure is worked out by hand and
-has not been run. The port arcs of the block's Liberty models run between
+The hold figure is taken with the requirement at zero. The port arcs of the block's Liberty models run between
 pins and flip-flops only, so they do not depend on the SRAM views.
 
 Hand-off views
@@ -329,7 +344,9 @@ Hand-off views
 ``make -j4 handoff HANDOFF_RUN=NNN`` writes the views into ``build/handoff``
 after a finished ``make signoff``, from the final database, sign-off's
 extractions and its report. NNN is the run in runs/ that built the
-database. The target starts no flow stage. It fails when a source is
+database. The released views come from run 021's database, built with
+``HANDOFF_RUN=021``, and ``build/handoff/manifest.txt`` records the commit,
+the run and the sign-off verdict they rest on. The target starts no flow stage. It fails when a source is
 missing, when an extraction is older than the database, when the GDS or the
 database differs from the files that sign-off read, when the hold buffer
 report is missing, or when one of its checks fails.
