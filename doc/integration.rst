@@ -323,9 +323,9 @@ The view's hold time is -0.056 ns on every input pin. The macro's internal
 clock path slows at ss and speeds up at ff like any cell's, so a negative
 typical hold time is no margin there. At ss and ff the hold requirement at
 every SRAM input pin is therefore taken as zero plus the 50 ps hold
-uncertainty, and only tt keeps the view's -0.056 ns. Run 021 was signed off
-with this rule. Sign-off's constraint check counts the zero derate as one
-that helps, which keeps its constraint group open.
+uncertainty, and only tt keeps the view's -0.056 ns. Run 021 was timed with
+this rule. Sign-off's constraint check counts the zero derate as one that
+helps, which keeps its constraint group open.
 
 =========================================  =================  =======
 Figure (run 021, estimate)                 Slack              Corner
