@@ -170,6 +170,17 @@ power, tt                   105.98 mW        106.40 mW
 static IR drop              0.343%           0.344%
 ==========================  ===============  ===============
 
+``signoff run signoff/pignut_tde.toml --release`` on the same build, with
+its own output folder, applies no pending row and read::
+
+    FAIL  electrical   17 of 19 items passed
+    FAIL  sdc          22 of 23 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL pignut_tde (not signed off): 27 passed; failed: electrical, sdc
+
+Release 1.0 is therefore ``20ec8d4``'s block, not signed off, with these two
+groups open.
+
 Own targets and hand-off
 ------------------------
 

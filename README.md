@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 020 (see runs/), metal layers only:
+The picture is the routed GDS of run 021 (see runs/), metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,24 +20,20 @@ grid over the whole core.
 
 ## Status
 
-**Not signed off.** Run 020, the frozen netlist on the fixed 1.5:1 outline,
-went through the whole `signoff run` in both modes at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95: `SIGNOFF FAIL pignut_tde (not signed off): 25
-passed; failed: placement; open: clocks, electrical, sdc`. Setup (+0.073 ns)
-and hold (+0.083 ns) are met at every corner and mode. Placement fails on 21
-cells up to 20.47 um from a tap, new in this run and not yet analyzed. Slew
-(141 pins at ss, 9 at tt, none at ff), clock-pin slew at tt (362 ps) and the
-sdc check's reading of the SRAM hold derate stand in signoff/pending, the
-last as a tool row. `make own-targets` passes, with the clock insertion and
-skew misses in signoff/pending.
-
-Run 020 is `make signoff SIGNOFF_ARGS=--record` from a clean clone at the
-pinned 12 threads. Placement and the clock trees come from `0cb5798`; the
-same build went on from global routing with `4a78e62`, which routes the
-clock nets on met3 to met5 after the first global route did not converge on
-met4 and met5 alone. No file that the earlier stages read changed between
-the two. The figures below come from that run (runs/020_closure.rst,
-runs/signoff.csv). `make -j 4 handoff HANDOFF_RUN=020` then built the hand-off views from it with every view check passing, and `make check-models` passed at tt and ff and failed at ss.
+**Release 1.0, not signed off.** Release 1.0 is commit `20ec8d4` built by
+run 021: `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=021` from a clean
+clone at the pinned 12 threads (runs/021_release.rst says where the make
+was stopped and went on). The whole `signoff run` in both modes at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 gave `SIGNOFF OPEN pignut_tde
+(not signed off): 26 passed; open: electrical, sdc`. Setup (+0.259 ns), hold
+(+0.074 ns), clocks, placement, DRC, LVS, antennas and IR drop pass. Open
+are 38 pins over the slew limit at ss and the sdc check's reading of the
+SRAM hold derate, a tool row. `signoff run signoff/pignut_tde.toml --release`
+on the same build gave `SIGNOFF FAIL pignut_tde (not signed off): 27 passed;
+failed: electrical, sdc`, since a release takes no pending row. `make own-targets` passes with the
+clock insertion and skew misses in signoff/pending, the hand-off views
+passed every view check, and `make check-models` passed at ss, tt and ff.
+The figures below come from run 021 (runs/021_release.rst, runs/signoff.csv).
 
 **RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
 synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
@@ -48,66 +44,87 @@ change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 020, bench |
-| testbench runs, RTL and the synthesized netlist | all pass | pass (bench 18 of 18, gatesim 24 of 24) | 020 |
-| coverage, lines / branches | 90% / 90% | pass | 020 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | pass | 020 |
-| equivalence and rtl check | proved | pass (equiv 6 of 6, rtl 7 of 7) | 020 |
-| setup, ss, both modes | no negative slack | +0.073 ns | 020 |
-| hold, ss, tt and ff, both modes | no negative slack | +0.083 ns | 020 |
-| slew at ss / tt / ff | 0.75 ns | 141 / 9 / 0 pins over (worst 1.132 ns, a gated clock branch) | 020 |
-| clock-pin slew at tt | 150 ps | 362 ps, 27 of 5,468 pins over | 020 |
-| taps | 15 um | 21 cells over, worst 20.47 um | 020 |
-| DRC, LVS, antennas, routing | clean | clean | 020 |
-| static IR drop | 3% per rail | 0.343% | 020 |
-| power on the workload, tt | reported | 105.98 mW | 020 |
-| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.968 / 4.175 / 3.990 ns (at placement 3.677 / 3.615 / 3.012) | 020, `scripts/clock_report.tcl` |
-| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 1.338 / 0.468 / 1.183 / 1.338 ns (at placement 0.401 / 0.241 / 0.541 / 0.401) | 020 |
-| hold buffers | under 8% of cell area | 1.37% (758 buffers, 7,567 um2; crossing 339, macro 11) | 020, `scripts/hold_buffers.tcl` |
-| SRAM hold requirement at ss / ff | at least 0 | 0.0000 / 0.0000 ns | 020, `scripts/sram_hold.tcl` |
-| utilization at the floorplan / placed | 45% | 45.00% / 48.75% | 020 |
-| core outline | 1.5:1 within 1% | 2,879.14 x 1,917.60 um, 1.501:1 | 020 |
-| die area | 5,660,000 um2 at most | 5,646,601 | 020 |
-| scan shift through all eight chains | pass | 8 of 8 | 020, `scripts/scan_shift.sh` |
+| throughput, `bench_frame_cycles` | 18,000 at most | 17,329 | 021, bench |
+| testbench runs, RTL and the synthesized netlist | all pass | pass (bench 18 of 18, gatesim 24 of 24) | 021 |
+| coverage, lines / branches | 90% / 90% | pass | 021 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | pass | 021 |
+| equivalence and rtl check | proved | pass (equiv 6 of 6, rtl 7 of 7) | 021 |
+| setup, ss, both modes | no negative slack | +0.259 ns | 021 |
+| hold, ss, tt and ff, both modes | no negative slack | +0.074 ns | 021 |
+| slew at ss / tt / ff | 0.75 ns | 38 / 0 / 0 pins over (worst 1.053 ns, two split signal nets) | 021 |
+| clock-pin slew at tt | 150 ps | 122.7 ps | 021 |
+| port registers near the clock's mean | 0.5 ns (clk_cfg 0.727, scan_clk 1.2) | pass, clocks 16 of 16 | 021 |
+| taps | 15 um | pass | 021 |
+| DRC, LVS, antennas, routing | clean | clean | 021 |
+| static IR drop | 3% per rail | 0.344% | 021 |
+| power on the workload, tt | reported | 106.40 mW | 021 |
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.619 / 4.363 / 3.846 ns | 021, `scripts/clock_report.tcl` |
+| skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 0.654 / 0.576 / 1.339 / 0.832 ns | 021 |
+| hold buffers | under 8% of cell area | 1.18% (657 buffers, 6,544 um2) | 021, `scripts/hold_buffers.tcl` |
+| SRAM hold requirement at ss / ff | at least 0 | 0.0000 / 0.0000 ns | 021, `scripts/sram_hold.tcl` |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.77% | 021 |
+| core outline | 1.5:1 within 1% | 2,879.14 x 1,917.60 um, 1.501:1 | 021 |
+| die area | 5,660,000 um2 at most | 5,646,601 | 021 |
+| scan shift through all eight chains | pass | 8 of 8 | 021, `scripts/scan_shift.sh` |
+| hand-off models against the block, ss / tt / ff | within 50 ps | pass / pass / pass | 021, `make check-models` |
 | four-state reset simulation | no unknown control output | 0 unknown | CI |
-| CI, `make ci` in a clean clone | passes | 4 of 4 jobs in 1,087 s (commit `c025b6b`) | dry run |
-| synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 020 |
+| CI, `make ci` in a clean clone | passes | 4 of 4 jobs in 1,143 s | CI of `ade6cf4` |
+| synthesized cells | about 38,000 (ceiling 76,000) | 61,497 | 021 |
 
-Open items, each in signoff/pending with its figure:
+Hold buffers by cause in run 021, from `hold_buffers.txt` in the hand-off
+folder:
 
-* Slew at ss and tt. Signal nets routed round the twiddle pair were the
-  cause in run 019 (117 pins at ss); the 1,000 um wire limit and the third
-  change pass, which split 18 nets in run 020, took most of those away. What
-  is left is mostly the transform's gated clock branches, which cross the
-  pair and which the third pass does not split (141 pins at ss, 9 at tt,
-  run 020).
-* Clock insertion misses on all three clocks and skew on clk_core and
-  clk_adc. At placement the trees came within 0.01 to 0.18 ns of the
-  insertion targets with every skew met, after nine structures were tried
-  (runs 018, 020). Routing cost clk_core about 1.1 ns behind the transform's
-  gate, whose tree crosses the twiddle pair (design review R32), and the
-  change stage's repairs added the rest.
-* Placement's tap check fails on 21 cells, new in run 020 and not analyzed.
+| cause | buffers | area (um2) | of cells | worst hold slack fixed |
+|---|---|---|---|---|
+| crossing | 268 | 2,655.0 | 0.48% | 0.137 ns |
+| macro | 6 | 60.1 | 0.01% | 0.440 ns |
+| scan | 151 | 1,511.4 | 0.27% | 0.321 ns |
+| I/O | 74 | 735.7 | 0.13% | 0.106 ns |
+| within one clock | 158 | 1,581.5 | 0.28% | 0.358 ns |
+| total | 657 | 6,543.8 | 1.18% | |
+
+Closed in run 021: the tap check (the change stage left the taps free to
+move; they now stay LOCKED), clock-pin slew at tt (the falling-edge branch's
+delay steps now sit ahead of its `clkinv_8`), the slew misses on clock
+branches (the tree stage now estimates clock wires on met3 and met4, where
+the router lays them), the clk_adc port registers' lead over the mean (a
+trim stage on the routed block), and the model check at ss (the models are
+written at their ports' driver transitions).
+
+Open items, each in signoff/pending with its figure, cause and attempts:
+
+* Slew at ss: 38 pins on two nets. An `o21ai_0` drives the `buf_8` that the
+  third change pass put on its short net, and a transform net's second half
+  runs about 1,450 um round the twiddle pair's west end after its split.
+* Clock insertion misses on all three clocks, and skew on clk_core
+  (0.654 ns), clk_adc (1.339 ns) and clk_core with clk_cfg (0.832 ns). The
+  change stage's wire buffers on the clk_adc trunk and the far-register
+  buffer on clk_cfg's reset synchronizer add to the routed trees (runs/021).
 * The sign-off's sdc check reads the SRAMs' early check derate of 0 at ss and
   ff, which raises their -0.056 ns hold time to zero, as help. The item
   stands as a tool row in signoff/pending, and `scripts/sram_hold.tcl`, in
-  `make own-targets`, stands in. For the same reason CI runs no early
-  sign-off, since an early run applies no pending row.
-* The transform's clock gate sits in the twiddle pair's gap and half its
-  tree crosses the pair (design review R32); one gate per channel would
-  change the frozen RTL.
-* The model check (`make check-models`) fails at ss on run 020's hand-off
-  models: 7 framer arcs (`desc_code[0:1]`, `desc_window_start[0:1,4]`) differ
-  from the routed block by up to 77 ps beyond the derates, against a 50 ps
-  tolerance, from the input slew that the models are written without. It
-  passes at tt and ff. Release 1.0 was not made.
-* The clock tree stage estimates clock wires at the mean RC of met4 and
-  met5, and the routes use met3 to met5 (runs/020), so the stage's figures
-  are optimistic against the routed block.
+  `make own-targets`, stands in. signoff 1.6d gives the same reading. For
+  the same reason CI runs no early sign-off, since an early run applies no
+  pending row.
+* The transform's clock gate sits beside the twiddle pair's gap and half its
+  tree crosses the pair (design review R32). A cloned gate in the layout was
+  tried and made the free-running tree later (runs/021).
 * The cell count is 62% over the planned 38,000, and the correlator sits
   north-east of the twiddle pair instead of west of it (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
   by the standard cells' corner ratios, so they are estimates.
+
+## Hand-off views
+
+`make -j4 handoff HANDOFF_RUN=NNN` builds them into build/handoff from the
+final database and sign-off's extractions, after `make signoff` (or the flow
+and `signoff run`) has run. The folder holds the GDS, the LEF abstract, the
+Liberty models by mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the
+netlist, SPEF at each corner, the constraints by mode, the hold-buffer
+report and a manifest with the commit, the sign-off verdict and the run.
+`make check-models` compares the models with the routed block. The
+integration notes (doc/integration.rst) describe the views and what the
+models leave out.
 
 ## Building
 
@@ -124,10 +141,10 @@ the project's sign-off and is not part of this repository.
 | `make place` | floorplan, macros, pins, scan flops, power grid, placement, scan stitching and repair |
 | `make cts` | the clock trees, with setup and hold repair at ss and hold repair at ff |
 | `make route` | global routing with repair and antenna repair, then detailed routing |
-| `make eco` | the three passes of the change stage on the routed database |
+| `make eco` | the three passes of the change stage and the falling-edge trim on the routed database |
 | `make final` | fill, the final database, DEF and netlist, and the GDS |
 | `make own-targets` | insertion, skew, hold buffers, utilization and the scan shift, against signoff/pending |
-| `make -j4 handoff HANDOFF_RUN=NNN` | the hand-off views in build/handoff from the signed-off database, with their checks and manifest |
+| `make -j4 handoff HANDOFF_RUN=NNN` | the hand-off views in build/handoff from the final database, with their checks and manifest |
 | `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make check-models` | times the Liberty models in `HANDOFF_DIR` with the port budgets and compares each port arc with the routed block at ss, tt and ff |
