@@ -2,8 +2,8 @@ Slow nets in pieces after release 1.0
 =====================================
 
 Run 021 left 38 pins over the 0.75 ns slew limit at ss, on two nets (see
-runs/021_release.rst). Commit ``2ebdb91`` changes only the third change
-pass. A slow net under 300 um of route now gets a driver with at least four
+runs/021_release.rst). Commit ``2ebdb91``, on a branch, changes only the third
+change pass. A slow net under 300 um of route now gets a driver with at least four
 times the drive, since there the driver is too weak and not the wire, and a
 longer one gets a buffer at least every 900 um along its route instead of one
 halfway.
@@ -42,6 +42,21 @@ clk_adc port registers     0.646 before     0.336 ns from
 =========================  ===============  ===============
 
 The two pins left are inputs of split buffers whose incoming piece still
-runs round the twiddle pair with its antenna diodes. A whole sign-off of run
-022 was started after these groups and is not recorded here, so release 1.0
-stays run 021's block.
+runs round the twiddle pair with its antenna diodes.
+
+The whole ``make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=022`` on that
+build then read::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: u_dft/net18766 on met2 at
+                 u_dft/product_carry[138]$_DFF_P_/D (ratio 2482.62, at most 400.00)
+    SIGNOFF FAIL pignut_tde (not signed off): 25 passed; failed: antenna; open: electrical, sdc
+
+``u_dft/net18766`` is one of the nets that the pass cut into three pieces.
+The pass's two antenna rounds left it over the rule ("antenna round 2: 1
+nets"), and the stage does not stop on a net left over, so the miss reached
+sign-off. The change was reverted on main (``4a13b59``), so the flow is
+release 1.0's again, which signs off OPEN. Bringing it back needs more
+antenna rounds in the third pass, and a stop when a net is left over. Neither
+was run. The own targets, hand-off views and model check of run 022 were
+not waited for.

@@ -36,7 +36,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 020  closure run               sign-off        +0.073    --        +0.083     0         0    25 passed; taps fail; 3 open
 021  tree trials at GRT        global route    -0.07     -0.23     +0.22      0         --   met3/met4 estimate, no cloned gate
 021  release run               sign-off        +0.259    --        +0.074     0         0    26 passed; open: electrical, sdc
-022  slow nets in pieces       sign-off groups +0.224    --        +0.076     0         --   slew 2 pins at ss, clocks pass
+022  slow nets in pieces       sign-off        +0.224    --        +0.076     0         0    slew 2 pins; antenna fails; reverted
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -62,4 +62,4 @@ Records:
 * 019_change_frozen.rst: the change stage and sign-off on the frozen netlist's routed block.
 * 020_closure.rst: the 1.5:1 outline, south-edge pins, the new clock trees, the third change pass and the SRAM hold rule.
 * 021_release.rst: clock tree trials, the taps, the falling-edge trim stage and the release run.
-* 022_slew_pieces.rst: stronger drivers and 900 um pieces for the last slow nets, after release 1.0.
+* 022_slew_pieces.rst: stronger drivers and 900 um pieces for the last slow nets, after release 1.0, reverted for an antenna miss.

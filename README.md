@@ -96,10 +96,10 @@ Open items, each in signoff/pending with its figure, cause and attempts:
 * Slew at ss. Release 1.0 has 38 pins on two nets: an `o21ai_0` drives the
   `buf_8` that the third change pass put on its short net, and a transform
   net's second half runs about 1,450 um round the twiddle pair's west end
-  after its split. After the release, the third pass gives such drivers more
-  drive and cuts long nets into pieces of at most 900 um. On that block (run
-  022, sign-off's placement, slack, electrical and clocks groups only) 2 pins
-  remain, at 0.894 and 0.825 ns, with setup +0.224 ns and clocks passing.
+  after its split. After the release, a third pass that gives such drivers
+  more drive and cuts long nets into pieces of at most 900 um left 2 pins
+  (run 022), but one of its cut nets broke an antenna rule in sign-off, so
+  the change was reverted and main's flow is release 1.0's.
 * Clock insertion misses on all three clocks, and skew on clk_core
   (0.654 ns), clk_adc (1.339 ns) and clk_core with clk_cfg (0.832 ns). The
   change stage's wire buffers on the clk_adc trunk and the far-register
