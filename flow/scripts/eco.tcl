@@ -116,7 +116,7 @@ if {$eco_pass == 1} {
 # extraction of the second and gives each signal net whose slew misses the limit less 10% a buffer
 # halfway along its routed wire, where the route has shown a way past the macros. Clock nets are
 # split in the second pass instead, ahead of its repairs, since a buffer there moves their sinks' latency.
-proc route_midpoint {net} {
+proc route_point {net fraction} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return ""
@@ -149,8 +149,8 @@ proc route_midpoint {net} {
     foreach segment $segments {
         lassign $segment x0 y0 x1 y1
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$length > 0 && $walked + $length >= $total / 2} {
-            set share [expr {double($total / 2 - $walked) / $length}]
+        if {$length > 0 && $walked + $length >= $total * $fraction} {
+            set share [expr {double($total * $fraction - $walked) / $length}]
             return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $total]
         }
         set walked [expr {$walked + $length}]
@@ -158,8 +158,12 @@ proc route_midpoint {net} {
     return ""
 }
 
-# split each net of the given signal types whose slew at ss misses the limit less 10%
-# The timer must hold the extracted parasitics. Each such net gets the buffer halfway along its route.
+# mend each net of the given signal types whose slew at ss misses the limit less 10%
+# The timer must hold the extracted parasitics. In the second pass each such net gets a buffer halfway
+# along its route. In the third, a net under 300 um of route gets a stronger driver, and a longer one
+# buffers at least every 900 um along its route.
+set short_route 300000
+set piece_length 900000
 proc split_slow_nets {sig_types buffer_cell prefix} {
     set_max_transition [expr {0.75 * 0.9}] [current_design]
     sta::redirect_string_begin
@@ -186,20 +190,65 @@ proc split_slow_nets {sig_types buffer_cell prefix} {
         dict set slow_nets [$db_net getName] $db_net
     }
     set splits 0
+    set resized 0
     foreach {name net} $slow_nets {
-        set middle [route_midpoint $net]
+        set middle [route_point $net 0.5]
         if {$middle eq ""} {
             puts "net $name has no routed wire to split"
             continue
         }
-        lassign $middle x y routed
-        incr splits
-        insert_buffer -buffer_cell $buffer_cell -net $name \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name ${prefix}_$splits -net_name ${prefix}_net_$splits
-        puts [format "net %s (%s) split at (%.1f, %.1f) um, halfway along %.0f um of route" $name \
-            [$net getSigType] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$routed / 1000.0}]]
+        set routed [lindex $middle 2]
+
+        # upsize the driver of a short net
+        # On a short route the driver, not the wire, is too weak: in run 021 an o21ai_0 drove the split
+        # buffer of its 78 um net at 1.05 ns. The driver takes the smallest size of its function with
+        # at least four times its drive.
+        if {$routed < $::short_route && $::eco_pass >= 3} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> base size]} {
+                continue
+            }
+            set wanted [expr {max(4 * $size, 2)}]
+            set choice ""
+            foreach candidate {1 2 4 6 8 12 16} {
+                if {$candidate >= $wanted && [[ord::get_db] findMaster ${base}_$candidate] ne "NULL"} {
+                    set choice ${base}_$candidate
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $choice]
+            incr resized
+            puts [format "net %s: driver %s resized from %s to %s, %.0f um of route" $name [$inst getName] $master $choice \
+                [expr {$routed / 1000.0}]]
+            continue
+        }
+
+        # split a long net into pieces of at most 900 um of route
+        # One buffer halfway left half routes of 1,450 um round the twiddle pair over the limit in run 021.
+        set pieces [expr {$::eco_pass >= 3 ? max(2, int(ceil($routed / $::piece_length))) : 2}]
+        set points {}
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            lappend points [route_point $net [expr {double($piece) / $pieces}]]
+        }
+        foreach point $points {
+            lassign $point x y
+            incr splits
+            insert_buffer -buffer_cell $buffer_cell -net $name \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${prefix}_$splits -net_name ${prefix}_net_$splits
+        }
+        puts [format "net %s (%s) split into %d pieces along %.0f um of route" $name \
+            [$net getSigType] $pieces [expr {$routed / 1000.0}]]
     }
+    puts "drivers resized: $resized"
     puts "nets split with $buffer_cell: $splits"
 }
 
