@@ -123,8 +123,13 @@ set column2 [expr {$column1 + $column_pitch}]
 set south_row $core_y0
 set north_row [expr {[under_rule $core_y1] - $ring_height}]
 set bin_store_row [expr {[on_rule [expr {$core_y0 + $table_height}]] - $table_height}]
-set twiddle_x0 [expr {$core_x0 + round(($core_width - 2 * $ring_width - $macro_gap) / 2 / $site_width) * $site_width}]
-set twiddle_x1 [expr {$twiddle_x0 + $column_pitch}]
+# The twiddle macros stand a channel apart, not a gap, since the transform reads both ports of both
+# and its logic lies above and below the pair. About 300 nets join the two sides (run 021's placement),
+# and half of met2's and met4's vertical tracks carry 1.63 nets an um, so the channel is 200 um wide,
+# 120 um of rows between the halos for the transform's clock gate and the logic that joins its halves.
+set twiddle_gap 200.0
+set twiddle_x0 [expr {$core_x0 + round(($core_width - 2 * $ring_width - $twiddle_gap) / 2 / $site_width) * $site_width}]
+set twiddle_x1 [expr {$twiddle_x0 + $ring_width + $twiddle_gap}]
 set twiddle_row [expr {[on_rule [expr {$core_y0 + ($core_height + $ring_height) / 2 - $gcell / 2}]] - $ring_height}]
 
 place_sram u_ring/u_slot0/u_macro        $column0    $south_row                          MX
