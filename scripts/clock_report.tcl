@@ -36,9 +36,9 @@ foreach library $libraries {
 # read the design
 read_db $::env(DESIGN_ODB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-# The flow routes the clock trees on met4 and met5 and estimates their wires at those layers' mean RC.
-set_routing_layers -signal met1-met5 -clock met4-met5
-set_wire_rc -clock -resistance 8.73e-05 -capacitance 1.511e-04
+# The flow routes the clock trees on met3 to met5 and estimates their wires at the mean RC of met3 and met4.
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.8155e-04
 puts "measuring the clock trees of $::env(DESIGN_ODB)"
 
 # read the functional constraints with the trees built

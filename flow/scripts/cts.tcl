@@ -117,41 +117,9 @@ set falling_root [[$falling_input getNet] getName]
 $falling_input disconnect
 $falling_inverter swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 
-# take the SRAM clocks off the tree
-# The tree builder puts macro clock pins on a tree of their own, balanced against the registers by
-# delay buffers. Each SRAM clock pin joins the nearest leaf of its register tree after the tree instead.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$pin ni {clk0 clk1} || $net eq "NULL" || [$net getSigType] eq "GROUND" || [$net getSigType] eq "POWER"} {
-            continue
-        }
-        if {[llength [$net getITerms]] < 3} {
-            continue
-        }
-        lappend sram_clocks [list [$inst getName] $pin [$net getName]]
-        $iterm disconnect
-    }
-}
-puts "SRAM clock pins taken off: [llength $sram_clocks]"
-if {[llength $sram_clocks] != 10} {
-    error "expected 10 SRAM clock pins on clock nets, found [llength $sram_clocks]"
-}
-
-# build the trees
-# Clock buffers only, with sinks clustered; the roots take the strongest clock buffer.
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable
-
 # buffer each mux output at the mux
-# The tree builder puts its first buffers at the middle of the sinks, so the mux drove that wire alone,
-# with a slow edge into the first buffer. A strong buffer beside the mux now drives it.
+# A strong buffer beside the mux drives the trunk, so the mux never drives a long wire.
+estimate_parasitics -placement
 foreach {port mux} {
     clk_core u_clocks/u_core_mux/u_cell
     clk_cfg  u_clocks/u_cfg_mux/u_cell
@@ -162,8 +130,228 @@ foreach {port mux} {
     set root_net [[$inst findITerm X] getNet]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$root_net getName] \
         -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0 + 2.72}]] \
-        -buffer_name ${port}_mux_buffer -net_name ${port}_mux_out
+        -buffer_name ${port}_mux_buffer -net_name ${port}_trunk
+    set mux_buffer ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set mux_buffer [$iterm getInst]
+        }
+    }
+    set trunk_net [[$mux_buffer findITerm X] getNet]
+    $trunk_net setSigType CLOCK
+    dict set trunks $port [$trunk_net getName]
 }
+
+# build the trees
+# Each tree is built here, level by level from the sinks up, rather than by the tree builder, whose
+# binary H-tree of clkbuf_16 put nine stages of about 0.45 ns each at ss between clk_core's mux and its
+# registers (run 021: 4.619 ns). Every clock has the same stages: its mux, a trunk inverter beside the
+# mux, spine inverters, a unit driver, two inverter levels across the unit and clkbuf_16 leaves. A
+# clkinv_16 drives 0.4 pF in 0.44 ns at ss, where a clkbuf_16 takes 0.74 ns, so the long wires are
+# driven by inverters, four to every path, and the leaves are buffers, which load the inverters least.
+# The unit drivers are the clock gates of clk_core and, for the free-running registers of each clock,
+# a clkbuf_4, which takes about as long as a gate at the same load. A level cuts its sinks by balanced
+# bisection until each cluster's estimated load, wire and pins, is within its limit, and puts its
+# driver at the cluster's centroid. A leaf drives at most 16 registers, and each SRAM clock pin has a
+# leaf of its own.
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set inverter_cell sky130_fd_sc_hd__clkinv_16
+set stand_in_cell sky130_fd_sc_hd__clkbuf_4
+set wire_capacitance 0.00018
+set leaf_load 0.12
+set leaf_fanout 16
+set inverter_load 0.45
+set clock_cells 0
+
+# the position of an instance pin in dbu and its capacitance in pF
+proc pin_item {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {[llength $cell] == 0} {
+        error "no Liberty cell for [$inst getName]"
+    }
+    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+    if {$port eq "NULL"} {
+        error "no Liberty pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm \
+        [sta::format_capacitance [$port capacitance NULL max] 6]]
+}
+
+# the estimated load of a cluster in pF
+# The wire is the larger of the half perimeter and the usual estimate for n points in a box.
+proc cluster_load {items} {
+    global wire_capacitance
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set wire [expr {max($width + $height, 0.75 * sqrt([llength $items] * $width * $height))}]
+    set load [expr {$wire * $wire_capacitance}]
+    foreach item $items {
+        set load [expr {$load + [lindex $item 3]}]
+    }
+    return $load
+}
+
+# cut items into clusters within a load and a count
+proc split_clusters {items max_load max_count} {
+    if {[llength $items] <= 1 || ([llength $items] <= $max_count && [cluster_load $items] <= $max_load)} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set items [lsort -integer -index $axis $items]
+    set cut [expr {[llength $items] / 2}]
+    return [concat [split_clusters [lrange $items 0 [expr {$cut - 1}]] $max_load $max_count] \
+        [split_clusters [lrange $items $cut end] $max_load $max_count]]
+}
+
+# drive each cluster of a net's loads from a new clock cell
+# The cell goes at the cluster's centroid, or at a given place, and its input joins the net. Returns
+# the items of the new cells' inputs.
+proc drive_clusters {net clusters cell prefix {place ""}} {
+    global clock_cells
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set inputs {}
+    foreach cluster $clusters {
+        if {$place eq ""} {
+            set sum_x 0
+            set sum_y 0
+            foreach item $cluster {
+                set sum_x [expr {$sum_x + [lindex $item 0]}]
+                set sum_y [expr {$sum_y + [lindex $item 1]}]
+            }
+            set x [expr {$sum_x / [llength $cluster]}]
+            set y [expr {$sum_y / [llength $cluster]}]
+        } else {
+            lassign $place x y
+        }
+        incr clock_cells
+        set name ${prefix}_$clock_cells
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach item $cluster {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
+        }
+        lappend inputs [pin_item [$inst findITerm A]]
+    }
+    return $inputs
+}
+
+# the loads of a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [pin_item $iterm]
+        }
+    }
+    return $loads
+}
+
+# the net that an input item's cell drives
+proc output_net {item} {
+    foreach iterm [[[lindex $item 2] getInst] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "[[[lindex $item 2] getInst] getName] drives no net"
+}
+
+# build a unit's leaves and its two inverter levels under a net
+proc build_unit {net prefix} {
+    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load
+    set registers {}
+    set items {}
+    foreach item [net_loads $net] {
+        if {[[[[lindex $item 2] getInst] getMaster] isBlock]} {
+            lappend items {*}[drive_clusters $net [list [list $item]] $leaf_cell ${prefix}_sram]
+        } else {
+            lappend registers $item
+        }
+    }
+    lappend items {*}[drive_clusters $net [split_clusters $registers $leaf_load $leaf_fanout] $leaf_cell ${prefix}_leaf]
+    set leaves [llength $items]
+    set items [drive_clusters $net [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_branch]
+    set branches [llength $items]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set items [drive_clusters $net [list $items] $inverter_cell ${prefix}_unit [list $x $y]]
+    puts [format "%s: %d sinks, %d leaves, %d branch inverters at %.3f pF" [$net getName] [llength $registers] $leaves \
+        $branches [cluster_load $items]]
+}
+
+# build the spine and trunk over the unit drivers
+# The trunk inverter sits beside the trunk buffer that the mux drove, and takes its place.
+proc build_spine {trunk items prefix} {
+    global inverter_cell inverter_load
+    set items [drive_clusters $trunk [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_spine]
+    set spines [llength $items]
+    set driver [[$trunk getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set items [drive_clusters $trunk [list $items] $inverter_cell ${prefix}_trunk [list $x [expr {$y + 2720}]]]
+    set root [[$driver findITerm A] getNet]
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $trunk
+    puts [format "%s: %d spine inverters, the trunk inverter drives %.3f pF" $prefix $spines [cluster_load [net_loads [output_net [lindex $items 0]]]]]
+}
+
+# build clk_core
+# The free-running registers and SRAM clock pins are cut into units by place, each about the size of a
+# gated unit, with a stand-in where a gate would be.
+set gate_inputs [lmap inst $gates {$inst findITerm CLK}]
+set core_trunk [[ord::get_db_block] findNet [dict get $trunks clk_core]]
+set free_items {}
+foreach item [net_loads $core_trunk] {
+    if {[lindex $item 2] ni $gate_inputs} {
+        lappend free_items $item
+    }
+}
+foreach inst $gates {
+    build_unit [[$inst findITerm GCLK] getNet] [regsub -all {/} [file dirname [file dirname [$inst getName]]] _]_clock
+}
+set stand_ins [drive_clusters $core_trunk [split_clusters $free_items 1e9 [expr {[llength $free_items] / 4 + 1}]] $stand_in_cell clk_core_free]
+foreach item $stand_ins {
+    build_unit [output_net $item] [[[lindex $item 2] getInst] getName]
+}
+build_spine $core_trunk [net_loads $core_trunk] clk_core
+
+# build clk_cfg and clk_adc
+# Each has one unit behind a stand-in.
+foreach clock {clk_cfg clk_adc} {
+    set trunk [[ord::get_db_block] findNet [dict get $trunks $clock]]
+    set stand_in [drive_clusters $trunk [list [net_loads $trunk]] $stand_in_cell ${clock}_free]
+    build_unit [output_net [lindex $stand_in 0]] ${clock}_free
+    build_spine $trunk [net_loads $trunk] $clock
+}
+puts "clock cells built: $clock_cells"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {600 600}
 
@@ -203,36 +391,8 @@ proc leaf_buffers {net_name} {
     return $leaves
 }
 
-# hang the SRAM clocks on the register tree
-foreach entry $sram_clocks {
-    lassign $entry inst_name pin net_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_buffers $net_name] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf buffer below $net_name for $inst_name/$pin"
-    }
-    foreach out [$best getITerms] {
-        if {[$out isOutputSignal]} {
-            $iterm connect [$out getNet]
-        }
-    }
-    puts [format "%s/%s on %s, %.0f um away" $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
 # hang the falling-edge branch on the clk_adc tree
+set falling_root [[[[$block findInst u_clocks/u_adc_mux/u_cell] findITerm X] getNet] getName]
 lassign [$falling_inverter getLocation] inverter_x inverter_y
 set best ""
 set best_distance 0
@@ -344,33 +504,112 @@ proc arrivals {clock} {
     return [list $earliest [expr {$total / $count}] $latest]
 }
 
-# balance clk_cfg to clk_core
-# Skew is held across the two clocks together, so clk_cfg's tree is delayed at its root, behind the
-# mux, toward clk_core's mean arrival. Each step adds one clock buffer. No step is taken that would
-# bring clk_cfg's latest register within 0.1 ns of clk_core's latest, which would widen the combined
-# skew and clk_cfg's insertion beyond clk_core's own. The last step's delay predicts the next one's.
-lassign [arrivals clk_core] core_earliest core_mean core_latest
-lassign [arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
-puts [format "clk_core arrivals %.3f to %.3f ns, mean %.3f; clk_cfg before balancing %.3f to %.3f ns, mean %.3f" \
-    $core_earliest $core_latest $core_mean $cfg_earliest $cfg_latest $cfg_mean]
-set cfg_mux [$block findInst u_clocks/u_cfg_mux/u_cell]
-lassign [$cfg_mux getLocation] mux_x mux_y
-set steps 0
-set step_delay 0.2
-while {$cfg_mean < $core_mean - 0.1 && $cfg_latest + $step_delay <= $core_latest - 0.1 && $steps < 30} {
-    incr steps
-    set cfg_root [[$cfg_mux findITerm X] getNet]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$cfg_root getName] \
-        -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0 + 2.72 * ($steps % 4)}]] \
-        -buffer_name cfg_balance_$steps -net_name cfg_balance_net_$steps
-    estimate_parasitics -placement
-    set previous_mean $cfg_mean
-    lassign [arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
-    set step_delay [expr {$cfg_mean - $previous_mean}]
+# report each unit's arrivals
+proc unit_arrivals {driver} {
+    set total 0.0
+    set count 0
+    set earliest 1e9
+    set latest -1e9
+    set queue [list [[$driver findITerm [expr {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" ? "GCLK" : "X"}]] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                continue
+            }
+            set total [expr {$total + $arrival}]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+            incr count
+        }
+    }
+    return [list $count $earliest [expr {$count ? $total / $count : 0}] $latest]
 }
-puts [format "clk_cfg after %d balance buffers: %.3f to %.3f ns, mean %.3f" $steps $cfg_earliest $cfg_latest $cfg_mean]
+set_case_analysis 0 [get_ports scan_mode]
+set stand_ins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(core|cfg)_free_\d+$} [$inst getName]]} {
+        lappend stand_ins $inst
+    }
+}
+foreach inst [concat $gates $stand_ins] {
+    lassign [unit_arrivals $inst] count earliest mean latest
+    puts [format "unit %-28s %4d sinks, %.3f to %.3f ns, mean %.3f" [$inst getName] $count $earliest $latest $mean]
+}
+
+# balance the units
+# Each unit's arrivals span its own leaves' spread, and the units differ by their size and place. The
+# unit whose latest arrival is the latest sets the bound, and every other unit is slowed by sizing the
+# cell that heads it, so that its earliest arrival rises as far as it can with its latest within the
+# bound: the stand-ins of clk_core's free-running units and of clk_cfg take a clock buffer or clock delay
+# buffer, and the gated units' first inverter a smaller clock inverter. clk_cfg joins clk_core's
+# bound, since the two are skewed together.
+proc unit_head {driver} {
+    if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
+        return $driver
+    }
+    foreach iterm [[[$driver findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$driver getName] drives no unit inverter"
+}
+set buffer_ladder {}
+foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+    lappend buffer_ladder [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
+set inverter_ladder {}
+foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2} {
+    lappend inverter_ladder [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
+set bound -1e9
+foreach inst [concat $gates $stand_ins] {
+    set bound [expr {max($bound, [lindex [unit_arrivals $inst] 3])}]
+}
+foreach inst [concat $gates $stand_ins] {
+    set head [unit_head $inst]
+    set ladder [expr {$head eq $inst ? $buffer_ladder : $inverter_ladder}]
+    set original [$head getMaster]
+    set best $original
+    set best_earliest [lindex [unit_arrivals $inst] 1]
+    foreach master $ladder {
+        replace_cell [get_cells [$head getName]] [get_lib_cells */[$master getName]]
+        lassign [unit_arrivals $inst] count earliest mean latest
+        if {$latest <= $bound && $earliest > $best_earliest} {
+            set best $master
+            set best_earliest $earliest
+        }
+    }
+    replace_cell [get_cells [$head getName]] [get_lib_cells */[$best getName]]
+    lassign [unit_arrivals $inst] count earliest mean latest
+    puts [format "unit %-28s %s takes %s: %.3f to %.3f ns against the bound %.3f" [$inst getName] [$head getName] \
+        [$best getName] $earliest $latest $bound]
+}
+unset_case_analysis [get_ports scan_mode]
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
+
+# report the clocks' arrivals
+lassign [arrivals clk_core] core_earliest core_mean core_latest
+lassign [arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
+puts [format "clk_core arrivals %.3f to %.3f ns, mean %.3f; clk_cfg %.3f to %.3f ns, mean %.3f" \
+    $core_earliest $core_latest $core_mean $cfg_earliest $cfg_latest $cfg_mean]
 
 # delay the falling-edge capture clock if shift needs it
 # The falling-edge sample registers head the scan chains, so in shift each takes scan_in half a
@@ -418,6 +657,37 @@ while {$scan_slack < 0.3 && $steps < 12} {
 puts [format "falling-edge branch after %d delay buffers: scan_in setup slack %.3f ns" $steps $scan_slack]
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
+
+# mark the clock nets
+# Every net from a clock mux to the registers is a clock net, so that the change stage on the routed
+# database can leave the trees alone.
+set queue {}
+foreach mux {u_clocks/u_core_mux/u_cell u_clocks/u_cfg_mux/u_cell u_clocks/u_adc_mux/u_cell} {
+    lappend queue [[[$block findInst $mux] findITerm X] getNet]
+}
+set clock_nets 0
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    $net setSigType CLOCK
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {__(clkbuf|clkinv|clkdlybuf|sdlclkp)} [[$inst getMaster] getName]] || \
+            ([string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK")} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend queue [$out getNet]
+            }
+        }
+    }
+}
+puts "clock nets: $clock_nets"
 
 # report the trees before repair
 puts "clock trees before repair"
