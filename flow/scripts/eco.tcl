@@ -45,50 +45,21 @@ foreach inst [$block getInsts] {
 # follow the changes in the global route
 global_route -start_incremental
 
-# move registers off branch nets
-# A register that the tree left on a branch net, which drives leaf buffers, sees that net's slow edge
-# (the first sign-off run read 335 ps at u_seq/fit_start). It joins the nearest of those leaves instead.
-# Registers beside the tree builder's delay buffers keep their nets.
-set moved_clock_nets [dict create]
-foreach inst [expr {$eco_pass < 3 ? [$block getInsts] : {}}] {
-    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
-        continue
+# hold the clock nets
+# The tree stage finishes the clock trees, and this stage leaves them alone: in run 021 its wire buffers on
+# the clk_adc trunk and a far register's clock buffer took clk_adc from 3.200 to 3.846 ns and clk_cfg from
+# 3.774 to 4.363 ns after the trees had been measured.
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set_dont_touch [get_nets -quiet [$net getName]]
+        incr clock_nets
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    set nearest ""
-    set nearest_distance 0
-    lassign [$inst getLocation] x y
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [$load getName]]} {
-            continue
-        }
-        # The tree builder's dummy loads drive nothing.
-        set load_output [[$load findITerm X] getNet]
-        if {$load_output eq "NULL" || [llength [$load_output getITerms]] < 2} {
-            continue
-        }
-        lassign [$load getLocation] load_x load_y
-        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $load
-            set nearest_distance $distance
-        }
-    }
-    if {$nearest eq ""} {
-        continue
-    }
-    set leaf_net [[$nearest findITerm X] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    dict set moved_clock_nets [$net getName] $net
-    dict set moved_clock_nets [$leaf_net getName] $leaf_net
-    puts [format "%s moved from %s to %s, %.0f um away" [$inst getName] [$net getName] [$leaf_net getName] [expr {$nearest_distance / 1000.0}]]
 }
+if {$clock_nets < 500} {
+    error "only $clock_nets clock nets found, the tree stage marks every net of its trees"
+}
+puts "clock nets held: $clock_nets"
 
 # buffer the ports
 # A buffer at each switching port keeps the outside load off internal nets; the first pass places
@@ -114,8 +85,7 @@ if {$eco_pass == 1} {
 # repair's Steiner estimate never sees: in run 019 a wire buffer drove 3,020 um of route over an 883 um
 # span, round the twiddle macro, at 1.82 ns of slew at ss. The third pass reads the slow corner's
 # extraction of the second and gives each signal net whose slew misses the limit less 10% a buffer
-# halfway along its routed wire, where the route has shown a way past the macros. Clock nets are
-# split in the second pass instead, ahead of its repairs, since a buffer there moves their sinks' latency.
+# halfway along its routed wire, where the route has shown a way past the macros.
 proc route_point {net fraction} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -258,49 +228,6 @@ if {$eco_pass == 3} {
     }
     split_slow_nets {SIGNAL} sky130_fd_sc_hd__buf_8 slew_split
 
-    # give far registers a clock buffer of their own
-    # A register with no leaf near it stays on a far one: clk_cfg's reset synchronizer sits by its
-    # pin on the south edge, 900 um from the nearest clk_cfg leaf, at 198 ps of clock slew at tt in the
-    # flow's extraction of run 021's first pass. Registers over 500 um from their clock driver get a
-    # clock buffer at their centroid.
-    set far_sinks [dict create]
-    foreach inst [$block getInsts] {
-        if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getFirstOutput] eq "NULL"} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        lassign [[[[$clock_pin getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 500000} {
-            dict lappend far_sinks [[$clock_pin getNet] getName] $inst
-        }
-    }
-    set far_buffers 0
-    foreach {net_name insts} $far_sinks {
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach inst $insts {
-            set pin [get_pins -quiet "[$inst getName]/CLK"]
-            if {[llength $pin] == 0} {
-                error "no clock pin found for [$inst getName]"
-            }
-            lappend pins $pin
-            lassign [$inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        incr far_buffers
-        set x [expr {$sum_x / [llength $insts] / 1000.0}]
-        set y [expr {$sum_y / [llength $insts] / 1000.0}]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net_name -load_pins $pins \
-            -location [list $x $y] -buffer_name far_clock_$far_buffers -net_name far_clock_net_$far_buffers
-        puts [format "%d registers of %s get a clock buffer at (%.1f, %.1f) um" [llength $insts] $net_name $x $y]
-    }
-    puts "far registers' clock buffers: $far_buffers"
 } else {
 
     # read the routed wires' parasitics
@@ -326,16 +253,6 @@ if {$eco_pass == 3} {
     # pass's antenna rounds add after the repair. A 50% slew margin kept the repair in the timer's
     # levelization for over 20 minutes without end (run 019), so the margin stays at 30%. Wires are
     # held to 1,000 um, as in the global route stage. Hold is repaired at all three corners at once.
-    # split the slow clock nets
-    # The tree stage estimates clock wires from their pins' span, and the routes take some branch
-    # nets round the twiddle pair: in run 020 the transform's gated branches reached 1.13 ns of slew at
-    # ss in sign-off, and leaf nets of the free tree 0.77 ns at global route. The second pass gives each
-    # clock net whose extracted slew misses the limit less 10% a clock buffer halfway along its route,
-    # ahead of the repairs, so that setup and hold are repaired with the sinks' new latency.
-    if {$eco_pass == 2} {
-        split_slow_nets {CLOCK} sky130_fd_sc_hd__clkbuf_8 clock_split
-    }
-    repair_clock_nets -max_wire_length 1000
     repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 1000
     repair_timing -setup -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -368,9 +285,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach {name net} $moved_clock_nets {
-    dict set changed_nets $name $net
-}
 foreach {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -383,17 +297,23 @@ set route_args [list -output_drc $reports_dir/${eco_to}_drc.rpt -droute_end_iter
 detailed_route {*}$route_args
 
 # repair antennas
-# A diode or a jumper for each net that still breaks the rule, and the router runs again.
-for {set round 1} {$round <= 2} {incr round} {
-    set violations [check_antennas]
+# A diode or a jumper for each net that still breaks the rule, and the router runs again, until no net
+# breaks it. Run 022's third pass stopped after two rounds with one net left over, which only the
+# sign-off found, so the stage now stops naming any net that six rounds leave.
+set violations [check_antennas]
+for {set round 1} {$violations > 0 && $round <= 6} {incr round} {
     puts "antenna round $round: $violations nets"
-    if {$violations == 0} {
-        break
-    }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
+    set violations [check_antennas]
 }
 check_antennas -report_file $reports_dir/${eco_to}_antennas.rpt
+if {$violations > 0} {
+    set report [open $reports_dir/${eco_to}_antennas.rpt]
+    set nets [lsort -unique [regexp -all -inline {Net: \S+} [read $report]]]
+    close $report
+    error "$violations nets break the antenna rule after six rounds: [join $nets {, }]"
+}
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
