@@ -475,71 +475,72 @@ The twiddle copies read on both ports, so both of their clock pins are
 sinks. The wrappers hold the port-1 clock pin of the six single-port macros
 low, so those are no sinks, and ``clk_core`` has 10 SRAM clock pins. The
 flop counts are those of the frozen netlist, 5,468 with the 16 lockup
-latches' clock pins left out. The tree is built without the SRAM clock pins,
-and each then joins the nearest leaf of the free-running register tree, never
-one below a clock gate, so that a macro and the registers that drive and
-capture its pins see the same latency within the skew limit, and a table
-access reaches the macro while the unit that owns it is idle.
+latches' clock pins left out. Each SRAM clock pin has a leaf buffer of its
+own beside the pin, on the free-running tree, never below a clock gate, so
+that a table access reaches the macro while the unit that owns it is idle.
 
 Tree structure
 ^^^^^^^^^^^^^^
 
-Each clock enters through its ``clock_mux``, which is placed in the first row
-above its pin and drives a ``clkbuf_16`` beside it. That buffer drives the
-trunk to the tree's root near the centroid of the sinks. The trees are routed
-on met3 to met5, since global routing did not converge with clock nets held
-to met4 and met5. The router then lays them on met3 and met4 almost only, so
-the trees are built against the mean RC of those two layers. The table gives
-the budget of each stage at ss_100C_1v60 for the latest sink.
-Insertion is read as the propagated latency midway between the early and
-late arrival, so that the constraints' 5% derates cancel, as the port budgets
-take it.
+The flow builds the trees itself, from the sinks up, and every clock has the
+same stages. The tree builder's binary H-tree put nine ``clkbuf_16`` stages
+of about 0.45 ns each between ``clk_core``'s pin and its registers, which is
+why it could not meet 3.5 ns. At ss a ``clkinv_16`` drives 0.4 pF in
+0.44 ns where a ``clkbuf_16`` takes 0.74 ns, so the long wires here are
+driven by inverters, four on every path, and only the leaves are buffers.
+The table gives each stage with its budget at ss_100C_1v60 for the latest
+sink. Insertion is read as the propagated latency midway between the early
+and late arrival, so that the constraints' 5% derates cancel, as the port
+budgets take it.
 
-=========================  =========================================================  ===============
-Stage                      Structure                                                  Budget at ss
-=========================  =========================================================  ===============
-pin and mux                ``mux2_8`` in the first row over the pin                   0.35 ns
-trunk                      ``clkbuf_16`` beside the mux, upper layers to the root     0.50 ns
-upper tree                 two ``clkbuf_16`` levels to the gates and branch roots     0.75 ns
-clock gate                 ``sdlclkp_4`` at the centroid of its registers             0.40 ns
-branches                   two or three ``clkbuf_16`` levels                          1.00 ns
-leaves                     ``clkbuf_16`` with about 15 sinks                          0.45 ns
-=========================  =========================================================  ===============
+=================  ============================================================  ===============
+Stage              Structure                                                     Budget at ss
+=================  ============================================================  ===============
+pin and mux        ``mux2_8`` in the first row over the pin                      0.40 ns
+trunk              ``clkinv_16`` beside the mux, upper layers to the spine       0.40 ns
+spine              ``clkinv_16`` at the centroid of up to 0.45 pF of unit heads  0.50 ns
+unit head          the clock gate, or a stand-in clock buffer for free-running   0.50 ns
+                   registers, at its unit's centroid
+unit               one ``clkinv_16`` beside the head                             0.50 ns
+branch             ``clkinv_16`` at the centroid of up to 0.45 pF of leaves      0.45 ns
+leaf               ``clkbuf_16`` with at most 16 sinks and 0.12 pF               0.45 ns
+=================  ============================================================  ===============
 
-The three clock gates of ``clk_core`` sit at the centroid of the registers
-that they clock, so that each gated tree stays inside its unit and the main
-tree reaches a gate as one more sink. The transform's registers lie in the
-channels below and above the twiddle pair, so their centroid falls in the
-pair's gap and its gate is legalized to the nearest free row. Half of its
-tree crosses the pair, and the builder buffers those branches on the routed
-layers' RC. The free-running registers of
-``clk_core`` have no gate, so the tree builder pads their tree with delay
-buffers to the gated trees' latency. ``clk_core`` then needs the whole budget,
-3.45 ns.
+A unit is the set of registers that one head drives. ``clk_core`` has one
+unit for each of its three clock gates and four for its free-running
+registers and SRAM clock pins, cut by place to about the gated units' size.
+``clk_cfg`` and ``clk_adc`` have one unit each, behind a stand-in. The
+stand-in takes the gate's place, so that no branch is padded to match
+another. Loads are estimated at the mean RC of met3 and met4, where the
+router lays the clock nets.
 
-``clk_cfg`` has 211 registers under the AXI pins in the north-east, and
-its own tree reaches them in about 2.1 ns. Buffers at its root then delay it
-toward the mean latency of ``clk_core``, but never so far that its latest
-register passes ``clk_core``'s latest less 0.1 ns, so that it stays inside
-``clk_core``'s insertion and the combined skew.
+The units differ by size and place, so the flow balances them. The unit
+whose latest arrival is the latest sets the bound, and every other unit is
+slowed by sizing its head, until its earliest arrival is as late as it can
+be with its latest within the bound. A stand-in takes a clock buffer or a
+clock delay buffer, and a gated unit's inverter a smaller clock inverter.
+``clk_cfg`` is held to ``clk_core``'s bound, since skew is held across the
+two clocks together, so its stand-in is a clock delay buffer: its 211
+registers would otherwise be reached about 0.8 ns before ``clk_core``'s.
 
-``clk_adc`` runs from the south end of the west strip up the strip, with no
-gate stage, in about 2.6 ns. Its falling-edge branch is built apart from the
-tree. One ``clkinv_8`` drives the 25 capture registers and takes the input
-of the nearest leaf, so the rising-edge registers are not padded to it. In
-shift the capture registers head the chains and take ``scan_in`` half a
+``clk_adc``'s registers lie in the west strip (see `Regions`_), so its trunk
+is short. Its falling-edge branch is built apart from the tree. One
+``clkinv_8`` drives the 25 capture registers and takes the input of the
+nearest leaf, so the rising-edge registers are not padded to it. In shift
+the capture registers head the chains and take ``scan_in`` half a
 ``scan_clk`` period after the mean arrival of ``scan_clk``, which lies with
 ``clk_core``. The branch is therefore delayed ahead of its inverter, in steps
 of one ``clkbuf_2`` (about 0.2 ns at ss), until those paths meet with 0.3 ns
 to spare.
 
 Every leaf is sized so that the clock pins see at most 150 ps of slew at
-tt_025C_1v80.
+tt_025C_1v80. The trees are finished at the tree stage. The change stage on
+the routed database holds every clock net, so that the trees that were
+measured are the trees that are signed off.
 
 Skew is held to 0.6 ns in each domain, and across ``clk_core`` and ``clk_cfg``
-together. The ``clk_cfg`` tree is therefore delayed at its root toward the
-mean latency of ``clk_core``. Insertion, skew, hold buffers by cause and
-utilization are measured by the project's own scripts at the slow corner.
+together. Insertion, skew, hold buffers by cause and utilization are measured
+by the project's own scripts at the slow corner.
 
 Resets
 ------
@@ -796,32 +797,46 @@ ring 0, ring 1, bin store (south row)      (176.2, 0), (919.3, 0),            MX
                                            (1,662.4, 5.2)
 ring 2, ring 3, code table (north row)     (176.2, 1,497.6), (919.3,          R0           port 0 faces south
                                            1,497.6), (1,662.4, 1,516.7)
-twiddle 0, twiddle 1 (middle band)         (726.3, 752.0), (1,469.4, 752.0)   R0           port 0 south, port 1 north
+twiddle 0, twiddle 1 (middle band)         (656.4, 752.0), (1,539.5, 752.0)   R0           port 0 south, port 1 north
 =========================================  =================================  ===========  ===========================
 
 The south row sits flush with the south core edge and the north row 3.4 um
 under the north edge. Every macro's top edge lies 0.8 to 1.6 um above a 6.9 um
 global routing cell boundary, which routes well at the macros' pins, so the
-bin store rises 5.2 um off the south edge. Neighbouring macros are 60 um apart,
-and each keeps a 40 um halo. The twiddle pair, 2 x 683.1 + 60 = 1,426.2 um
-wide, is centred in the core. Between the rows and the pair the channels are
-about 330 um high, 250 um once the halos are taken off.
+bin store rises 5.2 um off the south edge. Neighbouring macros in a row are
+60 um apart, and each macro keeps a 40 um halo. Between the rows and the twiddle
+pair the channels are about 330 um high, 250 um once the halos are taken off.
+
+The twiddle macros stand 200 um apart, so that a channel joins the channels
+above and below the pair. The transform reads both ports of both copies, and
+port 0 faces south and port 1 north, so its logic lies on both sides of the
+pair. In release 1.0, with a 60 um gap, about 300 nets joined the two sides
+(298 in the placement of that release), and they ran round the pair's ends,
+one of them 1,450 um long. Half of the vertical tracks of met2 (0.46 um pitch)
+and met4 (0.92 um pitch) carry 0.5 x (1/0.46 + 1/0.92) = 1.63 nets an um, so
+300 nets need 184 um. The channel is 200 um wide, with 120 um of rows between
+the halos for the transform's clock gate and the logic that joins its two
+halves. The pair, 2 x 683.1 + 200 = 1,566.2 um wide, is centred in the core.
 
 Regions
 ~~~~~~~
 
 West strip
-  x below 176 um. The ``clk_adc`` domain (capture, timebase, FIFO write side)
-  beside the sample pins.
+  x below 136 um, up to the halo of the first column. The ``clk_adc`` domain
+  (capture, timebase, FIFO write side and the release synchronizers) beside
+  the sample pins. The placer pulls the timebase and the coarse count toward
+  the ring controller, which reads the coarse count across the FIFO crossing,
+  so the flow moves the capture and the synchronizers into the strip after
+  global placement. Those paths are bounded by the crossing's 12.121 ns.
 
 Middle band
-  The ring controller and the correlator west of the twiddle pair (x 176 to
-  686 um), bin A's datapath in the channel below the pair next to port 0, and
-  bin B's in the channel above next to port 1.
+  The ring controller and the correlator west and north of the twiddle pair,
+  and the transform in the channels below, above and between the twiddle
+  macros, bin A's datapath next to port 0 and bin B's next to port 1.
 
 East region
   x from 2,142 um, the end of the two rows, to 2,879 um, free of macros except
-  that twiddle 1 reaches 10 um into it at mid-height. It holds the fit, the
+  that twiddle 1 reaches 80 um into it at mid-height. It holds the fit, the
   sequencer, the framer registers at the east edge, and the AXI registers in
   its north part under their pins.
 
