@@ -60,8 +60,8 @@ if {abs($aspect - 1.5) > 0.015} {
 }
 
 # check the macros by name
-# Orientation, row and column follow the plan: the first column scaled with the core width, 60 um gaps,
-# the south row flush with the south core edge, the north row within one 6.9 um routing cell of the north
+# Orientation, row and column follow the plan: the first column scaled with the core width, 60 um gaps
+# in the rows and a 200 um channel between the twiddle macros, the south row flush with the south core edge, the north row within one 6.9 um routing cell of the north
 # edge, the twiddle pair centered, and every top edge 0.8 to 1.6 um above a routing cell boundary. The bin
 # store may rise off the south edge by one such cell.
 set plan {
@@ -75,6 +75,7 @@ set plan {
     u_dft/u_twiddle1/u_macro    R0 middle 1
 }
 set macro_gap 60.0
+set twiddle_gap 200.0
 set halo 40.0
 set column0 [expr {$core_x0 + 180.0 * $core_width / 2940.0}]
 set boxes {}
@@ -130,8 +131,9 @@ foreach {left right} {
         continue
     }
     set gap [expr {[lindex [dict get $boxes $right] 0] - [lindex [dict get $boxes $left] 2]}]
-    if {abs($gap - $macro_gap) > 0.5} {
-        fail [format "macros %s and %s are %.2f um apart, the plan has %.0f" $left $right $gap $macro_gap]
+    set planned [expr {$left eq "u_dft/u_twiddle0/u_macro" ? $twiddle_gap : $macro_gap}]
+    if {abs($gap - $planned) > 0.5} {
+        fail [format "macros %s and %s are %.2f um apart, the plan has %.0f" $left $right $gap $planned]
     }
 }
 if {[dict exists $boxes u_dft/u_twiddle0/u_macro] && [dict exists $boxes u_dft/u_twiddle1/u_macro]} {
