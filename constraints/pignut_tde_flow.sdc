@@ -17,6 +17,11 @@ create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# SRAM clock pins
+# scan_clk reaches the SRAM clock pins here as well, and a pin's uncertainty serves every clock at it,
+# so the pins take scan_clk's larger setup uncertainty. Their hold uncertainty stays the functional one.
+set_clock_uncertainty -setup 1.2 $sram_clock_pins
+
 # propagate scan_clk once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks scan_clk]

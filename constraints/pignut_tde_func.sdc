@@ -62,11 +62,8 @@ set_timing_derate -late 1.05 -net_delay
 # delays over the central slew and load points (79 arcs), checks over the setup tables of dfxtp_1 and dfrtp_1.
 # ss_100C_1v60 gives 2.13 on delays and 2.97 on checks, ff_n40C_1v95 gives 0.66 and 0.82.
 # A ratio only ever widens the window, on the late side at the slow corner and on the early side at the
-# fast one, with 10% on top.
-# The view's hold time is -0.056 ns on every input pin. The macro's internal clock path slows at ss
-# and speeds at ff like any cell's, so a negative typical hold time is no margin there: at ss and ff
-# the early check derate is 0, which makes the hold requirement at every SRAM input pin zero plus the
-# clocks' 50 ps uncertainty. Only tt, where the view was characterized, keeps the -0.056 ns.
+# fast one, with 10% on top. Hold checks keep the view's own value, and the SRAM clock pins below take
+# out its credit.
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -79,9 +76,21 @@ set sram_check_ratio [dict get {slow 2.97 typical 1.0 fast 0.82} $corner_role]
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early [expr {0.90 * min(1.0, $sram_delay_ratio)}] -cell_delay $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_delay_ratio)}] -cell_delay $srams
-set sram_hold_ratio [dict get {slow 0.0 typical 1.0 fast 0.0} $corner_role]
-set_timing_derate -early $sram_hold_ratio -cell_check $srams
+set sram_hold_derate 1.0
+set_timing_derate -early $sram_hold_derate -cell_check $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_check_ratio)}] -cell_check $srams
+
+# SRAM clock pins
+# The view's hold time is -0.056 ns on every input pin. The macro's internal clock path slows at ss and
+# speeds up at ff like any cell's, so that negative time is no margin there. At ss and ff the hold
+# uncertainty at the SRAM clock pins is raised by the derated hold time, 0.056 ns, which holds every
+# SRAM input pin to zero plus the 50 ps uncertainty. Only tt, where the view was characterized, keeps
+# the -0.056 ns. A pin's uncertainty replaces its clock's, so the pins also get clk_core's setup value.
+set sram_hold_time -0.056
+set sram_hold_credit [expr {$corner_role eq "typical" ? 0.0 : -$sram_hold_time * $sram_hold_derate}]
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "is_clock == 1"]
+set_clock_uncertainty -setup 0.364 $sram_clock_pins
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_credit}] $sram_clock_pins
 
 # port budgets
 source /opt/signoff/sdc.tcl

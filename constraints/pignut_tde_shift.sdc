@@ -49,8 +49,19 @@ set sram_check_ratio [dict get {slow 2.97 typical 1.0 fast 0.82} $corner_role]
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early [expr {0.90 * min(1.0, $sram_delay_ratio)}] -cell_delay $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_delay_ratio)}] -cell_delay $srams
-set_timing_derate -early 1.0 -cell_check $srams
+set sram_hold_derate 1.0
+set_timing_derate -early $sram_hold_derate -cell_check $srams
 set_timing_derate -late [expr {1.10 * max(1.0, $sram_check_ratio)}] -cell_check $srams
+
+# SRAM clock pins
+# Shift moves the address and data registers in front of the SRAMs, so their inputs are held to the
+# functional mode's rule: zero plus the 50 ps uncertainty at ss and ff. The pins also get scan_clk's
+# setup uncertainty, since a pin's uncertainty replaces its clock's.
+set sram_hold_time -0.056
+set sram_hold_credit [expr {$corner_role eq "typical" ? 0.0 : -$sram_hold_time * $sram_hold_derate}]
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "is_clock == 1"]
+set_clock_uncertainty -setup 1.2 $sram_clock_pins
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_credit}] $sram_clock_pins
 
 # scan port budgets
 source /opt/signoff/sdc.tcl
