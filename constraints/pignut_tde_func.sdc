@@ -85,11 +85,14 @@ set_timing_derate -late [expr {1.10 * max(1.0, $sram_check_ratio)}] -cell_check 
 # speeds up at ff like any cell's, so that negative time is no margin there. At ss and ff the hold
 # uncertainty at the SRAM clock pins is raised by the derated hold time, 0.056 ns, which holds every
 # SRAM input pin to zero plus the 50 ps uncertainty. Only tt, where the view was characterized, keeps
-# the -0.056 ns. A pin's uncertainty replaces its clock's, so the pins also get clk_core's setup value.
+# the -0.056 ns.
+# A pin's uncertainty replaces its clock's, so the pins get a setup uncertainty too. Sign-off holds a
+# pin's value to the limit of every clock in the mode, so they take clk_cfg's 0.728 ns, the largest,
+# although only clk_core reaches them, which has 0.364 ns.
 set sram_hold_time -0.056
 set sram_hold_credit [expr {$corner_role eq "typical" ? 0.0 : -$sram_hold_time * $sram_hold_derate}]
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "is_clock == 1"]
-set_clock_uncertainty -setup 0.364 $sram_clock_pins
+set_clock_uncertainty -setup 0.728 $sram_clock_pins
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_credit}] $sram_clock_pins
 
 # port budgets
