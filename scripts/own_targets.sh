@@ -60,21 +60,22 @@ run_script hold_buffers DESIGN_ODB="$results/6_final.odb" SPEF="$hold_spef" FIGU
 run_script utilization DESIGN_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_1_floorplan.odb"
 
 # SRAM hold requirement at ss and ff
-# This stands in for the sign-off's derate check, which reads the SRAMs' early check derate of 0 as
-# help, although it raises the view's negative hold time to zero (signoff/pending).
-for role in slow fast; do
-    report=$reports/sram_hold_$role.txt
-    rm -f "$report"
-    # shellcheck disable=SC2086
-    env DESIGN_ODB="$results/6_final.odb" MACRO_VIEWS="$MACRO_VIEWS" ROLE=$role REPORT="$report" \
-        $openroad_command scripts/sram_hold.tcl > "$reports/sram_hold_$role.log" 2>&1
-    code=$?
-    if [ "$code" -ge 2 ] || [ ! -s "$report" ]; then
-        echo "own_targets: scripts/sram_hold.tcl could not run at $role (exit $code); see $reports/sram_hold_$role.log"
-        status=1
-    else
-        cat "$report" >> "$summary"
-    fi
+# Both modes hold every SRAM input pin to the 50 ps hold uncertainty there.
+for mode in func shift; do
+    for role in slow fast; do
+        report=$reports/sram_hold_${mode}_$role.txt
+        rm -f "$report"
+        # shellcheck disable=SC2086
+        env DESIGN_ODB="$results/6_final.odb" MACRO_VIEWS="$MACRO_VIEWS" MODE=$mode ROLE=$role REPORT="$report" \
+            $openroad_command scripts/sram_hold.tcl > "$reports/sram_hold_${mode}_$role.log" 2>&1
+        code=$?
+        if [ "$code" -ge 2 ] || [ ! -s "$report" ]; then
+            echo "own_targets: scripts/sram_hold.tcl could not run in $mode at $role (exit $code); see $reports/sram_hold_${mode}_$role.log"
+            status=1
+        else
+            cat "$report" >> "$summary"
+        fi
+    done
 done
 
 # scan shift through every chain
