@@ -54,41 +54,9 @@ foreach role $roles file [list $slow $typical $fast] {
         stop "$file still names a reference pin"
     }
 }
-# restore derates that write_sdc leaves out
-# write_sdc writes no derate of 1, so a derate that is 1 at one corner only (the SRAMs' early check
-# derate, 0 at ss and ff and 1 at tt) is missing there. Each such command gets its value of 1 back at
-# the same place, so that the corners line up command by command.
-proc derate_key {command} {
-    if {![regexp {^set_timing_derate (.*) [0-9.]+ (\[.*\])$} $command -> flags objects]} {
-        return ""
-    }
-    return "$flags $objects"
-}
-set longest slow
-foreach role $roles {
-    if {[llength $corner_commands($role)] > [llength $corner_commands($longest)]} {
-        set longest $role
-    }
-}
-foreach role $roles {
-    set aligned {}
-    set index 0
-    foreach command $corner_commands($longest) {
-        set own [lindex $corner_commands($role) $index]
-        set key [derate_key $command]
-        if {$key ne "" && [derate_key $own] ne $key} {
-            regexp {^set_timing_derate (.*) [0-9.]+ (\[.*\])$} $command -> flags objects
-            lappend aligned "set_timing_derate $flags 1.000000 $objects"
-        } else {
-            lappend aligned $own
-            incr index
-        }
-    }
-    if {$index == [llength $corner_commands($role)]} {
-        set corner_commands($role) $aligned
-    }
-}
 
+# line the corners up command by command
+# write_sdc leaves out a derate of 1, so every derate must differ from 1 at all corners or at none.
 set count [llength $corner_commands(slow)]
 foreach role {typical fast} {
     if {[llength $corner_commands($role)] != $count} {
@@ -161,11 +129,11 @@ puts $channel "# PIGNUT-TDE $title, hand-off constraints"
 puts $channel ""
 puts $channel "# Written by make handoff with OpenSTA's write_sdc from constraints/pignut_tde_$mode.sdc, read on the final"
 puts $channel "# database with sign-off's extraction at each corner. The manifest names the commit and the run."
-puts $channel "# The SRAM derates and some port delays differ by corner, so set ::SIGNOFF_ROLE to slow (ss_100C_1v60),"
-puts $channel "# typical (tt_025C_1v80) or fast (ff_n40C_1v95) before you read this file. A port delay that the original"
-puts $channel "# counts from the mean clock arrival of the block's registers holds that arrival as a number: the arrival"
-puts $channel "# at the register nearest the mean, early for -min and late for -max, added to an input delay and taken"
-puts $channel "# off an output delay."
+puts $channel "# The SRAM derates, the SRAM clock pins' hold uncertainty and some port delays differ by corner, so set"
+puts $channel "# ::SIGNOFF_ROLE to slow (ss_100C_1v60), typical (tt_025C_1v80) or fast (ff_n40C_1v95) before you read"
+puts $channel "# this file. A port delay that the original counts from the mean clock arrival of the block's registers"
+puts $channel "# holds that arrival as a number: the arrival at the register nearest the mean, early for -min and late"
+puts $channel "# for -max, added to an input delay and taken off an output delay."
 if {$variant eq "model"} {
     puts $channel "# This copy has no driving cells, which write_timing_model would count into every arc of the models."
     puts $channel "# Each input port has instead the transition that its driving cell gives it at that corner."
