@@ -28,7 +28,7 @@ STAGE    = mkdir -p $(LOGS) && cd $(PROJECT_DIR) && ulimit -s unlimited && /usr/
            PROJECT_DIR=$(PROJECT_DIR) RESULTS=$(RESULTS) REPORTS=$(REPORTS) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=$(NUM_CORES) \
            SDC_FLOW=$(SDC_FLOW) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: all ci synth floorplan place cts route eco final image-routed own-targets signoff ci-flow check-design check-floorplan report-place image macro-views
+.PHONY: all ci synth floorplan place cts route eco final image-routed own-targets signoff ci-flow early check-design check-floorplan report-place image macro-views
 
 all: place
 
@@ -228,6 +228,20 @@ check-floorplan: $(CHECK_ODB) $(RESULTS)/2_1_floorplan.odb
 ci-flow: $(RESULTS)/3_2_detail_place.odb
 	$(MAKE) --no-print-directory check-design check-floorplan CHECK_ODB=$<
 
+# early sign-off
+# The constraints and taps of the legalized placement, whose chains are stitched, in every mode and
+# corner. The best verdict of an early run is SIGNOFF PARTIAL with nothing failed, and the target fails
+# on any other. The database is no prerequisite here, so that the target never starts a flow stage.
+EARLY_ODB  ?= $(RESULTS)/3_2_detail_place.odb
+EARLY_OUT  ?= build/signoff/pignut_tde.early
+EARLY_JOBS ?= 4
+
+early:
+	test -s $(EARLY_ODB)
+	mkdir -p $(dir $(EARLY_OUT))
+	signoff run signoff/pignut_tde.toml --early $(EARLY_ODB) -j $(EARLY_JOBS) --out $(EARLY_OUT) | tee $(EARLY_OUT).txt
+	tail -n 1 $(EARLY_OUT).txt | grep -Eq '^SIGNOFF PARTIAL pignut_tde \(not signed off\): [0-9]+ passed; (not applicable: [^;]*; )?not run: '
+
 # continuous integration
 # The README names this target as the test command. Four jobs run side by side, each at a pinned thread
 # count: the bench with its mutants and coverage (CI_CHECK_JOBS), the model's cases, the four-state reset
@@ -264,11 +278,10 @@ ci-job-model:
 ci-job-four_state:
 	$(call CI_RUN,four_state,BUILD_DIR=$(CI_DIR)/four_state bash scripts/four_state.sh)
 
-# The flow job holds the legalized placement to the project's own checks. It runs no early sign-off: an
-# early run applies no pending row, and its sdc check reads the SRAMs' early check derate of 0 as help
-# (signoff/pending), so it cannot pass; make signoff runs those checks in full.
+# The flow job holds the legalized placement to the project's own checks, then to the early sign-off.
 ci-job-layout:
-	$(call CI_RUN,layout,$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_FLOW_CORES))
+	$(call CI_RUN,layout,$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_FLOW_CORES) && \
+	    $(MAKE) --no-print-directory early EARLY_JOBS=$(CI_FLOW_CORES) EARLY_OUT=$(CI_DIR)/early)
 
 # the hand-off views
 include flow/models.mk
