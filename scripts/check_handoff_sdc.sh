@@ -6,8 +6,9 @@
 # The hand-off SDC is read in a fresh sta session with the folder's netlist and SPEF, the kit's cell
 # Liberty and the SRAM views alone. The project's original SDC is read in an OpenROAD session on the same
 # netlist and SPEF, with the kit's LEF views, since its helper asks the database for the SRAM macros.
-# Both give the worst setup and hold slack and each port's worst slack, which must agree within TOLERANCE
-# (ns). A warning or error that is not listed below fails the check, and so does a session that cannot run.
+# Both give the worst setup and hold slack, the worst at the SRAM input pins and each port's worst slack,
+# which must agree within TOLERANCE (ns). A warning or error that is not listed below fails the check, and
+# so does a session that cannot run.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -88,14 +89,14 @@ def read(path):
     worst, ports = {}, {}
     for line in open(path):
         words = line.split()
-        if len(words) == 3 and words[0] == "worst":
-            worst[words[1]] = float(words[2])
+        if len(words) == 3 and words[0] in ("worst", "sram"):
+            worst[f"{words[0]} {words[1]}"] = float(words[2])
         elif len(words) == 6 and words[0] == "port" and words[2] == "max" and words[4] == "min":
             ports[words[1]] = {"max": words[3], "min": words[5]}
         else:
             sys.exit(f"check_handoff_sdc: unparsed line in {path}: {line.strip()}")
-    if set(worst) != {"setup", "hold"} or not ports:
-        sys.exit(f"check_handoff_sdc: {path} lacks the worst slacks or the ports")
+    if set(worst) != {"worst setup", "worst hold", "sram setup", "sram hold"} or not ports:
+        sys.exit(f"check_handoff_sdc: {path} lacks the worst slacks, the SRAM inputs' or the ports")
     return worst, ports
 
 
@@ -103,11 +104,11 @@ handoff_worst, handoff_ports = read(handoff_file)
 original_worst, original_ports = read(original_file)
 misses = []
 largest = 0.0
-for word in ("setup", "hold"):
+for word in ("worst setup", "worst hold", "sram setup", "sram hold"):
     difference = abs(handoff_worst[word] - original_worst[word])
     largest = max(largest, difference)
     if difference > tolerance:
-        misses.append(f"worst {word}: {handoff_worst[word]:.6f} against {original_worst[word]:.6f}")
+        misses.append(f"{word}: {handoff_worst[word]:.6f} against {original_worst[word]:.6f}")
 if set(handoff_ports) != set(original_ports):
     misses.append(f"the sessions time different ports: {sorted(set(handoff_ports) ^ set(original_ports))[:5]}")
 timed = 0
@@ -123,8 +124,10 @@ for port in sorted(set(handoff_ports) & set(original_ports)):
             if difference > tolerance:
                 misses.append(f"{port} {side}: {mine} against {theirs}")
 verdict = "PASS" if not misses else "FAIL"
-line = (f"{mode} {corner} setup {handoff_worst['setup']:.6f} original {original_worst['setup']:.6f} "
-        f"hold {handoff_worst['hold']:.6f} original {original_worst['hold']:.6f} "
+line = (f"{mode} {corner} setup {handoff_worst['worst setup']:.6f} original {original_worst['worst setup']:.6f} "
+        f"hold {handoff_worst['worst hold']:.6f} original {original_worst['worst hold']:.6f} "
+        f"sram_setup {handoff_worst['sram setup']:.6f} original {original_worst['sram setup']:.6f} "
+        f"sram_hold {handoff_worst['sram hold']:.6f} original {original_worst['sram hold']:.6f} "
         f"port_paths {timed} largest_difference {largest:.6f} tolerance {tolerance} {verdict}")
 for miss in misses[:10]:
     print(f"check_handoff_sdc: {miss}")

@@ -5,7 +5,7 @@
 # In sta the session reads the folder's netlist and SPEF with the kit's cell Liberty and the SRAM views
 # alone. In openroad it also reads the LEF views that OpenROAD needs to link the netlist, so that the
 # project's original constraints, whose helper asks the database for the SRAM macros, can be read too.
-# Figures go to REPORT as "worst setup|hold NS" and "port NAME max|min NS" lines. scripts/check_handoff_sdc.sh
+# Figures go to REPORT as "worst setup|hold NS", "sram setup|hold NS" and "port NAME max|min NS" lines. scripts/check_handoff_sdc.sh
 # runs both sessions and compares them.
 proc stop {message} {
     puts "ERROR check_handoff_sdc: $message"
@@ -73,6 +73,25 @@ foreach {side word} {max setup min hold} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     puts $report [format "worst %s %.6f" $word $slack]
     puts [format "check_handoff_sdc: worst %s %.6f ns" $word $slack]
+}
+
+# time the SRAM inputs
+# Their hold margin is the SRAM clock pins' uncertainty, which the worst slack elsewhere could hide.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"]
+if {[llength $sram_inputs] == 0} {
+    stop "no SRAM input pins found"
+}
+foreach {side word} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -to $sram_inputs]
+    if {[llength $ends] == 0} {
+        stop "no $word path reaches an SRAM input pin"
+    }
+    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+    foreach end $ends {
+        set slack [expr {min($slack, [sta::time_sta_ui [$end slack]])}]
+    }
+    puts $report [format "sram %s %.6f" $word $slack]
+    puts [format "check_handoff_sdc: SRAM inputs, worst %s %.6f ns" $word $slack]
 }
 
 # time each port
