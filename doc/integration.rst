@@ -314,18 +314,23 @@ The factors below are the derates that they set on the SRAM cells.
 =============  ==================  ==================  ==================  ==================
 Corner         Delay, early        Delay, late         Setup check         Hold check
 =============  ==================  ==================  ==================  ==================
-ss_100C_1v60   0.90                2.34 (2.13 x 1.1)   3.27 (2.97 x 1.1)   0
+ss_100C_1v60   0.90                2.34 (2.13 x 1.1)   3.27 (2.97 x 1.1)   1.0
 tt_025C_1v80   0.90                1.10                1.10                1.0
-ff_n40C_1v95   0.59 (0.66 x 0.9)   1.10                1.10                0
+ff_n40C_1v95   0.59 (0.66 x 0.9)   1.10                1.10                1.0
 =============  ==================  ==================  ==================  ==================
 
 The view's hold time is -0.056 ns on every input pin. The macro's internal
 clock path slows at ss and speeds up at ff like any cell's, so a negative
 typical hold time is no margin there. At ss and ff the hold requirement at
-every SRAM input pin is therefore taken as zero plus the 50 ps hold
-uncertainty, and only tt keeps the view's -0.056 ns. Run 021 was timed with
-this rule. Sign-off's constraint check counts the zero derate as one that
-helps, which keeps its constraint group open.
+every SRAM input pin is therefore zero plus the 50 ps hold uncertainty, and
+only tt keeps the view's -0.056 ns. The constraints write this as a hold
+uncertainty of 0.106 ns on the SRAM clock pins at ss and ff, in both modes,
+with a setup uncertainty of 0.728 ns in ``func`` and 1.2 ns in ``shift``
+(see the specification's SRAM timing section). Run 021 was timed with the
+earlier form, a hold check derate of 0 at ss and ff, which gives the same
+requirement in ``func``. Sign-off's constraint check read that derate as
+help, which kept its constraint group open. With the uncertainty, the check
+passes on run 021's database (run 024).
 
 =========================================  =================  =======
 Figure (run 021, estimate)                 Slack              Corner
@@ -335,7 +340,7 @@ SRAM input pins, hold                      +0.106 ns          ff
 SRAM read data into its register, setup    +1.79 ns           ss
 =========================================  =================  =======
 
-The hold figure is taken with the requirement at zero. The port arcs of the block's Liberty models run between
+The hold figure is taken with the requirement of 0.050 ns. The port arcs of the block's Liberty models run between
 pins and flip-flops only, so they do not depend on the SRAM views.
 
 Hand-off views
@@ -373,18 +378,19 @@ manifest.txt                      commit, run, sign-off verdict, check results, 
 ================================  ==========================================================
 
 The constraints need no other file. Set ``::SIGNOFF_ROLE`` to ``slow``,
-``typical`` or ``fast`` before you read them, because the SRAM derates and
-the port delays differ by corner. Every budget that the block's own
-constraints count from the mean clock arrival at its registers is written as
-a number: the budget plus the clock arrival at the register nearest that
-mean for an input, and the budget minus that arrival for an output, with the
-early arrival in ``-min`` delays and the late one in ``-max`` delays. On the
-netlist and SPEF of the folder they give the same worst slack, and the same
-worst slack at every port, as the block's constraints, within 0.1 ps. The
-check reports these warnings, which are expected: the fill and tap cells
-have no Liberty and are linked as empty boxes, ``clk_cfg`` has no path from
-``clk_core`` inside the block (STA-1062), and the SRAM derate passes 2 at the
-slow corner (STA-0469).
+``typical`` or ``fast`` before you read them, because the SRAM derates, the
+SRAM clock pins' hold uncertainty and the port delays differ by corner.
+Every budget that the block's own constraints count from the mean clock
+arrival at its registers is written as a number: the budget plus the clock
+arrival at the register nearest that mean for an input, and the budget minus
+that arrival for an output, with the early arrival in ``-min`` delays and
+the late one in ``-max`` delays. On the netlist and SPEF of the folder they
+give the same worst slack, the same worst slack at the SRAM input pins and
+at every port, as the block's constraints, within 0.1 ps. The check reports
+these warnings, which are expected: the fill and tap cells have no Liberty
+and are linked as empty boxes, ``clk_cfg`` has no path from ``clk_core``
+inside the block (STA-1062), and the SRAM derate passes 2 at the slow corner
+(STA-0469).
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD
 session with one corner, sign-off's extraction at that corner and the mode's

@@ -717,21 +717,37 @@ adders, flip-flops, a delay cell and a clock buffer) lies between 1.46 and
 these ranges, rounded outward, for the side that each check loses on, and at
 least the sign-off's 10% for a typical-only view elsewhere.
 
-=============  ==================================  ===============================
-Corner         Early factor (hold paths, checks)   Late factor (setup paths, checks)
-=============  ==================================  ===============================
-ss_100C_1v60   0.9                                 2.7
-tt_025C_1v80   0.9                                 1.1
-ff_n40C_1v95   0.45                                1.1
-=============  ==================================  ===============================
+=============  ==========================  ===============================
+Corner         Early factor (hold paths)   Late factor (setup paths, checks)
+=============  ==========================  ===============================
+ss_100C_1v60   0.9                         2.7
+tt_025C_1v80   0.9                         1.1
+ff_n40C_1v95   0.45                        1.1
+=============  ==========================  ===============================
+
+Hold checks keep the view's own time, -0.056 ns on every input pin. The
+macro's internal clock path slows at ss and speeds up at ff like any cell's,
+so that negative time is no margin there, and at ss and ff every SRAM input
+pin must have a hold requirement of at least zero plus the 50 ps hold
+uncertainty. The constraints set the hold uncertainty of the SRAM clock pins
+to 0.050 + 0.056 = 0.106 ns at ss and ff, in both modes, so that every input
+pin's requirement is 0.106 - 0.056 = 0.050 ns. At tt the pins keep the
+clock's 50 ps, and the requirement is -0.006 ns.
+
+In OpenSTA a pin's uncertainty replaces its clock's, so these pins also need
+a setup uncertainty. Sign-off holds a pin's value to the limit of every clock
+of the mode, so they take the largest: 0.728 ns (``clk_cfg``) in ``func`` and
+1.2 ns (``scan_clk``) in ``shift`` and in the flow's constraints. Only
+``clk_core`` reaches them in ``func``, so its SRAM setup checks carry
+0.364 ns more than its own 3%.
 
 Writes and addresses
   The wrapper's pin registers launch at the rising edge and the macro samples
   at the next one, a full period ahead. The macro's setup check of 0.103 ns
-  becomes 0.28 ns at ss. Hold at ff is the closer case. The macro's hold check
-  of -0.056 ns becomes -0.025 ns, against the pin register's clock-to-output
-  and the skew between the register and the macro, so these pins may take hold
-  buffers, reported under macro.
+  becomes 0.28 ns at ss. Hold at ff is the closer case. The requirement of
+  0.050 ns stands against the pin register's clock-to-output and the skew
+  between the register and the macro, so these pins may take hold buffers,
+  reported under macro.
 
 Reads
   The macro drives ``dout`` after the falling edge, 0.38 to 0.53 ns later for
