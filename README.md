@@ -61,7 +61,7 @@ change needs a reason from a report, a review or a failing test.
 | insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns at ss | 4.619 / 4.363 / 3.846 ns | 021, `scripts/clock_report.tcl` |
 | skew, clk_core / clk_cfg / clk_adc / core with cfg | 0.6 ns | 0.654 / 0.576 / 1.339 / 0.832 ns | 021 |
 | hold buffers | under 8% of cell area | 1.18% (657 buffers, 6,544 um2) | 021, `scripts/hold_buffers.tcl` |
-| SRAM hold requirement at ss / ff | at least 0 | 0.0000 / 0.0000 ns | 021, `scripts/sram_hold.tcl` |
+| SRAM hold requirement at ss / ff, both modes | at least 0.050 ns | 0.0500 / 0.0500 ns | 024, `scripts/sram_hold.tcl` |
 | utilization at the floorplan / placed | 45% | 45.00% / 48.77% | 021 |
 | core outline | 1.5:1 within 1% | 2,879.14 x 1,917.60 um, 1.501:1 | 021 |
 | die area | 5,660,000 um2 at most | 5,646,601 | 021 |
@@ -91,6 +91,15 @@ the router lays them), the clk_adc port registers' lead over the mean (a
 trim stage on the routed block), and the model check at ss (the models are
 written at their ports' driver transitions).
 
+Closed after the release: the sdc check's reading of the SRAM hold derate.
+Release 1.0 set the SRAMs' early check derate to 0 at ss and ff, which the
+check read as help. The constraints now keep that derate at 1 and give the
+SRAM clock pins 0.106 ns of hold uncertainty there, in both modes. On run
+021's database `signoff run --only sdc,timing` then passes sdc (23 of 23)
+and every timing check but the open slew item. CI's flow job now ends with
+the early sign-off on its placement (`make early`), which gave SIGNOFF
+PARTIAL with nothing failed on run 021's placed database (run 024).
+
 Open items, each in signoff/pending with its figure, cause and attempts:
 
 * Slew at ss. Release 1.0 has 38 pins on two nets: an `o21ai_0` drives the
@@ -104,12 +113,6 @@ Open items, each in signoff/pending with its figure, cause and attempts:
   (0.654 ns), clk_adc (1.339 ns) and clk_core with clk_cfg (0.832 ns). The
   change stage's wire buffers on the clk_adc trunk and the far-register
   buffer on clk_cfg's reset synchronizer add to the routed trees (runs/021).
-* The sign-off's sdc check reads the SRAMs' early check derate of 0 at ss and
-  ff, which raises their -0.056 ns hold time to zero, as help. The item
-  stands as a tool row in signoff/pending, and `scripts/sram_hold.tcl`, in
-  `make own-targets`, stands in. signoff 1.6d gives the same reading. For
-  the same reason CI runs no early sign-off, since an early run applies no
-  pending row.
 * The transform's clock gate sits beside the twiddle pair's gap and half its
   tree crosses the pair (design review R32). A cloned gate in the layout was
   tried and made the free-running tree later (runs/021).
