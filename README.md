@@ -154,6 +154,7 @@ the project's sign-off and is not part of this repository.
 | `make -j4 handoff HANDOFF_RUN=NNN` | the hand-off views in build/handoff from the final database, with their checks and manifest |
 | `make image`, `make image-routed` | the placed and routed layout pictures |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make early` | the early sign-off on the legalized placement (`EARLY_ODB`), which must end SIGNOFF PARTIAL with nothing failed |
 | `make check-models` | times the Liberty models in `HANDOFF_DIR` with the port budgets and compares each port arc with the routed block at ss, tt and ff |
 | `scripts/four_state.sh` | the four-state reset simulation in Icarus |
 | `scripts/slew_causes.tcl` | the pins over their slew limit at one corner (`CORNER`, with that corner's `SPEF`), sorted by cause, and the register clock pins over 150 ps |
