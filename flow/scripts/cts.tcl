@@ -590,6 +590,7 @@ foreach inst [concat $gates $stand_ins] {
     set best_earliest [lindex [unit_arrivals $inst] 1]
     foreach master $ladder {
         replace_cell [get_cells [$head getName]] [get_lib_cells */[$master getName]]
+        estimate_parasitics -placement
         lassign [unit_arrivals $inst] count earliest mean latest
         if {$latest <= $bound && $earliest > $best_earliest} {
             set best $master
@@ -597,6 +598,7 @@ foreach inst [concat $gates $stand_ins] {
         }
     }
     replace_cell [get_cells [$head getName]] [get_lib_cells */[$best getName]]
+    estimate_parasitics -placement
     lassign [unit_arrivals $inst] count earliest mean latest
     puts [format "unit %-28s %s takes %s: %.3f to %.3f ns against the bound %.3f" [$inst getName] [$head getName] \
         [$best getName] $earliest $latest $bound]
@@ -643,6 +645,24 @@ if {![regexp {__(clk)?inv_} [[$driver getMaster] getName]]} {
 lassign [$driver getLocation] inverter_x inverter_y
 set scan_slack [falling_scan_slack]
 puts [format "falling-edge branch behind %s, scan_in setup slack %.3f ns" [$driver getName] $scan_slack]
+
+# slow clk_adc's stand-in first
+# A step ahead of the inverter delays the falling-edge registers alone and widens clk_adc's skew by its
+# delay (0.630 ns in a trial with one step), so the whole clk_adc tree is slowed first by sizing its
+# stand-in, as far as the buffer ladder goes.
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_adc_free_\d+$} [$inst getName]]} {
+        set adc_stand_in $inst
+    }
+}
+set rung [lsearch -exact [lmap master $buffer_ladder {$master getName}] [[$adc_stand_in getMaster] getName]]
+while {$scan_slack < 0.3 && $rung >= 0 && $rung < [llength $buffer_ladder] - 1} {
+    incr rung
+    replace_cell [get_cells [$adc_stand_in getName]] [get_lib_cells */[[lindex $buffer_ladder $rung] getName]]
+    estimate_parasitics -placement
+    set scan_slack [falling_scan_slack]
+    puts [format "clk_adc stand-in takes %s: scan_in setup slack %.3f ns" [[lindex $buffer_ladder $rung] getName] $scan_slack]
+}
 set steps 0
 while {$scan_slack < 0.3 && $steps < 12} {
     incr steps
