@@ -257,6 +257,14 @@ if {$eco_pass == 3} {
     repair_timing -setup -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
+# release the clock nets
+# Antenna repair may still put a diode on a clock net, which leaves its timing alone.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        unset_dont_touch [get_nets -quiet [$net getName]]
+    }
+}
+
 # Resized cells keep the lock of their old size, so they are freed to be legalized with the new ones.
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -6,10 +6,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # route the clock trees on met3 to met5
-# The trees are built against the mean RC of met4 and met5, but with clock nets held to those two
-# layers global routing did not converge: over 100 congestion iterations in an hour, with the trees'
-# non-default rules dropped one net after another (run 020). The leaf nets' pins sit among the met4
-# straps, and met5 has a fifth of met4's tracks. The clock nets may use met3 again, as in run 019.
+# With clock nets held to met4 and met5 global routing did not converge: over 100 congestion
+# iterations in an hour, with the trees' non-default rules dropped one net after another (run 020).
+# The leaf nets' pins sit among the met4 straps, and met5 has a fifth of met4's tracks.
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # reserve routing resources
