@@ -838,7 +838,7 @@ Regions
 ~~~~~~~
 
 West strip
-  x below 136 um, up to the halo of the first column. The ``clk_adc`` domain
+  x below 176 um, west of the first macro column. The ``clk_adc`` domain
   (capture, timebase, FIFO write side and the release synchronizers) beside
   the sample pins. The placer pulls the timebase and the coarse count toward
   the ring controller, which reads the coarse count across the FIFO crossing,

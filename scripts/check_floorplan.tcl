@@ -170,6 +170,34 @@ if {$intruders > 5} {
 }
 puts "halos checked: $intruders cells inside"
 
+# check the clk_adc domain's place
+# The capture and the clk_adc release synchronizers lie in the west strip, west of the first macro
+# column, where clk_adc's tree is.
+set strip_end [lindex [dict get $boxes u_ring/u_slot0/u_macro] 0]
+set outside 0
+set domain 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_capture/* $name] && ![string match {u_clocks/adc_*release_stage*} $name]} {
+        continue
+    }
+    incr domain
+    if {[um [[$inst getBBox] xMax]] > $strip_end} {
+        incr outside
+        if {$outside <= 5} {
+            fail [format "clk_adc domain cell %s ends at x %.2f um, east of the west strip (%.2f um)" $name \
+                [um [[$inst getBBox] xMax]] $strip_end]
+        }
+    }
+}
+if {$domain < 600} {
+    fail "found only $domain cells of the clk_adc domain"
+}
+if {$outside > 5} {
+    fail "[expr {$outside - 5}] more clk_adc domain cells lie east of the west strip"
+}
+puts "clk_adc domain cells checked: $domain, $outside outside the west strip"
+
 # check the pin sides
 # The sample port faces west, the framer port east, the registers north over the east region, clk_adc,
 # its reset and scan_in south in the west strip, and the other clocks, resets and scan pins south in
