@@ -161,6 +161,7 @@ set wire_capacitance 0.00018
 set leaf_load 0.12
 set leaf_fanout 16
 set inverter_load 0.45
+set unit_load 0.4
 set clock_cells 0
 
 # the position of an instance pin in dbu and its capacitance in pF
@@ -282,7 +283,7 @@ proc output_net {item} {
 
 # build a unit's leaves and its two inverter levels under a net
 proc build_unit {net prefix} {
-    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load
+    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load unit_load
     set registers {}
     set items {}
     foreach item [net_loads $net] {
@@ -297,7 +298,7 @@ proc build_unit {net prefix} {
     set items [drive_clusters $net [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_branch]
     set branches [llength $items]
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set items [drive_clusters $net [list $items] $inverter_cell ${prefix}_unit [list $x $y]]
+    set items [drive_clusters $net [split_clusters $items $unit_load 1000] $inverter_cell ${prefix}_unit [list $x $y]]
     puts [format "%s: %d sinks, %d leaves, %d branch inverters at %.3f pF" [$net getName] [llength $registers] $leaves \
         $branches [cluster_load $items]]
 }
@@ -599,6 +600,30 @@ foreach inst [concat $gates $stand_ins] {
     }
     replace_cell [get_cells [$head getName]] [get_lib_cells */[$best getName]]
     estimate_parasitics -placement
+
+    # give clk_cfg a second delay buffer
+    # Its 211 registers are reached well before clk_core's, by more than the last rung of the ladder,
+    # so a second clock delay buffer behind the stand-in is sized the same way.
+    if {[string match clk_cfg_* [$inst getName]] && $best eq [lindex $ladder end]} {
+        set output [[$inst findITerm X] getNet]
+        set second [[[lindex [drive_clusters $output [list [net_loads $output]] [[lindex $ladder 0] getName] clk_cfg_delay \
+            [$inst getLocation]] 0 2] getInst]
+        estimate_parasitics -placement
+        set second_best [lindex $ladder 0]
+        set second_earliest [lindex [unit_arrivals $inst] 1]
+        foreach master $ladder {
+            replace_cell [get_cells [$second getName]] [get_lib_cells */[$master getName]]
+            estimate_parasitics -placement
+            lassign [unit_arrivals $inst] count earliest mean latest
+            if {$latest <= $bound && $earliest > $second_earliest} {
+                set second_best $master
+                set second_earliest $earliest
+            }
+        }
+        replace_cell [get_cells [$second getName]] [get_lib_cells */[$second_best getName]]
+        estimate_parasitics -placement
+        puts "clk_cfg's second delay buffer [$second getName] takes [$second_best getName]"
+    }
     lassign [unit_arrivals $inst] count earliest mean latest
     puts [format "unit %-28s %s takes %s: %.3f to %.3f ns against the bound %.3f" [$inst getName] [$head getName] \
         [$best getName] $earliest $latest $bound]
