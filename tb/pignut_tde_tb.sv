@@ -427,6 +427,7 @@ module pignut_tde_tb;
             "adc_reset": begin
                 test_adc_reset();
                 test_abort_restart(1'b0);
+                test_restart_gaps(1'b0);
             end
             "reset_phase": begin
                 test_reset_phase();
@@ -440,6 +441,7 @@ module pignut_tde_tb;
             "long_windows": test_long_windows(1'b1);
             "abort_restart": test_abort_restart(1'b1);
             "reset_in_flight": test_reset_in_flight(1'b1);
+            "restart_gaps": test_restart_gaps(1'b1);
             default: begin
                 miss($sformatf("unknown test %s", test_name));
             end

@@ -66,6 +66,7 @@
     int          tags_made = 0;
     longint      window_coarse [0:MAX_TAGS-1];
     longint      window_pin_cycle [0:MAX_TAGS-1];
+    realtime     window_pin_time [0:MAX_TAGS-1];
     longint      window_end_cycle [0:MAX_TAGS-1];
     bit          window_launched [0:MAX_TAGS-1];
     bit          window_finished [0:MAX_TAGS-1];
@@ -162,6 +163,7 @@
                 tag = window_now.tag;
                 window_coarse[tag] = (adc_edges >= 3) ? 2 * (adc_edges - 3) : -1;
                 window_pin_cycle[tag] = core_cycle;
+                window_pin_time[tag] = $realtime;
                 window_launched[tag] = 1'b1;
                 if (print_results) begin
                     $display("WINDOW tag %0d launched at cycle %0d, %0d words, coarse %0d",
@@ -1142,6 +1144,7 @@
         for (int i = 0; i < MAX_TAGS; i++) begin
             window_coarse[i] = -1;
             window_pin_cycle[i] = 0;
+            window_pin_time[i] = 0.0;
             window_end_cycle[i] = 0;
             window_launched[i] = 1'b0;
             window_finished[i] = 1'b0;

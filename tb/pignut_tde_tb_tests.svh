@@ -2027,3 +2027,135 @@
         burst_record(record_base(BASE_WORKLOAD, 4), new_id(), number, tag);
         drain("after a reset in a transform");
     endtask
+
+    // clk_core edges from the first one up to a moment
+    function automatic longint core_edges_by(input realtime moment);
+        return longint'($floor((moment - 10.0) / (core_period_ps / 1000.0))) + 1;
+    endfunction
+
+    // time from the last clk_core edge to a moment
+    function automatic real core_phase(input realtime moment);
+        real period;
+        period = core_period_ps / 1000.0;
+        return (moment - 10.0) - period * $floor((moment - 10.0) / period);
+    endfunction
+
+    // Choose the clk_adc edge that starts the frame to abort, and the clk_adc cycles between the two windows,
+    // so that their last words are written into the FIFO exactly gap clk_core cycles apart. A word is written
+    // at the third clk_adc edge after the one that launches it, and each write is kept 1 ns from a clk_core
+    // edge, so that the core takes the two words a fixed number of edges after their writes.
+    task automatic plan_gap(input realtime clock_edge, input longint gap, output int delay, output longint adc_cycles);
+        realtime first_write;
+        realtime second_write;
+        real     period;
+        longint  nearest;
+        period = core_period_ps / 1000.0;
+        nearest = longint'($floor(gap * period / 16.0));
+        for (int a = 0; a < 16; a++) begin
+            first_write = clock_edge + 16.0 * (a + 1) + 16.0 * 511 + 48.0;
+            for (longint m = nearest - 2; m <= nearest + 3; m++) begin
+                second_write = first_write + 16.0 * m;
+                if (core_edges_by(second_write) - core_edges_by(first_write) == gap
+                    && core_phase(first_write) > 1.0 && core_phase(first_write) < period - 1.0
+                    && core_phase(second_write) > 1.0 && core_phase(second_write) < period - 1.0) begin
+                    delay = a;
+                    adc_cycles = m;
+                    return;
+                end
+            end
+        end
+        miss($sformatf("bench: no clk_adc edges give a gap of %0d cycles", gap));
+        delay = 0;
+        adc_cycles = nearest;
+    endtask
+
+    // Abort a frame early in its correlation with rst_adc_n, and start the next frame's correlation in each
+    // cycle around the end that the aborted one would have had. At 16 lags a correlation ends about 8,465
+    // cycles after it starts, short of the specification's budget of 8,576, so the gap between the two
+    // windows' last words is swept from 8,464 to 8,466 cycles. The next frame is aborted in turn once its
+    // correlation is over, so each step takes about one correlation and one transform.
+    task automatic test_restart_gaps(input bit alone);
+        int      first;
+        int      second;
+        int      first_tag;
+        int      second_tag;
+        int      first_record;
+        int      second_record;
+        int      delay;
+        longint  gap;
+        longint  adc_cycles;
+        realtime second_edge;
+        realtime adc_edge;
+        if (alone) begin
+            start_alone(1280, 30000);
+        end else begin
+            read_cases("workload", BASE_WORKLOAD);
+        end
+        wait_windows_idle();
+        drain("before restart gaps");
+        set_prefix(1280);
+        set_timeout(30000);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        if (lags != 16) begin
+            miss($sformatf("bench: the restart gaps are set for 16 lags, the block has %0d", lags));
+        end
+
+        for (int step = 0; step < 3; step++) begin
+            gap = 8464 + step;
+            first_record = record_base(BASE_WORKLOAD, (2 * step + 1) % 8);
+            second_record = record_base(BASE_WORKLOAD, (2 * step + 4) % 8);
+
+            // the frame to abort, its window on a planned clk_adc edge
+            first_tag = new_tag();
+            offer(KIND_CASE, first_record, new_id(), case_words[first_record][9:0], case_words[first_record][13:12],
+                  first_tag, 1'b0, first);
+            wait_accepted(first);
+            wait_cycles(40);
+            @(posedge clk_adc);
+            adc_edge = $realtime;
+            #(0.1);
+            plan_gap(adc_edge, gap, delay, adc_cycles);
+            launch_window(first_record + 8, 512, first_tag, low_words + delay);
+            wait_window_finished(first_tag);
+            if (window_pin_time[first_tag] - adc_edge - 16.0 * (delay + 1) > 0.01
+                || adc_edge + 16.0 * (delay + 1) - window_pin_time[first_tag] > 0.01) begin
+                miss($sformatf("bench: the window to abort for a gap of %0d started at %0.3f ns, not %0.3f ns", gap,
+                               window_pin_time[first_tag], adc_edge + 16.0 * (delay + 1)));
+            end
+            wait_until_cycle(window_end_cycle[first_tag] + 100);
+            set_expectation(first, KIND_ABORTED, -1);
+            $display("GAPS rst_adc_n early in a correlation at cycle %0d, next window %0d clk_adc cycles behind for a gap of %0d",
+                     core_cycle, adc_cycles, gap);
+            pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
+
+            // the next frame, offered as the reset ends, its window on the planned edge
+            second_tag = new_tag();
+            offer(KIND_CASE, second_record, new_id(), case_words[second_record][9:0],
+                  case_words[second_record][13:12], second_tag, 1'b0, second);
+            wait_accepted(second);
+            second_edge = window_pin_time[first_tag] + 16.0 * adc_cycles;
+            if (second_edge - $realtime > 400.0) begin
+                #(second_edge - $realtime - 400.0);
+            end
+            @(posedge clk_adc);
+            adc_edge = $realtime;
+            #(0.1);
+            launch_window(second_record + 8, 512, second_tag, low_words + int'((second_edge - adc_edge) / 16.0) - 1);
+            wait_window_launched(second_tag);
+            if (window_pin_time[second_tag] - second_edge > 0.01 || second_edge - window_pin_time[second_tag] > 0.01) begin
+                miss($sformatf("bench: the window for a gap of %0d started at %0.3f ns, not %0.3f ns", gap,
+                               window_pin_time[second_tag], second_edge));
+            end
+
+            // Abort the next frame in its transform. A restart that took the old correlation's end skips its own
+            // correlation and has already given its result by then.
+            wait_window_finished(second_tag);
+            wait_until_cycle(window_end_cycle[second_tag] + 9300);
+            if (expect_index(second) >= 0) begin
+                set_expectation(second, KIND_ABORTED, -1);
+            end
+            pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
+            drain("restart gap");
+        end
+    endtask
