@@ -37,6 +37,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 021  tree trials at GRT        global route    -0.07     -0.23     +0.22      0         --   met3/met4 estimate, no cloned gate
 021  release run               sign-off        +0.259    --        +0.074     0         0    26 passed; open: electrical, sdc
 022  slow nets in pieces       sign-off        +0.224    --        +0.076     0         0    slew 2 pins; antenna fails; reverted
+023  restart gaps, survivors   bench           --        --        --         --        --   mutant 95 caught, 28/30 and 15/20
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -63,3 +64,4 @@ Records:
 * 020_closure.rst: the 1.5:1 outline, south-edge pins, the new clock trees, the third change pass and the SRAM hold rule.
 * 021_release.rst: clock tree trials, the taps, the falling-edge trim stage and the release run.
 * 022_slew_pieces.rst: stronger drivers and 900 um pieces for the last slow nets, after release 1.0, reverted for an antenna miss.
+* 023_bench_survivors.rst: the restart-gap sweep that catches mutant 95, and why the other seven survivors stay.
