@@ -52,6 +52,10 @@ its own output folder::
     after   signoff run signoff/pignut_tde.toml --only mutants -j 4        all 28 of 30 caught (2 others proved equivalent), control 15 of 20
     after   signoff run signoff/pignut_tde.toml --only coverage -j 4       lines 99.715 % (1399 of 1403), branches 99.525 % (629 of 632)
 
+``--only design,bench -j 4`` again on ``aad88b5``, which adds only this
+record, gave design 14 of 14 and bench 18 of 18, with the runs at 36.8 s in
+all.
+
 The mutants check's line for 95 now reads::
 
     95,control,caught,test=adc_reset,"rtl/frame_sequencer.sv:353: the value after 'if (reset) begin' stuck at 0, in the logic of u_seq.engine_abort"
