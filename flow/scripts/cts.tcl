@@ -606,7 +606,7 @@ foreach inst [concat $gates $stand_ins] {
     # so a second clock delay buffer behind the stand-in is sized the same way.
     if {[string match clk_cfg_* [$inst getName]] && $best eq [lindex $ladder end]} {
         set output [[$inst findITerm X] getNet]
-        set second [[[lindex [drive_clusters $output [list [net_loads $output]] [[lindex $ladder 0] getName] clk_cfg_delay \
+        set second [[lindex [drive_clusters $output [list [net_loads $output]] [[lindex $ladder 0] getName] clk_cfg_delay \
             [$inst getLocation]] 0 2] getInst]
         estimate_parasitics -placement
         set second_best [lindex $ladder 0]
