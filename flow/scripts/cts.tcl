@@ -161,7 +161,6 @@ set wire_capacitance 0.00018
 set leaf_load 0.12
 set leaf_fanout 16
 set inverter_load 0.45
-set unit_load 0.4
 set clock_cells 0
 
 # the position of an instance pin in dbu and its capacitance in pF
@@ -283,7 +282,7 @@ proc output_net {item} {
 
 # build a unit's leaves and its two inverter levels under a net
 proc build_unit {net prefix} {
-    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load unit_load
+    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load
     set registers {}
     set items {}
     foreach item [net_loads $net] {
@@ -298,7 +297,7 @@ proc build_unit {net prefix} {
     set items [drive_clusters $net [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_branch]
     set branches [llength $items]
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set items [drive_clusters $net [split_clusters $items $unit_load 1000] $inverter_cell ${prefix}_unit [list $x $y]]
+    set items [drive_clusters $net [list $items] $inverter_cell ${prefix}_unit [list $x $y]]
     puts [format "%s: %d sinks, %d leaves, %d branch inverters at %.3f pF" [$net getName] [llength $registers] $leaves \
         $branches [cluster_load $items]]
 }
