@@ -520,8 +520,9 @@ slowed by sizing its head, until its earliest arrival is as late as it can
 be with its latest within the bound. A stand-in takes a clock buffer or a
 clock delay buffer, and a gated unit's inverter a smaller clock inverter.
 ``clk_cfg`` is held to ``clk_core``'s bound, since skew is held across the
-two clocks together, so its stand-in is a clock delay buffer: its 211
-registers would otherwise be reached about 0.8 ns before ``clk_core``'s.
+two clocks together, so its stand-in is a clock delay buffer, with a second
+clock buffer behind it where the ladder runs out: its 211 registers would
+otherwise be reached about 0.8 ns before ``clk_core``'s.
 
 ``clk_adc``'s registers lie in the west strip (see `Regions`_), so its trunk
 is short. Its falling-edge branch is built apart from the tree. One
