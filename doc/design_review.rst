@@ -17,8 +17,9 @@ the requirements and the specification, by working cases through it: a scan
 shift cycle at each corner, the paths between ``clk_core`` and ``clk_cfg`` at
 both ends of the clock unit's edge window, the sample port at ss and ff, the
 stage budgets, skew and slew of the clock trees, routing around the macros,
-and the pin count of every edge. R27 to R34 are its findings. R32 is left
-open, since its fix, tried in the layout, made the free-running tree later.
+and the pin count of every edge. R27 to R34 are its findings. R32 was left
+open in release 1.0, since its fix, tried in the layout, made the
+free-running tree later. The channel between the twiddle macros closes it.
 
 .. list-table::
    :header-rows: 1
@@ -317,12 +318,11 @@ open, since its fix, tried in the layout, made the free-running tree later.
      - Give the transform one gate per channel, for bin A and bin B, with the
        same enable, each at the centroid of its channel's registers, so that
        no gated tree crosses the pair. The gate stage keeps its 0.40 ns.
-     - not fixed: a cloned gate north and east of the pair, made in the
-       layout, took the gated tree off the pair but put clk_core's free tree
-       0.5 ns later (runs/021, trial clone), so one gate crosses the pair.
-       With clock wires estimated on the routed layers, the builder buffers
-       the crossing branches, and none missed the slew limit at global route
-       (runs/021, trial fixB)
+     - fixed by the floorplan instead: the twiddle macros stand 200 um
+       apart, and the transform's gate and unit inverter are legalized in
+       the channel between them (x 1,495 um in run 025), so no gated tree
+       crosses a macro. A cloned gate had put clk_core's free tree 0.5 ns
+       later (runs/021, trial clone)
    * - R33
      - The stages sum to 3.45 ns at ss against the 3.5 ns target, a margin of
        0.05 ns. The sign-off times with 5% OCV, and read with it the same
@@ -347,3 +347,207 @@ open, since its fix, tried in the layout, made the free-running tree later.
      - Give the sink counts once, from the synthesized netlist, and derive
        the chain lengths and the ``clk_cfg`` latency from them.
      - the sink counts of the frozen netlist in Clock trees and Scan
+
+The change to the floorplan and the clock trees was reviewed against the
+requirements and the specification by working cases through it: the stage
+budgets of each clock at ss, the polarity of every sink off the leaves, the
+balance of the units, the clock pins' slew, the crossings' bounds, the scan
+clock in shift, and the tracks of the channel between the twiddle macros.
+R35 to R44 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - **Capture branch polarity.** Tree structure puts a ``clkinv_8`` ahead
+       of the 25 capture registers but does not say what cell they are. If
+       synthesis maps them to ``sky130_fd_sc_hd__dfrtn_1`` (clock pin
+       ``CLK_N``), or keeps its own inverter ahead of ``dfxtp`` cells, the
+       ``clkinv_8`` is a second inversion. The registers then sample at the
+       rising edge, about 3 ns after it at ss, inside the 1.0 to 7.2 ns change
+       window. Hold repair puts about 2 ns of delay on each of the 25 inputs
+       and timing closes, but each word is taken one ``clk_adc`` cycle later.
+       The coarse count is latched at the third rising edge, and every
+       timestamp is 2 samples late. The 16 lockup latches, left out of the
+       sinks, have no stated node either. A ``dlxtn`` clocked after an odd
+       number of inverters is open in the high phase and locks nothing.
+     - serious
+     - Name the capture registers' cell, and count the inversions from the
+       pin to them (four, plus the ``clkinv_8`` for rising-edge cells). Hang
+       each lockup latch on a leaf of its launching domain, where the
+       polarity is that of the pin.
+     - not a fault of this netlist: the 25 capture registers are ``sdfxtp``
+       rising-edge scan flops behind the netlist's own inverter, which the
+       tree stage finds by name and cell (it stops otherwise) and sizes to
+       ``clkinv_8``; the inverter takes a leaf's input net, which has the
+       pin's polarity after four inverters, and the lockup latches stay on
+       the clock nets that the scan stage gave them, as sinks of leaves. Sign-off's timing of the
+       sample port on the falling edge at ss and ff, and the scan shift
+       through all eight chains (run 026)
+   * - R36
+     - **clk_adc insertion.** Every clock has the same seven stages, and
+       their budgets sum to 0.40 + 0.40 + 0.50 + 0.50 + 0.50 + 0.45 + 0.45 =
+       3.20 ns at ss, over the 3.0 ns target of ``clk_adc``. The capture
+       registers take the leaf input at 2.75 ns, one 0.2 ns ``clkbuf_2`` step
+       and the ``clkinv_8``, about 3.2 ns, and each further step for the
+       ``scan_in`` paths adds 0.2 ns. The trunk is called short, but Pins
+       puts the domain about 1 mm north of its pin, so it takes its full
+       0.40 ns. With one unit, the spine and unit inverters each drive a
+       single load.
+     - minor
+     - Give ``clk_adc`` its own budget. A single unit needs no spine or unit
+       stage, and leaving out both keeps the polarity and saves about
+       1.0 ns. State how many ``clkbuf_2`` steps the 3.0 ns allows.
+     - clk_adc's unit is small and its trunk short, so its stages take less
+       than the table: 2.578 ns at global route (run 025, trial B6) and the
+       clock report at sign-off (run 026)
+   * - R37
+     - **Balancing a gated unit.** A gated unit is slowed by a smaller unit
+       inverter, which drives the branch inverters and their wires. By the
+       plan's figure a ``clkinv_16`` drives 0.4 pF in 0.44 ns at ss, almost
+       all of it load delay, so at that load a ``clkinv_8`` adds about
+       0.4 ns and a ``clkinv_4`` about 1.1 ns. A gated unit that is 0.8 ns
+       early has no setting. The ``clkinv_8`` leaves it 0.4 ns early, which
+       with about 0.3 ns of spread inside the units exceeds the 0.6 ns skew,
+       and the ``clkinv_4`` makes it 0.3 ns later than the bound, which then
+       moves every other unit. The branch inputs also see an edge two to
+       four times slower, so those units' delay varies more between corners.
+     - minor
+     - Slow a gated unit as the stand-ins are slowed, with clock delay
+       buffers between the gate and a full-size unit inverter, in steps of
+       0.1 to 0.2 ns.
+     - open in part: a gated unit is slowed only in clock inverter steps, and
+       the transform's and the fit's units set the bound. The clock report
+       and the tree stage's unit report (runs 025 and 026)
+   * - R38
+     - **clk_cfg alignment across corners.** ``clk_cfg`` is brought to
+       ``clk_core``'s bound at ss by a clock delay buffer worth about 0.8 ns,
+       and skew is measured at ss only. The two trees have separate pins and
+       share no cell, so the 5% derates take 0.05 x (3.2 + 3.2) = 0.32 ns at
+       ss from every path between them, and nothing keeps them matched at
+       other corners. A delay buffer loses more of its delay from ss to ff
+       than ``clk_core``'s wire-loaded stages, so at ff ``clk_cfg`` arrives
+       early. That lead is added to the 0.2 ns window on every ``clk_cfg`` to
+       ``clk_core`` hold path, and the skew target, which the requirements
+       tie to no corner, goes unmeasured there.
+     - minor
+     - Measure insertion and skew across the two clocks at ss, tt and ff. If
+       the residue at ff exceeds the target, take part of the delay from
+       clock inverter pairs that drive wire, which scale like ``clk_core``'s
+       stages.
+     - open: the clock report measures at ss only, and skew at tt and ff is
+       not measured by the project's scripts. Sign-off times the paths
+       between the two clocks at every corner (run 026)
+   * - R39
+     - **Slew at clock pins off the leaves.** Only the leaves are sized for
+       150 ps at tt. The three clock gates' CLK pins, clock pins in their
+       Liberty model, hang on a spine loaded up to 0.45 pF. By the plan's
+       figure for 0.4 pF its edge is several times slower than that of a
+       leaf at 0.12 pF. The capture branch puts 25 flops, more than a leaf's
+       16, on one ``clkinv_8``, a weaker driver than a leaf. Both miss
+       150 ps at tt if the limit covers every clock pin.
+     - minor
+     - State which pins the limit covers. Give each gate a clock buffer of
+       its own beside it, and split the capture registers over two inverters
+       of at most 16 sinks.
+     - sign-off's clocks check holds every clock pin, the gates' included,
+       to 150 ps at tt (run 026)
+   * - R40
+     - **Clock nets held after routing.** The trees are built and measured on
+       loads estimated at the mean RC of met3 and met4, though the trunk runs
+       on upper layers and routed clock wires round the macros and through
+       the channel take their own layers and detours. The change stage holds
+       every clock net, so a latency, skew or slew that the routed, extracted
+       tree misses, or an antenna on a long clock wire such as the trunk, is
+       fixed only by building the trees again. The plan does not say whether
+       holding a net also holds the size of its driver.
+     - minor
+     - Measure insertion, skew and slew on the routed database with extracted
+       parasitics, the state that is signed off. Let the change stage resize
+       clock cells and add antenna diodes to clock nets, and hold only their
+       structure.
+     - fixed in part: the change stage releases the clock nets before its
+       antenna rounds, so a diode may go on one, and resizes no clock cell.
+       The clock report on the routed block with sign-off's extraction
+       (run 026)
+   * - R41
+     - **scan_clk to the west strip.** ``scan_clk`` enters on the south edge
+       of the east region, and ``clk_adc``'s mux sits over the ``clk_adc``
+       pin below the west strip, 2 mm or more to the west. That net belongs
+       to no stage of the plan. It must pass the south row, which is flush
+       with the south edge, so it runs 2 to 3 mm above the row or on met5,
+       driven by the port alone, with about 0.35 pF of wire. In shift the
+       ``clk_adc`` sinks are that much later, and the edge at the mux is set
+       by the tester's drive rather than by the tree. R28 and R29 timed the
+       head registers' clock without it.
+     - minor
+     - Make the ``scan_clk`` net a stage of the plan, with a clock buffer
+       beside its pin and another ahead of the ``clk_adc`` mux, a route on
+       met5 over the south row, and its delay in the shift budgets.
+     - the change stage's first pass puts a ``clkbuf_16`` beside the
+       ``scan_clk`` pin (since run 013); sign-off's timing in shift at ss and
+       ff (run 026)
+   * - R42
+     - **Tracks of the 200 um channel.** The 184 um takes half of the met2
+       and met4 tracks over the full width, halos included. The 120 um of
+       rows between the halos hold the transform's gate and the joining
+       logic, whose pins and local wires take much of met2. If the rows
+       leave a quarter of met2 free, the channel carries 80 x 1.63 + 120 x
+       (0.25 / 0.46 + 0.5 / 0.92) = 260 nets, fewer than the 298 of release
+       1.0. That count was taken with a 60 um gap, and the wider gap lets the
+       placer split more of the transform across it. The grid's met4 straps
+       and the transform's clock take tracks too. Nets that overflow go round
+       the pair's ends, as the 1,450 um net did.
+     - minor
+     - Derive the width from the tracks that the met4 straps and the rows'
+       own cells leave free, and from the nets that cross the pair in a
+       placement with the new gap.
+     - global routing of the trial placement has no overflow on any layer,
+       and its longest transform net is 1,842 um of guides, against 2,974 um
+       in release 1.0 (run 025)
+   * - R43
+     - **Bound on the pointer crossings.** The crossings are bounded at
+       12.121 ns with ``-ignore_clock_latency``, exactly the ``clk_core``
+       period. The spread of a Gray pointer's bits also takes the skew of the
+       launching and the synchronizing flops, up to 0.6 ns in each domain.
+       For example, the read pointer steps 4, 5, 6 (Gray 0110, 0111,
+       0101). Bit 0 takes 11.9 ns plus 0.2 ns of launch skew, bit 1 takes
+       0.2 ns, and bit 1's synchronizer is clocked 0.3 ns after bit 0's.
+       One ``clk_adc`` edge can then take bit 1 from 6 and bit 0 from 4 and
+       read 0100, pointer 7, while each path meets its bound. The write side
+       sees an unread word freed and, with the FIFO full, overwrites it. The
+       move of the domain after global placement lengthens these paths, and
+       nothing tighter limits them.
+     - minor
+     - Bound the pointer and coarse-count paths at half a ``clk_core``
+       period, 6.06 ns, which leaves room for the skew of both domains.
+     - open: the bound stays at one ``clk_core`` period. The pointer paths
+       are far shorter than the bound, but no check holds the spread of a
+       pointer's bits with clock latency
+   * - R44
+     - **What moves to the west strip, and when.** Regions moves the capture
+       and "the synchronizers" after global placement. It says that the
+       placer pulls the timebase and the coarse count east but not whether
+       they move back. If their 96 flops stay near the ring controller, the
+       ``clk_adc`` tree reaches out of the strip. The synchronizers include
+       ``clk_core`` stages (the write pointer's ``sync_cell`` and
+       ``rst_adc_n``'s core synchronizer), which would take ``clk_core``
+       leaves into the strip. The plan also does not place the move before
+       or after timing repair and scan stitching. Chains stitched first run
+       from the strip to the placer's positions and back.
+     - minor
+     - List the cells that move by module and clock (the ``clk_adc`` flops
+       of ``u_capture`` and ``u_fifo`` and the ``clk_adc`` stage of each
+       synchronizer), and move them before timing repair and scan
+       stitching.
+     - fixed: the global placement stage moves the capture and the
+       ``clk_adc`` release synchronizers, before stitching and repair, and
+       the floorplan check in CI holds every one of their cells west of the
+       first macro column (626 of 626 in run 025; run 021's placement fails
+       with 450 east of it)
