@@ -91,18 +91,18 @@ ahead of the capture inverter) and B8 (a second delay buffer for ``clk_cfg``
 and two unit inverters beside a head that drives over 0.4 pF) at global
 route, in ns:
 
-=========================  ============  ============  ============
-Target                     B5, tree      B6, GRT       B8, GRT
-=========================  ============  ============  ============
-clk_core insertion (3.5)   3.354         3.656         3.799
-clk_core skew (0.6)        0.313         0.480         0.627
-clk_cfg insertion (3.5)    2.930         2.969         3.120
-clk_adc insertion (3.0)    2.560         2.578         2.297
-clk_adc skew (0.6)         0.630         0.296         0.352
-core with cfg skew (0.6)   0.480         0.747         0.744
-setup at GRT, WNS / TNS    --            -0.17 / -0.50 -0.30 / -2.57
-hold at GRT                --            +0.12         +0.10
-=========================  ============  ============  ============
+=========================  ==============  ==============  ==============
+Target                     B5, tree        B6, GRT         B8, GRT
+=========================  ==============  ==============  ==============
+clk_core insertion (3.5)   3.354           3.656           3.799
+clk_core skew (0.6)        0.313           0.480           0.627
+clk_cfg insertion (3.5)    2.930           2.969           3.120
+clk_adc insertion (3.0)    2.560           2.578           2.297
+clk_adc skew (0.6)         0.630           0.296           0.352
+core with cfg skew (0.6)   0.480           0.747           0.744
+setup at GRT, WNS / TNS    --              -0.17 / -0.50   -0.30 / -2.57
+hold at GRT                --              +0.12           +0.10
+=========================  ==============  ==============  ==============
 
 B8's two inverters beside the transform's gate loaded the gate with
 0.091 pF, and its sdlclkp_4 took 0.693 ns, so the unit split was dropped
