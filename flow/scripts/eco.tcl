@@ -49,9 +49,11 @@ global_route -start_incremental
 # The tree stage finishes the clock trees, and this stage leaves them alone: in run 021 its wire buffers on
 # the clk_adc trunk and a far register's clock buffer took clk_adc from 3.200 to 3.846 ns and clk_cfg from
 # 3.774 to 4.363 ns after the trees had been measured.
+# The clock ports' nets are left free, since the first pass buffers the scan_clk pin (RSZ-3003 on a
+# held scan_clk net in run 026).
 set clock_nets 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
         set_dont_touch [get_nets -quiet [$net getName]]
         incr clock_nets
     }
