@@ -39,6 +39,8 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 022  slow nets in pieces       sign-off        +0.224    --        +0.076     0         0    slew 2 pins; antenna fails; reverted
 023  restart gaps, survivors   bench           --        --        --         --        --   mutant 95 caught, 28/30 and 15/20
 024  SRAM hold uncertainty     sdc and timing  +0.259    --        +0.074     --        --   run 021's database; sdc 23 of 23
+025  twiddle channel, trees    global route    -0.17     -0.50     +0.12      0         --   trial B6, clk_core 3.656 ns at GRT
+026  release 1.1 run           detailed route  -0.08     -0.24     +0.13      0         --   stopped once (RSZ-3003); see README
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -67,3 +69,5 @@ Records:
 * 022_slew_pieces.rst: stronger drivers and 900 um pieces for the last slow nets, after release 1.0, reverted for an antenna miss.
 * 023_bench_survivors.rst: the restart-gap sweep that catches mutant 95, and why the other seven survivors stay.
 * 024_sram_hold_uncertainty.rst: the SRAM hold margin as clock pin uncertainty, which sign-off's sdc check accepts, and the early sign-off in CI.
+* 025_clock_floorplan_trials.rst: the twiddle channel and three clock tree structures, judged at placement and global route.
+* 026_release_run.rst: the release 1.1 run, its stop in the change stage, and where release 1.0's clock rise came from.
