@@ -20,20 +20,75 @@ grid over the whole core.
 
 ## Status
 
+**Release 1.1 is not declared, and the block is not signed off.** Its run,
+run 026 (runs/026_release_run.rst), is `make signoff SIGNOFF_ARGS=--record
+HANDOFF_RUN=026` from a clean clone of `54203cf` at the pinned 12 threads.
+It stopped once, in the first change pass (RSZ-3003 on the held `scan_clk`
+net), and went on from that pass after `13b93be`, so it is not the single
+uninterrupted build a release needs. Through detailed routing it read:
+global routing with no overflow, -0.08 ns of setup and +0.13 ns of hold at
+ss after its repair, and detailed routing with no violation. The clock
+report at ss on the routed block with the flow's extraction:
+
+| target | limit | run 026, routed | release 1.0, sign-off |
+|---|---|---|---|
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.002 / 3.065 / 2.306 ns | 4.619 / 4.363 / 3.846 ns |
+| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.082 / 0.061 / 0.323 ns | 0.654 / 0.576 / 1.339 ns |
+| skew, clk_core with clk_cfg | 0.6 ns | 1.082 ns | 0.832 ns |
+
+clk_cfg and clk_adc now meet their targets. clk_core's mean is 3.339 ns,
+but one register at a twiddle macro's north edge, at the end of a long
+leaf wire, reads 4.002 ns, and it sets both of clk_core's misses (in
+signoff/pending). At global route the same tree read 3.703 ns with 0.627 ns
+of skew. Whatever the run reached after this README was written is not
+recorded here: its sign-off, own targets, hand-off views, model check and a
+`--release` run are still to be read from a run that finishes.
+
+Changed since release 1.0, each with its record:
+
+* The twiddle macros stand 200 um apart, so the transform joins its two
+  halves through a channel between them. Its longest net is 1,842 um of
+  global route guides against 2,974 um, and 78 of its nets run over 1,000 um
+  against 138 (run 025). The transform's gate sits in the channel, which
+  closes design review R32.
+* The capture and the clk_adc release synchronizers are moved into the west
+  strip after global placement, and clk_cfg's reset synchronizer to its
+  registers. The floorplan check in CI holds every cell of that domain west
+  of the first macro column.
+* The flow builds the clock trees itself: a trunk and spine of
+  `clkinv_16`, a unit head (clock gate or stand-in buffer), one unit
+  inverter, branch inverters and `clkbuf_16` leaves, balanced by sizing each
+  unit's head. The tree builder's binary H-tree and the flow's own
+  `clkbuf_16` trees were the two other structures tried (run 025).
+* The change stage holds every clock net inside the block and repeats
+  antenna repair until no net breaks the rule, failing with the nets' names
+  after six rounds. In release 1.0 its clock repairs caused the whole rise
+  of clk_core from 4.194 ns routed to 4.619 ns at sign-off (run 026's
+  record). The third pass keeps run 022's stronger drivers and 900 um pieces
+  for slow signal nets.
+* The SRAM hold rule is 0.106 ns of hold uncertainty on the SRAM clock pins
+  at ss and ff in both modes, which sign-off's sdc check accepts, so the
+  tool row is gone; CI's flow job ends with the early sign-off (run 024).
+* The bench sweeps the gap between an aborted frame and the next at 8,464 to
+  8,466 cycles and catches mutant 95; the control bar is 15 of 20 (run 023).
+
+CI: a dry run of `38b3cf2` in a clean clone with an empty HOME passed the
+layout job (with the early sign-off) in 955 s, the model and four-state
+jobs; its checks job there read lock as not applicable, since that clone
+lay outside the workspace, and the same checks (`--only
+lock,design,bench,mutants,coverage -j 4`) in a clone beside the project
+passed 5 of 5 in 735 s.
+
+The figures below are release 1.0's, the last whole sign-off (run 021).
+
 **Release 1.0, not signed off.** Release 1.0 is commit `20ec8d4` built by
 run 021: `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=021` from a clean
 clone at the pinned 12 threads (runs/021_release.rst says where the make
 was stopped and went on). The whole `signoff run` in both modes at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 gave `SIGNOFF OPEN pignut_tde
-(not signed off): 26 passed; open: electrical, sdc`. Setup (+0.259 ns), hold
-(+0.074 ns), clocks, placement, DRC, LVS, antennas and IR drop pass. Open
-are 38 pins over the slew limit at ss and the sdc check's reading of the
-SRAM hold derate, a tool row. `signoff run signoff/pignut_tde.toml --release`
-on the same build gave `SIGNOFF FAIL pignut_tde (not signed off): 27 passed;
-failed: electrical, sdc`, since a release takes no pending row. `make own-targets` passes with the
-clock insertion and skew misses in signoff/pending, the hand-off views
-passed every view check, and `make check-models` passed at ss, tt and ff.
-The figures below come from run 021 (runs/021_release.rst, runs/signoff.csv).
+(not signed off): 26 passed; open: electrical, sdc`. `--release` on the same
+build gave `SIGNOFF FAIL pignut_tde (not signed off): 27 passed; failed:
+electrical, sdc`.
 
 **RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
 synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
@@ -91,33 +146,19 @@ the router lays them), the clk_adc port registers' lead over the mean (a
 trim stage on the routed block), and the model check at ss (the models are
 written at their ports' driver transitions).
 
-Closed after the release: the sdc check's reading of the SRAM hold derate.
-Release 1.0 set the SRAMs' early check derate to 0 at ss and ff, which the
-check read as help. The constraints now keep that derate at 1 and give the
-SRAM clock pins 0.106 ns of hold uncertainty there, in both modes. On run
-021's database `signoff run --only sdc,timing` then passes sdc (23 of 23)
-and every timing check but the open slew item. CI's flow job now ends with
-the early sign-off on its placement (`make early`), which gave SIGNOFF
-PARTIAL with nothing failed on run 021's placed database (run 024).
+Open items:
 
-Open items, each in signoff/pending with its figure, cause and attempts:
-
-* Slew at ss. Release 1.0 has 38 pins on two nets: an `o21ai_0` drives the
-  `buf_8` that the third change pass put on its short net, and a transform
-  net's second half runs about 1,450 um round the twiddle pair's west end
-  after its split. After the release, a third pass that gives such drivers
-  more drive and cuts long nets into pieces of at most 900 um left 2 pins
-  (run 022), but one of its cut nets broke an antenna rule in sign-off, so
-  the change was reverted and main's flow is release 1.0's.
-* Clock insertion misses on all three clocks, and skew on clk_core
-  (0.654 ns), clk_adc (1.339 ns) and clk_core with clk_cfg (0.832 ns). The
-  change stage's wire buffers on the clk_adc trunk and the far-register
-  buffer on clk_cfg's reset synchronizer add to the routed trees (runs/021).
-* The transform's clock gate sits beside the twiddle pair's gap and half its
-  tree crosses the pair (design review R32). A cloned gate in the layout was
-  tried and made the free-running tree later (runs/021).
-* The cell count is 62% over the planned 38,000, and the correlator sits
-  north-east of the twiddle pair instead of west of it (runs 001 and 002).
+* clk_core's insertion and skew and the combined skew with clk_cfg, in
+  signoff/pending with run 026's routed figures, cause and attempts.
+* Run 026 has no sign-off yet. Slew at ss, which release 1.0 missed on 38
+  pins, has no pending row, since the channel and the third pass's pieces
+  are expected to clear it; that is not yet shown.
+* Design review R37, R38 and R43 stay open: gated units are slowed only in
+  clock inverter steps, skew across clk_cfg and clk_core is measured at ss
+  only, and the pointer crossings keep their one-period bound.
+* The bench has no run that asserts a reset in each cycle of the FIFO
+  crossing (run 023), and seven control mutants survive with written reasons.
+* The cell count is 62% over the planned 38,000 (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
   by the standard cells' corner ratios, so they are estimates.
 
