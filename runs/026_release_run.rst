@@ -88,6 +88,20 @@ buffer in the third. Fill and sign-off's extraction added 0.002 ns. The change
 stage now holds the clock nets, so the routed block's figure is expected to
 forecast sign-off's. Run 026 has not reached sign-off to show it.
 
+Change stage
+------------
+
+At 19:57 the first change pass was in its antenna rounds. Its log read, on
+the routed block with the flow's extractions at the three corners before its
+repair, and after it::
+
+    clock nets held: 557
+    worst slack max 0.17
+    worst slack min -0.19
+    tns max 0.00
+    changed cells: 2406, nets routed again: 6671
+    antenna round 1: 64 nets
+
 Not done
 --------
 
