@@ -431,6 +431,7 @@ module pignut_tde_tb;
             end
             "reset_phase": begin
                 test_reset_phase();
+                test_crossing_resets(1'b0);
                 test_reset_in_flight(1'b0);
             end
             "reset_random": test_reset_random();
@@ -442,6 +443,7 @@ module pignut_tde_tb;
             "abort_restart": test_abort_restart(1'b1);
             "reset_in_flight": test_reset_in_flight(1'b1);
             "restart_gaps": test_restart_gaps(1'b1);
+            "crossing_resets": test_crossing_resets(1'b1);
             default: begin
                 miss($sformatf("unknown test %s", test_name));
             end

@@ -2028,6 +2028,107 @@
         drain("after a reset in a transform");
     endtask
 
+    // a reset in one clk_core cycle around the FIFO write of a window's first or 512th word
+    task automatic crossing_cycle_reset(input int which, input bit last, input int cycle, input bit frame,
+                                        input logic [31:0] discards);
+        int          cut;
+        int          cut_tag;
+        int          cut_record;
+        int          number;
+        int          tag;
+        logic [15:0] cut_id;
+        logic [15:0] next_frame_id;
+        realtime     write_time;
+        realtime     moment;
+        real         period;
+        string       name;
+        string       outcome;
+        name = which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_core_n and rst_adc_n";
+        period = core_period_ps / 1000.0;
+        wait_windows_idle();
+        drain("before a crossing reset");
+
+        // Offer the frame to cut and start its window. A window cut at its first word needs only enough words
+        // to go on past the release and through the FIFO three times, so it is 64 words long.
+        cut_record = record_base(BASE_WORKLOAD, random_range(0, 3));
+        cut_id = new_id();
+        cut_tag = new_tag();
+        offer(KIND_CASE, cut_record, cut_id, case_words[cut_record][9:0], case_words[cut_record][13:12], cut_tag, 1'b0,
+              cut);
+        wait_accepted(cut);
+        wait_cycles(random_range(36, 48));
+        launch_window(cut_record + 8, last ? 512 : 64, cut_tag, 1);
+        wait_window_launched(cut_tag);
+
+        // assert the reset in the chosen cycle, counted from the clk_core cycle that holds the write
+        write_time = window_pin_time[cut_tag] + 48.0 + (last ? 16.0 * 511 : 0.0);
+        moment = write_time - core_phase(write_time) + cycle * period
+                 + random_range(500, int'(period * 1000.0) - 1500) / 1000.0;
+        #(moment - $realtime);
+        pulse_resets(which != 0, 1'b0, which != 1, 200.0);
+
+        // Offer the next descriptor at once. After a first-word reset it is armed while the rest of the cut
+        // window streams through the FIFO, so a stale word that started or entered a fill would change its result.
+        if (frame) begin
+            burst_record(record_base(BASE_WORKLOAD, random_range(0, 3)), new_id(), number, tag);
+        end else begin
+            burst_probe(number, tag);
+        end
+        next_frame_id = next_id;
+        drain("crossing reset");
+
+        // check the cut frame and the discard count
+        outcome = !id_seen.exists(cut_id) ? "no result" : kind_name(delivered_kind[cut_id]);
+        if (which == 0 && outcome != "aborted") begin
+            miss($sformatf("frame %h cut by rst_adc_n in cycle %0d of its %s word's write: %s, expected aborted", cut_id,
+                           cycle, last ? "512th" : "first", outcome));
+        end
+        if (which != 0 && outcome != "no result") begin
+            miss($sformatf("frame %h cut by %s in cycle %0d of its %s word's write: %s, expected no result", cut_id,
+                           name, cycle, last ? "512th" : "first", outcome));
+        end
+        reg_expect(REG_WINDOW_DISCARDS, discards, 32'hFFFF_FFFF, "no window discarded around a crossing reset");
+        $display("CROSSING %s in cycle %0d of the %s word's write: cut frame %s, then %s %s", name, cycle,
+                 last ? "512th" : "first", outcome, frame ? "frame" : "probe",
+                 id_seen.exists(next_frame_id) ? kind_name(delivered_kind[next_frame_id]) : "missing");
+    endtask
+
+    // rst_adc_n, rst_core_n and both in each clk_core cycle of the FIFO crossing of a window's first or 512th word
+    task automatic test_crossing_resets(input bit alone);
+        int          frame_cycle;
+        logic [31:0] discards;
+        if (alone) begin
+            start_alone(1024, 65535);
+        end else begin
+            read_cases("workload", BASE_WORKLOAD);
+        end
+        wait_windows_idle();
+        drain("before crossing resets");
+        set_prefix(1024);
+        set_enable(1'b1);
+        ready_mode = READY_HIGH;
+        reg_read(REG_WINDOW_DISCARDS, discards);
+
+        // A write reaches the read side's sync_cell at the next clk_core edge (c1) and its second stage at c2.
+        // The word is shown at c3, popped at c4 and written into the slot at c5, and the popped read pointer is
+        // back through two clk_adc stages and the full flag before c8. A reset clears the write side at once and
+        // the read side at the third clk_core edge after it, so cycles -2 to 7 clear the write side before the
+        // write and up to the pointer's return, and the read side at each edge from c1 to c10.
+        // Both resets together are swept at the first word only. At the 512th word they drop the same words as
+        // rst_core_n alone, which takes precedence in the core, and that sweep would cost about 15,000 cycles.
+        for (int which = 0; which < 3; which++) begin
+            frame_cycle = random_range(-2, 7);
+            for (int last = 0; last < (which < 2 ? 2 : 1); last++) begin
+                for (int cycle = -2; cycle < 8; cycle++) begin
+                    crossing_cycle_reset(which, last, cycle, which < 2 && last == 0 && cycle == frame_cycle, discards);
+                end
+            end
+            $display("CROSSING %s in each cycle of the crossings: %0d results so far, %0d misses",
+                     which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_core_n and rst_adc_n", results_seen,
+                     misses);
+        end
+    endtask
+
     // clk_core edges from the first one up to a moment
     function automatic longint core_edges_by(input realtime moment);
         return longint'($floor((moment - 10.0) / (core_period_ps / 1000.0))) + 1;
