@@ -2116,11 +2116,13 @@
         // write and up to the pointer's return, and the read side at each edge from c1 to c10.
         // Both resets together are swept at the first word only. At the 512th word they drop the same words as
         // rst_core_n alone, which takes precedence in the core, and that sweep would cost about 15,000 cycles.
+        // Only rst_core_n lets the cut window's later words reach the FIFO after the release, so one of its
+        // first-word steps is followed by a workload frame, whose estimate shows a stale or lost word.
+        frame_cycle = random_range(-2, 7);
         for (int which = 0; which < 3; which++) begin
-            frame_cycle = random_range(-2, 7);
             for (int last = 0; last < (which < 2 ? 2 : 1); last++) begin
                 for (int cycle = -2; cycle < 8; cycle++) begin
-                    crossing_cycle_reset(which, last, cycle, which < 2 && last == 0 && cycle == frame_cycle, discards);
+                    crossing_cycle_reset(which, last, cycle, which == 1 && last == 0 && cycle == frame_cycle, discards);
                 end
             end
             $display("CROSSING %s in each cycle of the crossings: %0d results so far, %0d misses",
