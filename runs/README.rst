@@ -41,6 +41,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 024  SRAM hold uncertainty     sdc and timing  +0.259    --        +0.074     --        --   run 021's database; sdc 23 of 23
 025  twiddle channel, trees    global route    -0.17     -0.50     +0.12      0         --   trial B6, clk_core 3.656 ns at GRT
 026  release 1.1 run           detailed route  -0.08     -0.24     +0.13      0         --   stopped once (RSZ-3003); see README
+028  FIFO crossing resets      bench           --        --        --         --        --   50 resets, 28/30 and 15/20
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -71,3 +72,4 @@ Records:
 * 024_sram_hold_uncertainty.rst: the SRAM hold margin as clock pin uncertainty, which sign-off's sdc check accepts, and the early sign-off in CI.
 * 025_clock_floorplan_trials.rst: the twiddle channel and three clock tree structures, judged at placement and global route.
 * 026_release_run.rst: the release 1.1 run, its stop in the change stage, and where release 1.0's clock rise came from.
+* 028_fifo_reset_cycles.rst: each reset in each clk_core cycle of the FIFO crossing of a window's first and 512th word.
