@@ -71,6 +71,10 @@ Changed since release 1.0, each with its record:
   tool row is gone; CI's flow job ends with the early sign-off (run 024).
 * The bench sweeps the gap between an aborted frame and the next at 8,464 to
   8,466 cycles and catches mutant 95; the control bar is 15 of 20 (run 023).
+* The reset_phase run asserts rst_adc_n, rst_core_n and both together in
+  each clk_core cycle of the FIFO crossing of a window's first word, and
+  each reset alone around its 512th word, with a probe or a frame after each
+  (run 028).
 
 CI: a dry run of `38b3cf2` in a clean clone with an empty HOME passed the
 layout job (with the early sign-off) in 955 s, the model and four-state
@@ -156,8 +160,7 @@ Open items:
 * Design review R37, R38 and R43 stay open: gated units are slowed only in
   clock inverter steps, skew across clk_cfg and clk_core is measured at ss
   only, and the pointer crossings keep their one-period bound.
-* The bench has no run that asserts a reset in each cycle of the FIFO
-  crossing (run 023), and seven control mutants survive with written reasons.
+* Seven mutants survive with written reasons (runs 023 and 028).
 * The cell count is 62% over the planned 38,000 (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
   by the standard cells' corner ratios, so they are estimates.
