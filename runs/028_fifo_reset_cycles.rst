@@ -72,8 +72,13 @@ old words out of the FIFO's storage again, and the armed probe took them as a
 window that ended short. Its aborted result left three cycles before its own
 window reached the pin (hence the expected TIME of all ones, the bench's mark
 for a coarse count not yet known). Each later step then found
-WINDOW_DISCARDS one higher. The other eleven runs were not run on that
-build.
+WINDOW_DISCARDS one higher.
+
+The other eleven runs also ran on that build. The pairing run failed as
+well, in its step that starts a window while ``rst_core_n`` is asserted,
+where the probe after the release took that window instead of its own (5
+misses). The other ten passed. The bench therefore caught this fault
+before, but the reset_phase run did not until the sweep.
 
 Figures
 -------
@@ -138,5 +143,5 @@ synthesized netlist. The netlist runs of reset_phase will grow by the same
 72,515 cycles. The twelve runs stay over the 40 s that design.json allows
 while the machine is loaded, as they were before. The span of the sweep and
 the outcomes it checks come from the RTL and the specification, not from a
-proof. The other eleven runs were not run on the broken RTL, so it is not
-known whether any of them would also have failed.
+proof. Only one broken RTL was tried, and none that the sweep alone
+catches is known.
