@@ -69,6 +69,10 @@ by count and load at the tree stage left it at the end of a long leaf wire,
 which the routes lengthen. The far-register step moves only registers over
 150 um from their leaf.
 
+Correction: that cause is wrong. Run 027's record gives the path stage by
+stage; the leaf is short, and the overrun lies in the spine, the unit head
+and the unit inverter.
+
 Release 1.0's rise
 ------------------
 

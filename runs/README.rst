@@ -72,4 +72,5 @@ Records:
 * 024_sram_hold_uncertainty.rst: the SRAM hold margin as clock pin uncertainty, which sign-off's sdc check accepts, and the early sign-off in CI.
 * 025_clock_floorplan_trials.rst: the twiddle channel and three clock tree structures, judged at placement and global route.
 * 026_release_run.rst: the release 1.1 run, its stop in the change stage, and where release 1.0's clock rise came from.
+* 027_release_run_cut_off.rst: the release 1.1 run from ``75d53c2``, cut off with its machine in the third change pass; ``clk_core``'s latest sink stage by stage, the west strip's packing and two tree trials.
 * 028_fifo_reset_cycles.rst: each reset in each clk_core cycle of the FIFO crossing of a window's first and 512th word.
