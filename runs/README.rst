@@ -74,3 +74,4 @@ Records:
 * 026_release_run.rst: the release 1.1 run, its stop in the change stage, and where release 1.0's clock rise came from.
 * 027_release_run_cut_off.rst: the release 1.1 run from ``75d53c2``, cut off with its machine in the third change pass; ``clk_core``'s latest sink stage by stage, the west strip's packing and two tree trials.
 * 028_fifo_reset_cycles.rst: each reset in each clk_core cycle of the FIFO crossing of a window's first and 512th word.
+* 029_release_run.rst: the release 1.1 run, uninterrupted from a clean clone, its sign-off, clk_core's tree-stage path and the west strip padding trial.

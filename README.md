@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 021 (see runs/), metal layers only:
+The picture is the routed GDS of run 029 (see runs/), metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,29 +20,58 @@ grid over the whole core.
 
 ## Status
 
-**Release 1.1 is not declared, and the block is not signed off.** Its run,
-run 026 (runs/026_release_run.rst), is `make signoff SIGNOFF_ARGS=--record
-HANDOFF_RUN=026` from a clean clone of `54203cf` at the pinned 12 threads.
-It stopped once, in the first change pass (RSZ-3003 on the held `scan_clk`
-net), and went on from that pass after `13b93be`, so it is not the single
-uninterrupted build a release needs. Through detailed routing it read:
-global routing with no overflow, -0.08 ns of setup and +0.13 ns of hold at
-ss after its repair, and detailed routing with no violation. The clock
-report at ss on the routed block with the flow's extraction:
+**Release 1.1 is not signed off.** Its run, run 029
+(runs/029_release_run.rst), is one uninterrupted `make -j3 signoff
+SIGNOFF_ARGS=--record HANDOFF_RUN=029` from a clean clone of `e8420ab` at
+the pinned 12 threads (make's `-j3` only runs the three extractions of a
+change pass side by side). The whole sign-off in both modes at ss, tt and
+ff gave `SIGNOFF FAIL pignut_tde (not signed off): 28 passed; failed:
+electrical` (its pending row was written after the run); the one failed group is `electrical`: 2 pins over
+the 0.75 ns slew limit at ss, a `clk_core` unit inverter's net
+(0.876 ns) and the first piece of a split slow net (0.809 ns), in
+signoff/pending with their causes. `sdc` now passes with the SRAM hold
+rule, and DRC, LVS, antennas and routing are clean. Setup
+slack is +0.345 ns at ss and hold +0.100 ns at ff, static IR drop 0.319%,
+and power on the workload at tt 102.14 mW. `--release` on the same
+build: still running when this was written (see runs/029_release_run.rst).
 
-| target | limit | run 026, routed | release 1.0, sign-off |
-|---|---|---|---|
-| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.002 / 3.065 / 2.306 ns | 4.619 / 4.363 / 3.846 ns |
-| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.082 / 0.061 / 0.323 ns | 0.654 / 0.576 / 1.339 ns |
-| skew, clk_core with clk_cfg | 0.6 ns | 1.082 ns | 0.832 ns |
+The clock report at ss on the routed block with the flow's extraction
+(run 029, the same as runs 026 and 027), and at sign-off from the own
+targets:
 
-clk_cfg and clk_adc now meet their targets. clk_core's mean is 3.339 ns,
-but one register at a twiddle macro's north edge, at the end of a long
-leaf wire, reads 4.002 ns, and it sets both of clk_core's misses (in
-signoff/pending). At global route the same tree read 3.703 ns with 0.627 ns
-of skew. Whatever the run reached after this README was written is not
-recorded here: its sign-off, own targets, hand-off views, model check and a
-`--release` run are still to be read from a run that finishes.
+| target | limit | run 029, routed | run 029, sign-off | release 1.0, sign-off |
+|---|---|---|---|---|
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.002 / 3.065 / 2.306 ns | 4.021 / 3.078 / 2.306 ns | 4.619 / 4.363 / 3.846 ns |
+| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.082 / 0.061 / 0.323 ns | 1.094 / 0.061 / 0.329 ns | 0.654 / 0.576 / 1.339 ns |
+| skew, clk_core with clk_cfg | 0.6 ns | 1.082 ns | 1.094 ns | 0.832 ns |
+
+The routed block's figures forecast sign-off's within 0.019 ns (clk_core
+4.002 to 4.021 ns), since the change stage now leaves the clock nets alone.
+clk_cfg and clk_adc meet their targets. clk_core misses: at the tree
+stage its structure already takes 3.56 ns over six stages of about 0.5 ns
+after the mux, against the specification's 3.45 ns budget, and routing
+adds 0.3 to 0.45 ns; its latest routed sink overruns in the spine, the
+stand-in head and the unit inverter (runs 027 and 029). The rows in
+signoff/pending give the figures, the cause and the structures tried.
+
+Run 029's other figures (sign-off's report and the own targets):
+
+| target | limit | run 029 |
+|---|---|---|
+| setup, ss, both modes | no negative slack | +0.345 ns |
+| hold, ss, tt and ff, both modes | no negative slack | +0.100 ns (ff) |
+| slew at ss / tt / ff | 0.75 ns | 2 / 0 / 0 pins over (worst 0.876 ns) |
+| clock-pin slew at tt | 150 ps | 133.15 ps |
+| port registers near the clock's mean | 0.5 ns (clk_cfg 0.727, scan_clk 1.2) | pass, clocks 16 of 16 |
+| DRC, LVS, antennas, routing | clean | clean |
+| static IR drop | 3% per rail | 0.319% |
+| power on the workload, tt | reported | 102.14 mW |
+| hold buffers | under 8% of cell area | 1.25% |
+| SRAM hold requirement at ss / ff, both modes | at least 0.050 ns | 0.0500 ns at all four |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.59% |
+| scan shift through all eight chains | pass | 8 of 8 |
+| bench, gatesim, equivalence, rtl check, coverage, mutants | pass | pass (18 of 18, 24 of 24, 6 of 6, 7 of 7) |
+| hand-off models against the block, ss / tt / ff | within 50 ps | being built when this was written |
 
 Changed since release 1.0, each with its record:
 
@@ -76,14 +105,13 @@ Changed since release 1.0, each with its record:
   each reset alone around its 512th word, with a probe or a frame after each
   (run 028).
 
-CI: a dry run of `38b3cf2` in a clean clone with an empty HOME passed the
-layout job (with the early sign-off) in 955 s, the model and four-state
-jobs; its checks job there read lock as not applicable, since that clone
-lay outside the workspace, and the same checks (`--only
-lock,design,bench,mutants,coverage -j 4`) in a clone beside the project
-passed 5 of 5 in 735 s.
+CI: a dry run of `9c14f5d` (`.ci/run` in a clean clone beside the project,
+with an empty HOME, while run 029's sign-off ran) passed 4 of 4 jobs in
+824 s: checks in 724 s, layout (with the early sign-off) in 824 s, model
+and four-state in 1 s each. The commits after it change only the README,
+the records and signoff/pending, which no CI job reads.
 
-The figures below are release 1.0's, the last whole sign-off (run 021).
+The figures below are release 1.0's (run 021), kept for comparison.
 
 **Release 1.0, not signed off.** Release 1.0 is commit `20ec8d4` built by
 run 021: `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=021` from a clean
@@ -153,10 +181,17 @@ written at their ports' driver transitions).
 Open items:
 
 * clk_core's insertion and skew and the combined skew with clk_cfg, in
-  signoff/pending with run 026's routed figures, cause and attempts.
-* Run 026 has no sign-off yet. Slew at ss, which release 1.0 missed on 38
-  pins, has no pending row, since the channel and the third pass's pieces
-  are expected to clear it; that is not yet shown.
+  signoff/pending with run 029's figures, cause and attempts.
+* Slew at ss: 2 pins over in run 029's sign-off, in signoff/pending
+  (`electrical`) with their causes. tt and ff have none over.
+* The change stage does not fail when its detailed routing leaves
+  violations: run 029's second pass left 29 (the west strip's packed
+  capture cells), which only the third pass's routing cleared.
+* The west strip's packing: two sites of padding on the clk_adc domain's
+  cells lowered its densest bins from 0.991 to 0.786 in a trial (run 029's
+  record); not in the flow yet, and not routed.
+* The integration notes still give run 021's figures; they are not yet
+  redone from run 029's sign-off and hand-off views.
 * Design review R37, R38 and R43 stay open: gated units are slowed only in
   clock inverter steps, skew across clk_cfg and clk_core is measured at ss
   only, and the pointer crossings keep their one-period bound.
