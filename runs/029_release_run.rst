@@ -114,55 +114,15 @@ sign-off its latest sink is ``u_seq/table_rdata[28]`` and its earliest
 Hand-off views, model check and ``--release``
 ----------------------------------------------
 
-The hand-off views, the model check and the ``--release`` run were still
-running when this record was written.
+``make -j4 handoff HANDOFF_RUN=029`` passed its LEF check and its
+constraint checks in both modes at the three corners, whose worst slacks
+equal sign-off's (func at ss: setup 0.344768 against 0.344770, hold
+0.388060). Its manifest names ``e8420ab`` as "not clean, 1 changed or
+untracked paths": the one path is runs/signoff.csv, which the recorded
+sign-off itself writes. ``make check-models`` gave::
 
+    CHECK_MODELS PASS: the models time every compared port as the routed block does at ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+The make took 20,179 s in all and exited 1, since the sign-off failed.
 
-``clk_core`` at the tree stage
-------------------------------
-
-At the tree stage, with placement parasitics at ss, ``clk_core``'s latest
-sinks are ``u_ring/u_slot2/port0_rdata[*]`` at 3.562 ns, the bound that the
-units are balanced to, and its earliest ``u_seq/process_fraction[24]`` at
-3.167 ns. The launch path to the latest::
-
-    clk_core (in)                                   0.07
-    u_core_mux mux2_8                               0.38    0.04 pF
-    clk_core_trunk_455 clkinv_16                    0.43    0.43 pF
-    clk_core_spine_453 clkinv_16                    0.52    0.26 pF
-    clk_core_free_283 clkbuf_4 (stand-in head)      0.49    0.04 pF
-    clk_core_free_283_unit_334 clkinv_16            0.52    0.51 pF
-    clk_core_free_283_branch_332 clkinv_16          0.63    0.45 pF, 11 leaves
-    clk_core_free_283_leaf_315 clkbuf_16            0.51    0.09 pF, 19 registers
-    total                                           3.56
-
-Every stage after the mux takes about 0.5 ns, and there are six. The
-specification's budget (3.45 ns) allows about six stages at 0.45 ns with
-the mux inside 0.35 ns, so the structure is over before any routing, and
-routing adds 0.3 to 0.45 ns (runs 026, 027). Meeting 3.5 ns at sign-off
-needs one stage fewer on every path, or stages near 0.40 ns, which no
-attempt has built yet.
-
-West strip padding trial
-------------------------
-
-Not part of the release. Two sites of padding on each side of the
-``clk_adc`` domain's cells in detailed placement
-(``flow/scripts/detail_place.tcl``), tried at 3 threads on this run's
-``3_1_stitched.odb``, against the same stages at 3 threads without it.
-Densest 20 um bins of the west strip (x below 138 um):
-
-====================  ===========  ===========
-Database              without      with
-====================  ===========  ===========
-legalized placement   0.991        0.786
-after global route    0.953        0.867
-bins over 0.9         2            0
-====================  ===========  ===========
-
-At global route the control gave -0.08 ns of setup (TNS -0.24 ns) and
-+0.13 ns of hold, as at 12 threads, and the trial -0.22 ns (TNS -0.81 ns)
-and +0.09 ns; both worst paths are ``u_fit/cordic_y`` registers, far from
-the strip. Whether the lower density removes run 027's 29 routing
-violations needs a routed run, which was not made.
+``--release`` was still running when this record was written.

@@ -24,7 +24,8 @@ grid over the whole core.
 (runs/029_release_run.rst), is one uninterrupted `make -j3 signoff
 SIGNOFF_ARGS=--record HANDOFF_RUN=029` from a clean clone of `e8420ab` at
 the pinned 12 threads (make's `-j3` only runs the three extractions of a
-change pass side by side). The whole sign-off in both modes at ss, tt and
+change pass side by side); it took 20,179 s, and make exits 1 since the
+sign-off fails. The whole sign-off in both modes at ss, tt and
 ff gave `SIGNOFF FAIL pignut_tde (not signed off): 28 passed; failed:
 electrical` (its pending row was written after the run); the one failed group is `electrical`: 2 pins over
 the 0.75 ns slew limit at ss, a `clk_core` unit inverter's net
@@ -71,7 +72,7 @@ Run 029's other figures (sign-off's report and the own targets):
 | utilization at the floorplan / placed | 45% | 45.00% / 48.59% |
 | scan shift through all eight chains | pass | 8 of 8 |
 | bench, gatesim, equivalence, rtl check, coverage, mutants | pass | pass (18 of 18, 24 of 24, 6 of 6, 7 of 7) |
-| hand-off models against the block, ss / tt / ff | within 50 ps | being built when this was written |
+| hand-off models against the block, ss / tt / ff | within 50 ps | pass / pass / pass |
 
 Changed since release 1.0, each with its record:
 
