@@ -125,4 +125,10 @@ sign-off itself writes. ``make check-models`` gave::
 
 The make took 20,179 s in all and exited 1, since the sign-off failed.
 
-``--release`` was still running when this record was written.
+``signoff run signoff/pignut_tde.toml --release -j 8`` on the same build,
+with its own output folder, from 05:54 (DRC 1,401 s)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL pignut_tde (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore not declared.

@@ -34,7 +34,9 @@ signoff/pending with their causes. `sdc` now passes with the SRAM hold
 rule, and DRC, LVS, antennas and routing are clean. Setup
 slack is +0.345 ns at ss and hold +0.100 ns at ff, static IR drop 0.319%,
 and power on the workload at tt 102.14 mW. `--release` on the same
-build: still running when this was written (see runs/029_release_run.rst).
+build (its own output folder): `SIGNOFF FAIL pignut_tde (not signed off):
+29 passed; failed: electrical` (the record check compares the figures and
+passes), so release 1.1 is not declared.
 
 The clock report at ss on the routed block with the flow's extraction
 (run 029, the same as runs 026 and 027), and at sign-off from the own
