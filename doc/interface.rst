@@ -139,8 +139,8 @@ The framer must:
 * Skip, and never offer, a descriptor whose window has already started at the
   pin. Such a descriptor would be armed and take the next burst's window, so
   its result would carry the next burst's arrival.
-* Treat every descriptor accepted before an assertion of ``rst_core_n`` as
-  lost, since no result will come for it.
+* Treat every descriptor accepted before ``rst_core_n`` is released as lost,
+  since no result will come for it.
 * Ignore ``desc_ready``, ``res_valid`` and ``res_data`` while ``scan_mode`` is
   high and until the resets that follow scan are released.
 
@@ -382,13 +382,16 @@ Writes are taken one at a time. The write address and the write data may
 arrive in either order, or together, and the response follows once both have
 been taken. No new address or data is taken until that response has been
 transferred. Reads are also taken one at a time, and no new read address is
-taken until the read data has been transferred. A register access is answered
-two ``clk_cfg`` cycles after its address and data (for a read, its address)
-have been taken. A read and a write can be in progress together. They take
-effect in an order that is free, so a read of a location that is being
-written returns the old or the new value. Only one table access is passed to
-the core at a time, and when a table write and a table read are both waiting,
-the write goes first.
+taken until the read data has been transferred. The next address or data is
+taken from the ``clk_cfg`` edge after that transfer. For a register access,
+``bvalid`` or ``rvalid`` rises at the first ``clk_cfg`` edge after the edge
+that takes the address and data (for a read, the address). A read and a write
+can be in progress together. They take effect in an order that is free, so a
+read of a location that is being written returns the old or the new value.
+Only one table access is passed to the core at a time. A table read returns
+the new value of a table write that completes with OKAY and whose address and
+data were both taken no later than the read's address. An earlier read
+returns the old or the new value.
 
 A valid output holds its payload until the transfer, so a response, once
 presented, does not change. Every register access completes with OKAY. Only a
@@ -544,7 +547,8 @@ While ``scan_mode`` is high, ``scan_clk`` clocks every flop, ``scan_en``
 selects shift, and the SRAMs are deselected. In shift the framer and AXI
 outputs carry shifted state and must be ignored. In the capture cycles, with
 ``scan_en`` low, the resets are held released, so AXI register accesses work
-on ``scan_clk``, but table contents are not changed. ``scan_en`` changes only
+on ``scan_clk``, but table contents are not changed, and a table access may
+get no response. ``scan_en`` changes only
 while ``scan_clk`` is stopped, at least one ``scan_clk`` period before its next
 rising edge. ``scan_mode`` changes
 only with every clock stopped. All three resets are asserted before it falls and held for at

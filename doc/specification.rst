@@ -316,6 +316,14 @@ window starts:
   when it is accepted, because its window has passed. The mark clears if
   ``desc_valid`` falls without a transfer.
 
+A descriptor carries no time, so the block cannot tell a burst's own window
+from an extra one that reaches the pin between the offer and that window. An
+extra window that starts while the descriptor is armed fills its slot, and the
+burst's own window is then discarded and counted. For example, descriptor D1
+is accepted after the previous burst's window, and a 512-word window comes
+between D1's acceptance and D1's own window W1. D1 returns that window's
+arrival, and W1 is discarded.
+
 An armed descriptor whose slot has not received its 512th word within
 WINDOW_TIMEOUT ``clk_core`` cycles of acceptance completes with the no-window
 flag if its window never started, or with the aborted flag if it started. The
@@ -336,8 +344,9 @@ prefix repeats the whole frame. From 1,278 up, no window start gives the
 window-error flag.
 
 The pairing state is therefore bounded by the four slots. A missing window
-costs one flagged result, an extra window is discarded and counted, and
-neither shifts later pairs.
+costs one flagged result, an extra window that starts with no descriptor armed
+is discarded and counted, one that starts while a descriptor is armed costs
+that burst its own window, and none of these shifts later pairs.
 
 Processing
 ~~~~~~~~~~
@@ -417,8 +426,10 @@ buffers that these paths need are reported under the cause crossing.
 
 Because ``clk_cfg`` samples at only every second ``clk_core`` edge, a
 ``clk_core`` signal that ``clk_cfg`` logic reads is held for two ``clk_core``
-cycles. The core learns the phase of ``clk_cfg`` from a ``clk_cfg`` toggle
-register, which is a timed path. Registers whose outputs cross between the two
+cycles, so exactly one ``clk_cfg`` edge samples a one-cycle event, and the
+core needs no knowledge of the ``clk_cfg`` phase. The table handshake between
+the two is four-phase, each side holding its signal until it sees the other's.
+Registers whose outputs cross between the two
 domains are reset synchronously, so that a reset changes them only on their
 own clock edge.
 
