@@ -850,6 +850,138 @@
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "windows that their descriptor missed");
     endtask
 
+    // four no-window results held behind a stalled result port
+    task automatic hold_slots();
+        int number;
+        int timeout;
+        timeout = timeout_value;
+
+        // Time each missing window out after 8 cycles, so that the four slots fill in about 60 cycles.
+        set_timeout(8);
+        for (int k = 0; k < 4; k++) begin
+            burst_missing(number);
+        end
+        set_timeout(timeout);
+        wait_until_cycle(accept_cycle_of[number] + 48);
+    endtask
+
+    // Offer a window-error descriptor once a window's first word is at the pin. desc_valid rises just after the
+    // clk_core edge that follows the pin by delay cycles.
+    task automatic offer_after_pin(input int passing, input int delay, input int tag, output int number,
+                                   output logic [15:0] id);
+        wait_window_launched(passing);
+        wait (adc_window === 1'b1);
+        @(posedge clk_core);
+        repeat (delay) @(posedge clk_core);
+        id = new_id();
+        offer(KIND_WINDOW_ERROR, 0, id, 10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)),
+              2'(random_word()), tag, 1'b0, number);
+    endtask
+
+    // An unclaimed window starts inside the block less than 15 cycles into an offer made just after it reached
+    // the pin. It is discarded and counted, and the descriptor takes its own window 200 words later.
+    task automatic offer_after_unclaimed();
+        logic [15:0] id;
+        int          number;
+        int          passing;
+        int          tag;
+        $display("PAIRING descriptor offered 0 to 10 cycles after an unclaimed window reaches the pin");
+        wait_windows_idle();
+        drain("before offers after an unclaimed window");
+        ready_mode = READY_HIGH;
+        for (int delay = 0; delay <= 10; delay++) begin
+            reg_write(REG_WINDOW_DISCARDS, 32'h0);
+            discards_expected = 1;
+            passing = new_tag();
+            tag = new_tag();
+            launch_window(-1, 512, passing, 16);
+            launch_window(-1, 512, tag, 200);
+            offer_after_pin(passing, delay, tag, number, id);
+            wait_window_finished(tag);
+            drain("offer after an unclaimed window");
+            $display("PAIRING offer %0d cycles after the unclaimed window: %s", delay,
+                     delivered_kind.exists(id) && delivered_kind[id] == KIND_WINDOW_ERROR ? "own window" : "wrong result");
+            reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF,
+                       $sformatf("unclaimed window, offer %0d cycles after it", delay));
+        end
+    endtask
+
+    // The same with every slot held. The descriptor waits 100 cycles for a slot and goes in about 150 cycles
+    // before its own window.
+    task automatic offer_after_unclaimed_held();
+        logic [15:0] id;
+        int          number;
+        int          passing;
+        int          tag;
+        $display("PAIRING descriptor offered 0 to 7 cycles after an unclaimed window, every slot held");
+        wait_windows_idle();
+        drain("before held offers after an unclaimed window");
+        for (int delay = 0; delay <= 7; delay++) begin
+            ready_mode = READY_LOW;
+            hold_slots();
+            reg_write(REG_WINDOW_DISCARDS, 32'h0);
+            discards_expected = 1;
+            passing = new_tag();
+            tag = new_tag();
+            launch_window(-1, 128, passing, 16);
+            offer_after_pin(passing, delay, tag, number, id);
+            wait_cycles(100);
+            if (accepted_flag[number]) begin
+                miss("a descriptor was accepted with every slot in use");
+            end
+
+            // free the slots, then start its window 150 cycles after the transfer
+            ready_mode = READY_HIGH;
+            wait_accepted(number);
+            wait_cycles(150);
+            launch_window(-1, 512, tag, 1);
+            wait_window_finished(tag);
+            drain("held offer after an unclaimed window");
+            $display("PAIRING held offer %0d cycles after the unclaimed window: %s", delay,
+                     delivered_kind.exists(id) && delivered_kind[id] == KIND_WINDOW_ERROR ? "own window" : "wrong result");
+            reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF,
+                       $sformatf("unclaimed window, held offer %0d cycles after it", delay));
+        end
+    endtask
+
+    // A missing window at the reset value of WINDOW_TIMEOUT. The next descriptor is offered 300 cycles before its
+    // own window, and after 15 cycles of that offer the armed one completes with the no-window flag.
+    task automatic missing_window_then_offers();
+        int missing;
+        int number;
+        int tag;
+        int timeout;
+        $display("PAIRING missing window at WINDOW_TIMEOUT 0xFFFF, then two bursts");
+        wait_windows_idle();
+        drain("before a missing window at the reset timeout");
+        ready_mode = READY_HIGH;
+        timeout = timeout_value;
+        set_timeout(65535);
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)),
+              2'(random_word()), -1, 1'b0, missing);
+        wait_accepted(missing);
+        wait_until_cycle(accept_cycle_of[missing] + 1700);
+
+        // two bursts 1,500 words apart, each offered 300 cycles before its window
+        for (int k = 0; k < 2; k++) begin
+            tag = new_tag();
+            offer(KIND_WINDOW_ERROR, 0, new_id(), 10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)),
+                  2'(random_word()), tag, 1'b0, number);
+            if (k == 0) begin
+                set_latest(missing, core_cycle + 64);
+            end
+            wait_cycles(300);
+            launch_window(-1, 512, tag, 1);
+            wait_window_launched(tag);
+            wait (adc_window === 1'b1);
+            if (k == 0) begin
+                wait_until_cycle(window_pin_cycle[tag] + 1980 - 300);
+            end
+        end
+        drain("missing window at the reset timeout");
+        set_timeout(timeout);
+    endtask
+
     // pairing rules
     task automatic test_pairing();
         int number;
@@ -860,7 +992,7 @@
         int record;
         read_tables();
         read_cases("workload", BASE_WORKLOAD);
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 4.0e6;
         start_block(1'b1);
         set_timeout(3000);
         set_irq_enable(3'b010);
@@ -895,10 +1027,12 @@
         drain("extra window");
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "extra window");
 
-        // missing window
+        // missing window, ended by the next offer after 15 cycles
         $display("PAIRING missing window");
-        burst_missing(number);
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'h000, 2'(random_word()), -1, 1'b0, waiting);
+        wait_accepted(waiting);
         wait_cycles(100);
+        set_latest(waiting, core_cycle + 64);
         burst_probe(number, tag);
         drain("missing window");
 
@@ -1032,6 +1166,9 @@
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "one-word window");
 
         accept_near_window_start();
+        offer_after_unclaimed();
+        offer_after_unclaimed_held();
+        missing_window_then_offers();
     endtask
 
     // cyclic-prefix rule
@@ -1256,22 +1393,22 @@
             pulse_resets(1'b0, 1'b0, 1'b1, 200.0);
             release_cycle = core_cycle;
 
-            // a new window 1 us after the release
+            // A descriptor offered through the reset completes with the no-window flag. One accepted before it,
+            // once the armed descriptor has ended with the no-window flag, is aborted. Either way the new window
+            // 1 us after the release is discarded and counted.
             #(1000.0);
             launch_window(offered_record + 8, 512, offered_tag, 1);
+            discards_expected++;
             wait_window_launched(offered_tag);
             wait_accepted(offered);
-            if (accept_cycle_of[offered] + 32 > window_pin_cycle[offered_tag]) begin
-                if (accept_cycle_of[offered] > window_pin_cycle[offered_tag] + 16) begin
-                    set_expectation(offered, KIND_NO_WINDOW, -1);
-                end else begin
-                    set_expectation(offered, KIND_CASE, KIND_NO_WINDOW);
-                end
-                $display("ADC RESET the offered descriptor was accepted %0d cycles after the release, with the window at %0d",
-                         accept_cycle_of[offered] - release_cycle, window_pin_cycle[offered_tag] - release_cycle);
+            if (accept_cycle_of[offered] > adc_reset_cycle + CORE_GRACE) begin
+                set_expectation(offered, KIND_NO_WINDOW, -1);
             end
+            $display("ADC RESET the offered descriptor was accepted %0d cycles after the release, with the window at %0d",
+                     accept_cycle_of[offered] - release_cycle, window_pin_cycle[offered_tag] - release_cycle);
             drain(stage);
         end
+        reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "windows after descriptors offered through rst_adc_n");
 
         // abort the full-scale frame inside the pass that holds its peak, then run the two-path frame
         read_cases("lanes", BASE_LANES);
@@ -1318,11 +1455,14 @@
         set_enable(1'b0);
         reg_expect(REG_STATUS, 32'h0, STATUS_OPEN, "tables closed with descriptors accepted");
         table_write(CODE_TABLE + 12'd44, ~code_image[11], EXPECT_SLVERR, response);
-        tag = new_tag();
-        offer(KIND_ABORTED, 0, new_id(), 10'd0, 2'(random_word()), tag, 1'b0, waiting);
         wait_cycles(random_range(40, 80));
         launch_window(record + 8, 512, second_tag, 1);
         wait_window_finished(second_tag);
+
+        // Offer the next descriptor only now. An offer ahead of the armed descriptor's window would end that
+        // descriptor with the no-window flag.
+        tag = new_tag();
+        offer(KIND_ABORTED, 0, new_id(), 10'd0, 2'(random_word()), tag, 1'b0, waiting);
         wait_cycles(200);
         table_read(CODE_TABLE + 12'd44, EXPECT_SLVERR, data, response);
         wait (results_seen > 0 && expect_queue.size() == 1);
@@ -1537,9 +1677,10 @@
 
     // a reset asserted in one cycle of a descriptor transfer
     task automatic descriptor_cycle_reset(input int which, input int cycle);
-        int  number;
-        int  tag;
-        bit  lost;
+        logic [31:0] discards;
+        int          number;
+        int          tag;
+        bit          lost;
         wait_windows_idle();
         drain("before a descriptor-cycle reset");
         @(posedge clk_core);
@@ -1563,12 +1704,75 @@
         end
         if (!lost) begin
             wait_accepted(number);
+
+            // A descriptor offered through a core or sample-port reset may have missed its window, so it completes
+            // with the no-window flag, and the window launched for it is discarded and counted.
+            if (which != 2) begin
+                set_expectation(number, KIND_NO_WINDOW, -1);
+                reg_read(REG_WINDOW_DISCARDS, discards);
+            end
             wait_cycles(random_range(40, 80));
             launch_window(-1, 512, tag, 1);
         end
         $display("RESET %s in cycle %0d of a descriptor transfer: %s", which == 0 ? "rst_adc_n" : which == 1 ? "rst_core_n" : "rst_cfg_n",
                  cycle, lost ? "accepted before the reset" : "accepted after the reset");
         drain("descriptor-cycle reset");
+        if (!lost && which != 2) begin
+            wait_windows_idle();
+            wait_cycles(64);
+            reg_expect(REG_WINDOW_DISCARDS, discards + 1, 32'hFFFF_FFFF, "window of a descriptor offered through a reset");
+        end
+    endtask
+
+    // A descriptor waits behind four held results while its window passes inside a reset. It completes with the
+    // no-window flag once accepted, and the next two bursts take their own windows.
+    task automatic offer_through_reset(input bit core);
+        logic [31:0] discards;
+        int          waiting;
+        int          number;
+        int          passing;
+        int          tag;
+        string       name;
+        name = core ? "rst_core_n" : "rst_adc_n";
+        $display("RESET %s while a descriptor waits and its window passes", name);
+        wait_windows_idle();
+        drain("before an offer through a reset");
+        reg_read(REG_WINDOW_DISCARDS, discards);
+        set_timeout(3000);
+        ready_mode = READY_LOW;
+        hold_slots();
+
+        // offer 250 cycles before the window, and reset from 100 cycles before it to 800 cycles after
+        offer(KIND_NO_WINDOW, 0, new_id(), 10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)),
+              2'(random_word()), -1, 1'b0, waiting);
+        wait_cycles(150);
+        assert_resets(core, 1'b0, !core);
+        wait_cycles(100);
+        passing = new_tag();
+        launch_window(-1, 512, passing, 1);
+        wait_window_launched(passing);
+        wait_cycles(800);
+        if (core) begin
+            rst_core_n = 1'b1;
+        end else begin
+            release_adc_reset(random_range(500, 15500) / 1000.0);
+        end
+        ready_mode = READY_HIGH;
+        wait_accepted(waiting);
+
+        // two bursts, each offered 150 cycles before its window
+        for (int k = 0; k < 2; k++) begin
+            tag = new_tag();
+            offer(KIND_WINDOW_ERROR, 0, new_id(), 10'(random_range(prefix_value - 254 > 0 ? prefix_value - 254 : 0, 1023)),
+                  2'(random_word()), tag, 1'b0, number);
+            wait_cycles(150);
+            launch_window(-1, 512, tag, 1);
+            wait_window_launched(tag);
+            wait (adc_window === 1'b1);
+        end
+        drain("offer through a reset");
+        reg_expect(REG_WINDOW_DISCARDS, discards, 32'hFFFF_FFFF, "window that passed inside the reset");
+        set_timeout(65535);
     endtask
 
     // a reset asserted or released in one cycle of a table write
@@ -1658,6 +1862,10 @@
                 descriptor_cycle_reset(which, cycle);
             end
         end
+
+        // a descriptor held through each reset while its window passes
+        offer_through_reset(1'b1);
+        offer_through_reset(1'b0);
 
         // each cycle of a table write
         wait_windows_idle();
