@@ -104,7 +104,8 @@ accepted, and each transfer frees that descriptor's slot.
 QUAL               Meaning                                        TIME                    Metric
 =================  =============================================  ======================  ======
 0x0000 to 0x0FFF   estimate, metric in bits 11:0                  48.16 timestamp         0-4095
-0x8000             no window came for the descriptor              0                       0
+0x8000             no window came for the descriptor, or it may   0                       0
+                   have passed during a reset
 0x4000             window start + 255 exceeds PREFIX              coarse * 65536          0
 0x2000             fewer than 4 used bins, or a zero denominator  (coarse + p) * 65536    0
 0x1000             window cut short, or flushed by rst_adc_n      0                       0
@@ -114,8 +115,9 @@ While ``res_ready`` is low the result is held, and the block goes on as far as
 its slots allow. Descriptors are accepted while a slot is free, and their
 windows fill their slots. Once every slot is held, ``desc_ready`` stays low,
 every window that starts is discarded and counted, and a descriptor that is
-being offered when its window passes completes with the no-window flag once it
-is accepted.
+being offered when a window passes completes with the no-window flag once it
+is accepted. A window counts against the offered descriptor only if it reached
+the pin after the offer (see `Descriptors and windows`_).
 
 As an example, take four descriptors accepted and paired, ``res_ready`` low,
 and the framer holding the fifth descriptor on the port while windows 5 to 60
@@ -133,12 +135,14 @@ The framer must:
   at the pin, and at least 32 ``clk_core`` cycles before its own window's
   first word reaches the pin. The 32 cycles cover the descriptor's input
   register, the wait for ``desc_ready``, and the path of the window's first
-  word through the capture registers and the FIFO, with margin.
+  word through the capture registers and the FIFO, with margin, and they
+  leave the offer settled (see `Descriptors and windows`_) before its window
+  starts inside the block.
 * Once it raises ``desc_valid``, hold it and the descriptor fields unchanged
   until the transfer.
 * Skip, and never offer, a descriptor whose window has already started at the
-  pin. Such a descriptor would be armed and take the next burst's window, so
-  its result would carry the next burst's arrival.
+  pin. Such a descriptor completes with the no-window flag, or takes the next
+  burst's window if no descriptor is offered before that window.
 * Treat every descriptor accepted before ``rst_core_n`` is released as lost,
   since no result will come for it.
 * Ignore ``desc_ready``, ``res_valid`` and ``res_data`` while ``scan_mode`` is
@@ -147,11 +151,17 @@ The framer must:
 Descriptors and windows
 -----------------------
 
-A window starts inside the block when its first word leaves the FIFO, a
-few cycles after that word reaches the pin (see the specification, section
-*Windows*). The pairing rules are given in the specification, section *Slots
-and pairing*. At the ports they
-give these outcomes.
+A window starts inside the block when its first word leaves the FIFO, 6 to 8
+``clk_core`` cycles after that word reaches the pin (see the specification,
+section *Windows*). A window counts against a descriptor only if it reached
+the pin after the descriptor was offered. The core tells this by the offer's
+age, counted in ``clk_core`` cycles from the first rising edge that samples
+``desc_valid`` high with that descriptor (for a descriptor that follows a
+transfer with ``desc_valid`` still high, the edge after the transfer edge).
+The offer is settled at age 15, and every window that reached the pin before
+the offer starts inside the block before then. The pairing rules are given in
+the specification, section *Slots and pairing*. At the ports they give these
+outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +175,39 @@ give these outcomes.
        flag that the frame gives.
    * - Window with no descriptor armed and none offered
      - Discarded. WINDOW_DISCARDS counts it and IRQ_STATUS bit 1 is set.
-   * - Window that starts while a descriptor is offered but not accepted
-       (slots full, ``CTRL.enable`` 0, or a flush)
+   * - Window that starts inside the block before the offer is settled,
+       such as a window that reached the pin before the offer
+     - Discarded and counted, even if the descriptor has been accepted and
+       armed. The descriptor is not marked and takes its own window.
+   * - Window that starts while a settled descriptor is offered but not
+       accepted (slots full, ``CTRL.enable`` 0, or a flush)
      - The window is discarded and counted. The descriptor completes with the
        no-window flag when it is accepted.
-   * - Descriptor that transfers less than 32 cycles before its window reaches
-       the pin
+   * - Extra window that reaches the pin after a descriptor's offer and before
+       that descriptor's own window
+     - The block cannot tell it from the burst's own window. It fills the
+       armed descriptor's slot, or marks the offered descriptor as above, and
+       the burst's own window is then discarded and counted. Later pairs do
+       not shift.
+   * - Armed descriptor whose window never comes
+     - Completes with the no-window flag when the next descriptor's offer is
+       settled, or at its timeout if that comes first. If no descriptor is
+       offered before the next burst's window, it takes that window.
+   * - Descriptor offered less than 32 cycles before its window reaches the
+       pin
      - It takes the window or completes with the no-window flag, depending on
-       the crossing delay of the FIFO. The block does not specify which.
+       the crossing delay of the FIFO and the wait for ``desc_ready``. The
+       block does not specify which.
    * - Descriptor offered after its window started at the pin
-     - Armed, so it takes the next window. This breaks the framer's
-       obligations.
+     - Its window is discarded and counted if it starts inside the block before
+       the offer is settled. The descriptor then completes as one whose window
+       never comes. This breaks the framer's obligations.
+   * - Descriptor offered, or held on the port, while ``rst_core_n`` or
+       ``rst_adc_n`` is asserted
+     - If the offer is settled before the core sees the release (two rising
+       ``clk_core`` edges after the pin), the descriptor completes with the
+       no-window flag when it is accepted, because its window may have passed
+       unseen. A descriptor offered later is served normally.
    * - Window whose ``adc_window`` falls before its 512th word
      - The armed descriptor completes with the aborted flag.
    * - Window longer than 512 words
@@ -294,7 +326,7 @@ OKAY.
      - count
      - RW
      - 0
-     - windows with no armed descriptor, saturating at 0xFFFF. Any write
+     - windows that fill no slot, saturating at 0xFFFF. Any write
        clears it, whatever its strobes.
    * - 0x014
      - IRQ_STATUS
@@ -506,6 +538,11 @@ while the logic behind it is in reset.
      - Lost, with no result.
      - Each completes with the aborted flag.
      - Each completes normally.
+   * - Descriptor offered through the reset
+     - Completes with the no-window flag once accepted, if its offer is
+       settled before the core sees the release.
+     - As for ``rst_core_n``.
+     - Waits for ``CTRL.enable`` and is served normally.
    * - Timebase
      - Unaffected.
      - Restarts at zero.

@@ -304,17 +304,29 @@ section *Descriptors*. The framer must offer each burst's descriptor
 after the previous burst's window has started and at least 32 ``clk_core``
 cycles before its own window's first word reaches the pin.
 
-A window starts inside the block when its first word leaves the FIFO. When a
-window starts:
+A window starts inside the block when its first word leaves the FIFO, 6 to 8
+``clk_core`` cycles after that word is valid at the pin (see `Windows`_). The
+pairing is judged there, so the core ages each offer to tell which windows
+reached the pin after it. The age counts ``clk_core`` cycles from the first
+rising edge that samples the descriptor with ``desc_valid`` high (for a
+descriptor that follows a transfer with ``desc_valid`` still high, the edge
+after the transfer edge), and the offer is settled when the age reaches 15.
+Every window whose first word reached the pin before the offer starts inside
+the block before the offer is settled, so it never counts against that
+descriptor, even when the descriptor has been accepted and armed by then. It
+can still fill the slot of an earlier descriptor that is armed and settled. A
+descriptor accepted before it is settled carries its age and is armed as
+usual.
 
-* with a descriptor armed, the window fills that descriptor's slot and the
-  descriptor is no longer armed.
-* with none armed, the window is discarded and counted in WINDOW_DISCARDS. If
-  ``desc_valid``, as registered at the port, is high and the descriptor is not
-  being accepted in the cycle in which the window's first word is handled,
-  that descriptor is marked as missed. It completes with the no-window flag
-  when it is accepted, because its window has passed. The mark clears if
-  ``desc_valid`` falls without a transfer.
+When a window starts:
+
+* with a settled descriptor armed, the window fills that descriptor's slot and
+  the descriptor is no longer armed.
+* otherwise the window is discarded and counted in WINDOW_DISCARDS. If a
+  settled descriptor is being offered (``desc_valid`` as registered at the
+  port) and is not being accepted in that cycle, it is marked as missed. It
+  completes with the no-window flag when it is accepted, because its window
+  has passed. The mark clears if ``desc_valid`` falls without a transfer.
 
 A descriptor carries no time, so the block cannot tell a burst's own window
 from an extra one that reaches the pin between the offer and that window. An
@@ -324,6 +336,24 @@ is accepted after the previous burst's window, and a 512-word window comes
 between D1's acceptance and D1's own window W1. D1 returns that window's
 arrival, and W1 is discarded.
 
+An armed descriptor whose window has not started completes with the no-window
+flag in the cycle in which the next descriptor's offer is settled. The framer
+offers that descriptor only after the armed descriptor's window has started at
+the pin, so by then that window would have started inside the block. The next
+descriptor is then accepted as usual, and a window that starts in that cycle
+is discarded and counted. If the framer offers no descriptor before the next
+burst's window, the armed descriptor takes that window.
+
+A window that reaches the pin while ``rst_core_n`` holds the core and the FIFO
+in reset, or while ``rst_adc_n`` holds the capture in reset, is never seen.
+A descriptor whose offer is settled while the core is in reset from
+``rst_core_n``, or while the core sees ``rst_adc_n`` asserted, is therefore
+marked as missed, and it completes with the no-window flag when it is
+accepted after the release. A descriptor offered less than 15 cycles before
+the core sees the release is served normally. It was offered less than 13
+cycles before the release at the pin, so its own window reaches the pin at
+least 19 cycles after that release, when the FIFO and the capture run again.
+
 An armed descriptor whose slot has not received its 512th word within
 WINDOW_TIMEOUT ``clk_core`` cycles of acceptance completes with the no-window
 flag if its window never started, or with the aborted flag if it started. The
@@ -332,6 +362,9 @@ the descriptor times out in cycle *a* + 1 + WINDOW_TIMEOUT, so a
 WINDOW_TIMEOUT of 0 times out one cycle after acceptance. A timeout wins over
 a window start or a 512th word in the same cycle. The window is then
 discarded and counted, or the slot completes with the aborted flag.
+WINDOW_TIMEOUT only bounds the wait. Its reset value (794 us) is far longer
+than the interval between bursts, and a missing window is normally ended by
+the next descriptor's offer.
 
 The window-error rule is checked at acceptance against the PREFIX value
 latched with the descriptor. When window start + 255 > PREFIX, the descriptor
@@ -343,10 +376,11 @@ comes it carries the no-window flag. PREFIX may exceed 1,024, as when the
 prefix repeats the whole frame. From 1,278 up, no window start gives the
 window-error flag.
 
-The pairing state is therefore bounded by the four slots. A missing window
-costs one flagged result, an extra window that starts with no descriptor armed
-is discarded and counted, one that starts while a descriptor is armed costs
-that burst its own window, and none of these shifts later pairs.
+The pairing state is therefore bounded by the four slots. While the framer
+meets its obligations, a missing window costs one flagged result, an extra
+window that starts with no settled descriptor armed is discarded and counted,
+one that starts while a descriptor is armed costs that burst its own window,
+and none of these shifts later pairs.
 
 Processing
 ~~~~~~~~~~

@@ -122,6 +122,9 @@ module frame_sequencer (
     logic        desc_ready_seen;
     logic        accept;
     logic        accept_arms;
+    logic [3:0]  offer_age;
+    logic        offer_settled;
+    logic        offer_supersedes;
     logic        desc_window_error;
 
     // slots
@@ -141,6 +144,8 @@ module frame_sequencer (
 
     // pairing and timeouts
     logic        armed;
+    logic [3:0]  armed_age;
+    logic        armed_settled;
     logic [1:0]  armed_slot;
     logic [23:0] armed_timer;
     logic        arm_expire;
@@ -205,6 +210,20 @@ module frame_sequencer (
     assign flush_now   = adc_reset | flushing;
     assign accept_arms = accept & ~missed & ~flush_now;
 
+    // Age each offer, also in reset. A window whose first word reached the pin before desc_valid
+    // leaves the FIFO at most 8 cycles after the offer is first sampled, so a window that starts
+    // before the age reaches 15 is never paired with that offer.
+    always_ff @(posedge clk) begin
+        if (~desc_valid_q | accept) begin
+            offer_age <= 4'd0;
+        end else if (~offer_settled) begin
+            offer_age <= offer_age + 4'd1;
+        end
+    end
+
+    assign offer_settled    = &offer_age;
+    assign offer_supersedes = armed & desc_valid_q & offer_settled;
+
     // check the window against the prefix
     assign desc_window_error = ({1'b0, desc_start_q} + 11'd255) > cfg_prefix;
 
@@ -221,9 +240,9 @@ module frame_sequencer (
     end
 
     // pairing with the ring
-    assign arm_expire     = armed & (armed_timer == 24'd0);
+    assign arm_expire     = armed & ((armed_timer == 24'd0) | offer_supersedes);
     assign fill_expire    = filling & (filling_timer == 24'd0);
-    assign fill_armed     = (armed & ~arm_expire) | accept_arms;
+    assign fill_armed     = (armed & armed_settled & ~arm_expire) | (accept_arms & offer_settled);
     assign fill_slot      = armed ? armed_slot : alloc_pointer;
     assign fill_abort     = fill_expire;
     assign window_take    = window_start & window_taken;
@@ -249,6 +268,17 @@ module frame_sequencer (
         end
     end
 
+    // carry the offer's age into the armed descriptor
+    always_ff @(posedge clk) begin
+        if (accept_arms) begin
+            armed_age <= offer_settled ? offer_age : offer_age + 4'd1;
+        end else if (~armed_settled) begin
+            armed_age <= armed_age + 4'd1;
+        end
+    end
+
+    assign armed_settled = &armed_age;
+
     // The fill inherits the armed timer, so the timeout runs from acceptance to the 512th word.
     always_ff @(posedge clk) begin
         if (reset | adc_reset) begin
@@ -269,13 +299,15 @@ module frame_sequencer (
         end
     end
 
-    // remember a descriptor offered while its window went by
+    // Remember a descriptor offered while its window went by. A window that reaches the pin
+    // during either reset is never seen, so a settled offer held through one is marked too. An
+    // offer younger than that at the release has its window after the FIFO runs again.
     always_ff @(posedge clk) begin
         if (reset) begin
-            missed <= 1'b0;
+            missed <= desc_valid_q & offer_settled;
         end else if (accept) begin
             missed <= 1'b0;
-        end else if (window_discard & desc_valid_q) begin
+        end else if (desc_valid_q & offer_settled & (adc_reset | window_discard)) begin
             missed <= 1'b1;
         end else if (~desc_valid_q) begin
             missed <= 1'b0;
