@@ -171,32 +171,77 @@ if {$intruders > 5} {
 puts "halos checked: $intruders cells inside"
 
 # check the clk_adc domain's place
-# The capture and the clk_adc release synchronizers lie in the west strip, west of the first macro
-# column, where clk_adc's tree is.
+# Every register that clk_adc clocks lies in the west strip, west of the first macro column, where
+# clk_adc's tree is. The registers are found from the clk_adc pin through the clock mux's functional
+# input and the clock buffers, inverters and gates, so that a register of any module is held.
 set strip_end [lindex [dict get $boxes u_ring/u_slot0/u_macro] 0]
-set outside 0
-set domain 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match u_capture/* $name] && ![string match {u_clocks/adc_*release_stage*} $name]} {
+set nets {}
+set port [$block findBTerm clk_adc]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "port clk_adc is missing or open"
+} else {
+    lappend nets [$port getNet]
+}
+
+# trace clk_adc to its registers
+set adc_registers {}
+set seen {}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $seen $net]} {
         continue
     }
-    incr domain
-    if {[um [[$inst getBBox] xMax]] > $strip_end} {
-        incr outside
-        if {$outside <= 5} {
-            fail [format "clk_adc domain cell %s ends at x %.2f um, east of the west strip (%.2f um)" $name \
-                [um [[$inst getBBox] xMax]] $strip_end]
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set output ""
+        if {[regexp {__s?dlclkp} $master] && $pin eq "CLK"} {
+            dict set adc_registers $inst 1
+            set output GCLK
+        } elseif {$pin in {CLK GATE GATE_N}} {
+            dict set adc_registers $inst 1
+        } elseif {[regexp {__(clk)?(buf|inv)_|__clkdlybuf|__dlygate|__dlymetal} $master] && $pin eq "A"} {
+            set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+        } elseif {[regexp {__mux2_} $master] && $pin eq "A0"} {
+            set output X
+        } else {
+            fail "clk_adc reaches pin $pin of $master [$inst getName]"
+        }
+        if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm $output] getNet]
         }
     }
 }
-if {$domain < 600} {
-    fail "found only $domain cells of the clk_adc domain"
+
+# hold the registers west of the strip's end
+# The five farthest east are named.
+set east_ends {}
+foreach inst [dict keys $adc_registers] {
+    lappend east_ends [list [um [[$inst getBBox] xMax]] [$inst getName]]
+}
+set outside 0
+foreach item [lsort -real -decreasing -index 0 $east_ends] {
+    lassign $item x1 name
+    if {$x1 > $strip_end} {
+        incr outside
+        if {$outside <= 5} {
+            fail [format "clk_adc register %s ends at x %.2f um, east of the west strip (%.2f um)" $name $x1 $strip_end]
+        }
+    }
+}
+if {[dict size $adc_registers] < 600} {
+    fail "found only [dict size $adc_registers] registers on clk_adc"
 }
 if {$outside > 5} {
-    fail "[expr {$outside - 5}] more clk_adc domain cells lie east of the west strip"
+    fail "[expr {$outside - 5}] more clk_adc registers lie east of the west strip"
 }
-puts "clk_adc domain cells checked: $domain, $outside outside the west strip"
+puts "clk_adc registers checked: [dict size $adc_registers], $outside outside the west strip"
 
 # check the pin sides
 # The sample port faces west, the framer port east, the registers north over the east region, clk_adc,
