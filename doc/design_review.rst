@@ -546,8 +546,10 @@ R35 to R44 are its findings.
        of ``u_capture`` and ``u_fifo`` and the ``clk_adc`` stage of each
        synchronizer), and move them before timing repair and scan
        stitching.
-     - fixed: the global placement stage moves the capture and the
-       ``clk_adc`` release synchronizers, before stitching and repair, and
-       the floorplan check in CI holds every one of their cells west of the
-       first macro column (626 of 626 in run 025; run 021's placement fails
-       with 450 east of it)
+     - fixed: the global placement stage finds each ``clk_adc`` register
+       by its clock, in ``u_capture``, ``u_fifo`` and ``u_clocks``, and
+       moves them with the logic that lies only between them, before
+       stitching and repair. The floorplan check in CI traces
+       ``clk_adc`` from its pin and holds every register on it west of the
+       first macro column (632 of 632 in run 030, lockup latches included;
+       the placement of the move by module name fails with 55 east of it)

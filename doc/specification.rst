@@ -463,21 +463,21 @@ their owner is idle. The gating checks are timed at each gate.
 Clock trees
 ~~~~~~~~~~~
 
-=========  ================================  ==========================================  ================
-Clock      Root                              Sinks                                       Insertion target
-=========  ================================  ==========================================  ================
-clk_core   south pin, east region            4,625 flops and 10 SRAM clock pins          3.5 ns at most
-clk_cfg    south pin, beside clk_core        211 flops in the north-east                 3.5 ns at most
-clk_adc    south pin of the west strip       632 flops in the west strip                 3.0 ns at most
-=========  ================================  ==========================================  ================
+=========  ================================  ==================================================  ================
+Clock      Root                              Sinks                                               Insertion target
+=========  ================================  ==================================================  ================
+clk_core   south pin, east region            4,617 flops, 8 lockup latches, 10 SRAM clock pins   3.5 ns at most
+clk_cfg    south pin, beside clk_core        211 flops in the north-east                         3.5 ns at most
+clk_adc    south pin of the west strip       624 flops and 8 lockup latches in the west strip    3.0 ns at most
+=========  ================================  ==================================================  ================
 
 The twiddle copies read on both ports, so both of their clock pins are
 sinks. The wrappers hold the port-1 clock pin of the six single-port macros
 low, so those are no sinks, and ``clk_core`` has 10 SRAM clock pins. The
-flop counts are those of the frozen netlist, 5,468 with the 16 lockup
-latches' clock pins left out. Each SRAM clock pin has a leaf buffer of its
-own beside the pin, on the free-running tree, never below a clock gate, so
-that a table access reaches the macro while the unit that owns it is idle.
+counts are those of the frozen netlist, 5,452 flops and 16 lockup latches.
+Each SRAM clock pin has a leaf buffer of its own beside the pin, on the
+free-running tree, never below a clock gate, so that a table access reaches
+the macro while the unit that owns it is idle.
 
 Tree structure
 ^^^^^^^^^^^^^^
@@ -841,10 +841,14 @@ Regions
 West strip
   x below 176 um, west of the first macro column. The ``clk_adc`` domain
   (capture, timebase, FIFO write side and the release synchronizers) beside
-  the sample pins. The placer pulls the timebase and the coarse count toward
-  the ring controller, which reads the coarse count across the FIFO crossing,
-  so the flow moves the capture and the synchronizers into the strip after
-  global placement. Those paths are bounded by the crossing's 12.121 ns.
+  the sample pins. The placer pulls the coarse count and the FIFO storage
+  toward the ring controller, which reads them across the FIFO crossing, so
+  after global placement the flow moves every register that ``clk_adc``
+  clocks into the strip, with each logic cell whose fan-in and fan-out reach
+  only such registers. Those paths are bounded by the crossing's 12.121 ns.
+  The cells that stood east of the strip are spread over its width in bands,
+  at half the rows' area. The floorplan check holds every ``clk_adc``
+  register west of the first macro column.
 
 Middle band
   The ring controller and the correlator west and north of the twiddle pair,

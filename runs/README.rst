@@ -5,9 +5,9 @@ Each row is one run that decided something. WNS and TNS are setup at
 ss_100C_1v60 in mode ``func``: on ``clk_core`` with placement parasitics for
 runs 001 and 002, over all clocks of the flow SDC for runs 004 to 007 (the
 flow's own estimate), and sign-off's figure with extracted maximum RC from
-run 008 on. Hold is the worst at any corner and mode where sign-off ran,
-else the flow's at ss. Overflow is global routing's, DRC sign-off's drc
-check.
+run 008 on, except run 030 (all clocks with placement parasitics). Hold is
+the worst at any corner and mode where sign-off ran, else the flow's at ss.
+Overflow is global routing's, DRC sign-off's drc check.
 
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
@@ -42,6 +42,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 025  twiddle channel, trees    global route    -0.17     -0.50     +0.12      0         --   trial B6, clk_core 3.656 ns at GRT
 026  release 1.1 run           detailed route  -0.08     -0.24     +0.13      0         --   stopped once (RSZ-3003); see README
 028  FIFO crossing resets      bench           --        --        --         --        --   50 resets, 28/30 and 15/20
+030  clk_adc move by clock     placement       -0.197    -4.53     --         --        --   626 cells moved, densest strip bin 0.845
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -75,3 +76,4 @@ Records:
 * 027_release_run_cut_off.rst: the release 1.1 run from ``75d53c2``, cut off with its machine in the third change pass; ``clk_core``'s latest sink stage by stage, the west strip's packing and two tree trials.
 * 028_fifo_reset_cycles.rst: each reset in each clk_core cycle of the FIFO crossing of a window's first and 512th word.
 * 029_release_run.rst: the release 1.1 run, uninterrupted from a clean clone, its sign-off, clk_core's tree-stage path and the west strip padding trial.
+* 030_clk_adc_move_by_clock.rst: every clk_adc register moved into the west strip and checked there, found by clock, and the strip's cells spread in bands.

@@ -83,10 +83,11 @@ Changed since release 1.0, each with its record:
   global route guides against 2,974 um, and 78 of its nets run over 1,000 um
   against 138 (run 025). The transform's gate sits in the channel, which
   closes design review R32.
-* The capture and the clk_adc release synchronizers are moved into the west
-  strip after global placement, and clk_cfg's reset synchronizer to its
-  registers. The floorplan check in CI holds every cell of that domain west
-  of the first macro column.
+* Every register that clk_adc clocks, with the logic that lies only between
+  such registers, is moved into the west strip after global placement, and
+  clk_cfg's reset synchronizer to its registers. The floorplan check in CI
+  traces clk_adc from its pin and holds every register on it west of the
+  first macro column (run 030).
 * The flow builds the clock trees itself: a trunk and spine of
   `clkinv_16`, a unit head (clock gate or stand-in buffer), one unit
   inverter, branch inverters and `clkbuf_16` leaves, balanced by sizing each
@@ -190,9 +191,10 @@ Open items:
 * The change stage does not fail when its detailed routing leaves
   violations: run 029's second pass left 29 (the west strip's packed
   capture cells), which only the third pass's routing cleared.
-* The west strip's packing: two sites of padding on the clk_adc domain's
-  cells lowered its densest bins from 0.991 to 0.786 in a trial (run 029's
-  record); not in the flow yet, and not routed.
+* The west strip's packing: the move spreads the cells that it brings into
+  the strip in bands, at half the rows' area, and the densest bin there fell
+  from 1.174 to 0.845 after legalization (run 030, at 6 threads); not
+  routed yet.
 * The integration notes still give run 021's figures; they are not yet
   redone from run 029's sign-off and hand-off views.
 * Design review R37, R38 and R43 stay open: gated units are slowed only in
