@@ -1408,6 +1408,10 @@
                      accept_cycle_of[offered] - release_cycle, window_pin_cycle[offered_tag] - release_cycle);
             drain(stage);
         end
+
+        // The last window can be discarded after drain returns. Its start inside the block is only bounded from
+        // the pin, and its count must then cross to clk_cfg, so the count is read once the window has passed.
+        wait_window_finished(offered_tag);
         reg_expect(REG_WINDOW_DISCARDS, discards_expected, 32'hFFFF_FFFF, "windows after descriptors offered through rst_adc_n");
 
         // abort the full-scale frame inside the pass that holds its peak, then run the two-path frame
