@@ -111,77 +111,77 @@ reason = "No register has a writable field in bits 31:24, and table writes ignor
 # and copied here; scripts/check_floorplan.tcl fails when they no longer match the grid.
 [power]
 sources.VDD = [
-    ["met5", 11.12, 1923.04], ["met5", 2888.26, 1923.04], ["met5", 11.12, 1895.84], ["met5", 2888.26, 1895.84],
-    ["met5", 11.12, 1868.64], ["met5", 2888.26, 1868.64], ["met5", 11.12, 1841.44], ["met5", 2888.26, 1841.44],
-    ["met5", 11.12, 1814.24], ["met5", 2888.26, 1814.24], ["met5", 11.12, 1787.04], ["met5", 2888.26, 1787.04],
-    ["met5", 11.12, 1759.84], ["met5", 2888.26, 1759.84], ["met5", 11.12, 1732.64], ["met5", 2888.26, 1732.64],
-    ["met5", 11.12, 1705.44], ["met5", 2888.26, 1705.44], ["met5", 11.12, 1678.24], ["met5", 2888.26, 1678.24],
-    ["met5", 11.12, 1651.04], ["met5", 2888.26, 1651.04], ["met5", 11.12, 1623.84], ["met5", 2888.26, 1623.84],
-    ["met5", 11.12, 1596.64], ["met5", 2888.26, 1596.64], ["met5", 11.12, 1569.44], ["met5", 2888.26, 1569.44],
-    ["met5", 11.12, 1542.24], ["met5", 2888.26, 1542.24], ["met5", 11.12, 1515.04], ["met5", 2888.26, 1515.04],
-    ["met5", 11.12, 1487.84], ["met5", 2888.26, 1487.84], ["met5", 11.12, 1460.64], ["met5", 2888.26, 1460.64],
-    ["met5", 11.12, 1433.44], ["met5", 2888.26, 1433.44], ["met5", 11.12, 1406.24], ["met5", 2888.26, 1406.24],
-    ["met5", 11.12, 1379.04], ["met5", 2888.26, 1379.04], ["met5", 11.12, 1351.84], ["met5", 2888.26, 1351.84],
-    ["met5", 11.12, 1324.64], ["met5", 2888.26, 1324.64], ["met5", 11.12, 1297.44], ["met5", 2888.26, 1297.44],
-    ["met5", 11.12, 1270.24], ["met5", 2888.26, 1270.24], ["met5", 11.12, 1243.04], ["met5", 2888.26, 1243.04],
-    ["met5", 11.12, 1215.84], ["met5", 2888.26, 1215.84], ["met5", 11.12, 1188.64], ["met5", 2888.26, 1188.64],
-    ["met5", 11.12, 1161.44], ["met5", 2888.26, 1161.44], ["met5", 11.12, 1134.24], ["met5", 2888.26, 1134.24],
-    ["met5", 11.12, 1107.04], ["met5", 2888.26, 1107.04], ["met5", 11.12, 1079.84], ["met5", 2888.26, 1079.84],
-    ["met5", 11.12, 1052.64], ["met5", 2888.26, 1052.64], ["met5", 11.12, 1025.44], ["met5", 2888.26, 1025.44],
-    ["met5", 11.12, 998.24], ["met5", 2888.26, 998.24], ["met5", 11.12, 971.04], ["met5", 2888.26, 971.04],
-    ["met5", 11.12, 943.84], ["met5", 2888.26, 943.84], ["met5", 11.12, 916.64], ["met5", 2888.26, 916.64],
-    ["met5", 11.12, 889.44], ["met5", 2888.26, 889.44], ["met5", 11.12, 862.24], ["met5", 2888.26, 862.24],
-    ["met5", 11.12, 835.04], ["met5", 2888.26, 835.04], ["met5", 11.12, 807.84], ["met5", 2888.26, 807.84],
-    ["met5", 11.12, 780.64], ["met5", 2888.26, 780.64], ["met5", 11.12, 753.44], ["met5", 2888.26, 753.44],
-    ["met5", 11.12, 726.24], ["met5", 2888.26, 726.24], ["met5", 11.12, 699.04], ["met5", 2888.26, 699.04],
-    ["met5", 11.12, 671.84], ["met5", 2888.26, 671.84], ["met5", 11.12, 644.64], ["met5", 2888.26, 644.64],
-    ["met5", 11.12, 617.44], ["met5", 2888.26, 617.44], ["met5", 11.12, 590.24], ["met5", 2888.26, 590.24],
-    ["met5", 11.12, 563.04], ["met5", 2888.26, 563.04], ["met5", 11.12, 535.84], ["met5", 2888.26, 535.84],
-    ["met5", 11.12, 508.64], ["met5", 2888.26, 508.64], ["met5", 11.12, 481.44], ["met5", 2888.26, 481.44],
-    ["met5", 11.12, 454.24], ["met5", 2888.26, 454.24], ["met5", 11.12, 427.04], ["met5", 2888.26, 427.04],
-    ["met5", 11.12, 399.84], ["met5", 2888.26, 399.84], ["met5", 11.12, 372.64], ["met5", 2888.26, 372.64],
-    ["met5", 11.12, 345.44], ["met5", 2888.26, 345.44], ["met5", 11.12, 318.24], ["met5", 2888.26, 318.24],
-    ["met5", 11.12, 291.04], ["met5", 2888.26, 291.04], ["met5", 11.12, 263.84], ["met5", 2888.26, 263.84],
-    ["met5", 11.12, 236.64], ["met5", 2888.26, 236.64], ["met5", 11.12, 209.44], ["met5", 2888.26, 209.44],
-    ["met5", 11.12, 182.24], ["met5", 2888.26, 182.24], ["met5", 11.12, 155.04], ["met5", 2888.26, 155.04],
-    ["met5", 11.12, 127.84], ["met5", 2888.26, 127.84], ["met5", 11.12, 100.64], ["met5", 2888.26, 100.64],
-    ["met5", 11.12, 73.44], ["met5", 2888.26, 73.44], ["met5", 11.12, 46.24], ["met5", 2888.26, 46.24],
+    ["met5", 11.12, 1923.04], ["met5", 2886.88, 1923.04], ["met5", 11.12, 1895.84], ["met5", 2886.88, 1895.84],
+    ["met5", 11.12, 1868.64], ["met5", 2886.88, 1868.64], ["met5", 11.12, 1841.44], ["met5", 2886.88, 1841.44],
+    ["met5", 11.12, 1814.24], ["met5", 2886.88, 1814.24], ["met5", 11.12, 1787.04], ["met5", 2886.88, 1787.04],
+    ["met5", 11.12, 1759.84], ["met5", 2886.88, 1759.84], ["met5", 11.12, 1732.64], ["met5", 2886.88, 1732.64],
+    ["met5", 11.12, 1705.44], ["met5", 2886.88, 1705.44], ["met5", 11.12, 1678.24], ["met5", 2886.88, 1678.24],
+    ["met5", 11.12, 1651.04], ["met5", 2886.88, 1651.04], ["met5", 11.12, 1623.84], ["met5", 2886.88, 1623.84],
+    ["met5", 11.12, 1596.64], ["met5", 2886.88, 1596.64], ["met5", 11.12, 1569.44], ["met5", 2886.88, 1569.44],
+    ["met5", 11.12, 1542.24], ["met5", 2886.88, 1542.24], ["met5", 11.12, 1515.04], ["met5", 2886.88, 1515.04],
+    ["met5", 11.12, 1487.84], ["met5", 2886.88, 1487.84], ["met5", 11.12, 1460.64], ["met5", 2886.88, 1460.64],
+    ["met5", 11.12, 1433.44], ["met5", 2886.88, 1433.44], ["met5", 11.12, 1406.24], ["met5", 2886.88, 1406.24],
+    ["met5", 11.12, 1379.04], ["met5", 2886.88, 1379.04], ["met5", 11.12, 1351.84], ["met5", 2886.88, 1351.84],
+    ["met5", 11.12, 1324.64], ["met5", 2886.88, 1324.64], ["met5", 11.12, 1297.44], ["met5", 2886.88, 1297.44],
+    ["met5", 11.12, 1270.24], ["met5", 2886.88, 1270.24], ["met5", 11.12, 1243.04], ["met5", 2886.88, 1243.04],
+    ["met5", 11.12, 1215.84], ["met5", 2886.88, 1215.84], ["met5", 11.12, 1188.64], ["met5", 2886.88, 1188.64],
+    ["met5", 11.12, 1161.44], ["met5", 2886.88, 1161.44], ["met5", 11.12, 1134.24], ["met5", 2886.88, 1134.24],
+    ["met5", 11.12, 1107.04], ["met5", 2886.88, 1107.04], ["met5", 11.12, 1079.84], ["met5", 2886.88, 1079.84],
+    ["met5", 11.12, 1052.64], ["met5", 2886.88, 1052.64], ["met5", 11.12, 1025.44], ["met5", 2886.88, 1025.44],
+    ["met5", 11.12, 998.24], ["met5", 2886.88, 998.24], ["met5", 11.12, 971.04], ["met5", 2886.88, 971.04],
+    ["met5", 11.12, 943.84], ["met5", 2886.88, 943.84], ["met5", 11.12, 916.64], ["met5", 2886.88, 916.64],
+    ["met5", 11.12, 889.44], ["met5", 2886.88, 889.44], ["met5", 11.12, 862.24], ["met5", 2886.88, 862.24],
+    ["met5", 11.12, 835.04], ["met5", 2886.88, 835.04], ["met5", 11.12, 807.84], ["met5", 2886.88, 807.84],
+    ["met5", 11.12, 780.64], ["met5", 2886.88, 780.64], ["met5", 11.12, 753.44], ["met5", 2886.88, 753.44],
+    ["met5", 11.12, 726.24], ["met5", 2886.88, 726.24], ["met5", 11.12, 699.04], ["met5", 2886.88, 699.04],
+    ["met5", 11.12, 671.84], ["met5", 2886.88, 671.84], ["met5", 11.12, 644.64], ["met5", 2886.88, 644.64],
+    ["met5", 11.12, 617.44], ["met5", 2886.88, 617.44], ["met5", 11.12, 590.24], ["met5", 2886.88, 590.24],
+    ["met5", 11.12, 563.04], ["met5", 2886.88, 563.04], ["met5", 11.12, 535.84], ["met5", 2886.88, 535.84],
+    ["met5", 11.12, 508.64], ["met5", 2886.88, 508.64], ["met5", 11.12, 481.44], ["met5", 2886.88, 481.44],
+    ["met5", 11.12, 454.24], ["met5", 2886.88, 454.24], ["met5", 11.12, 427.04], ["met5", 2886.88, 427.04],
+    ["met5", 11.12, 399.84], ["met5", 2886.88, 399.84], ["met5", 11.12, 372.64], ["met5", 2886.88, 372.64],
+    ["met5", 11.12, 345.44], ["met5", 2886.88, 345.44], ["met5", 11.12, 318.24], ["met5", 2886.88, 318.24],
+    ["met5", 11.12, 291.04], ["met5", 2886.88, 291.04], ["met5", 11.12, 263.84], ["met5", 2886.88, 263.84],
+    ["met5", 11.12, 236.64], ["met5", 2886.88, 236.64], ["met5", 11.12, 209.44], ["met5", 2886.88, 209.44],
+    ["met5", 11.12, 182.24], ["met5", 2886.88, 182.24], ["met5", 11.12, 155.04], ["met5", 2886.88, 155.04],
+    ["met5", 11.12, 127.84], ["met5", 2886.88, 127.84], ["met5", 11.12, 100.64], ["met5", 2886.88, 100.64],
+    ["met5", 11.12, 73.44], ["met5", 2886.88, 73.44], ["met5", 11.12, 46.24], ["met5", 2886.88, 46.24],
 ]
 sources.VSS = [
-    ["met5", 11.12, 1936.64], ["met5", 2888.26, 1936.64], ["met5", 11.12, 1909.44], ["met5", 2888.26, 1909.44],
-    ["met5", 11.12, 1882.24], ["met5", 2888.26, 1882.24], ["met5", 11.12, 1855.04], ["met5", 2888.26, 1855.04],
-    ["met5", 11.12, 1827.84], ["met5", 2888.26, 1827.84], ["met5", 11.12, 1800.64], ["met5", 2888.26, 1800.64],
-    ["met5", 11.12, 1773.44], ["met5", 2888.26, 1773.44], ["met5", 11.12, 1746.24], ["met5", 2888.26, 1746.24],
-    ["met5", 11.12, 1719.04], ["met5", 2888.26, 1719.04], ["met5", 11.12, 1691.84], ["met5", 2888.26, 1691.84],
-    ["met5", 11.12, 1664.64], ["met5", 2888.26, 1664.64], ["met5", 11.12, 1637.44], ["met5", 2888.26, 1637.44],
-    ["met5", 11.12, 1610.24], ["met5", 2888.26, 1610.24], ["met5", 11.12, 1583.04], ["met5", 2888.26, 1583.04],
-    ["met5", 11.12, 1555.84], ["met5", 2888.26, 1555.84], ["met5", 11.12, 1528.64], ["met5", 2888.26, 1528.64],
-    ["met5", 11.12, 1501.44], ["met5", 2888.26, 1501.44], ["met5", 11.12, 1474.24], ["met5", 2888.26, 1474.24],
-    ["met5", 11.12, 1447.04], ["met5", 2888.26, 1447.04], ["met5", 11.12, 1419.84], ["met5", 2888.26, 1419.84],
-    ["met5", 11.12, 1392.64], ["met5", 2888.26, 1392.64], ["met5", 11.12, 1365.44], ["met5", 2888.26, 1365.44],
-    ["met5", 11.12, 1338.24], ["met5", 2888.26, 1338.24], ["met5", 11.12, 1311.04], ["met5", 2888.26, 1311.04],
-    ["met5", 11.12, 1283.84], ["met5", 2888.26, 1283.84], ["met5", 11.12, 1256.64], ["met5", 2888.26, 1256.64],
-    ["met5", 11.12, 1229.44], ["met5", 2888.26, 1229.44], ["met5", 11.12, 1202.24], ["met5", 2888.26, 1202.24],
-    ["met5", 11.12, 1175.04], ["met5", 2888.26, 1175.04], ["met5", 11.12, 1147.84], ["met5", 2888.26, 1147.84],
-    ["met5", 11.12, 1120.64], ["met5", 2888.26, 1120.64], ["met5", 11.12, 1093.44], ["met5", 2888.26, 1093.44],
-    ["met5", 11.12, 1066.24], ["met5", 2888.26, 1066.24], ["met5", 11.12, 1039.04], ["met5", 2888.26, 1039.04],
-    ["met5", 11.12, 1011.84], ["met5", 2888.26, 1011.84], ["met5", 11.12, 984.64], ["met5", 2888.26, 984.64],
-    ["met5", 11.12, 957.44], ["met5", 2888.26, 957.44], ["met5", 11.12, 930.24], ["met5", 2888.26, 930.24],
-    ["met5", 11.12, 903.04], ["met5", 2888.26, 903.04], ["met5", 11.12, 875.84], ["met5", 2888.26, 875.84],
-    ["met5", 11.12, 848.64], ["met5", 2888.26, 848.64], ["met5", 11.12, 821.44], ["met5", 2888.26, 821.44],
-    ["met5", 11.12, 794.24], ["met5", 2888.26, 794.24], ["met5", 11.12, 767.04], ["met5", 2888.26, 767.04],
-    ["met5", 11.12, 739.84], ["met5", 2888.26, 739.84], ["met5", 11.12, 712.64], ["met5", 2888.26, 712.64],
-    ["met5", 11.12, 685.44], ["met5", 2888.26, 685.44], ["met5", 11.12, 658.24], ["met5", 2888.26, 658.24],
-    ["met5", 11.12, 631.04], ["met5", 2888.26, 631.04], ["met5", 11.12, 603.84], ["met5", 2888.26, 603.84],
-    ["met5", 11.12, 576.64], ["met5", 2888.26, 576.64], ["met5", 11.12, 549.44], ["met5", 2888.26, 549.44],
-    ["met5", 11.12, 522.24], ["met5", 2888.26, 522.24], ["met5", 11.12, 495.04], ["met5", 2888.26, 495.04],
-    ["met5", 11.12, 467.84], ["met5", 2888.26, 467.84], ["met5", 11.12, 440.64], ["met5", 2888.26, 440.64],
-    ["met5", 11.12, 413.44], ["met5", 2888.26, 413.44], ["met5", 11.12, 386.24], ["met5", 2888.26, 386.24],
-    ["met5", 11.12, 359.04], ["met5", 2888.26, 359.04], ["met5", 11.12, 331.84], ["met5", 2888.26, 331.84],
-    ["met5", 11.12, 304.64], ["met5", 2888.26, 304.64], ["met5", 11.12, 277.44], ["met5", 2888.26, 277.44],
-    ["met5", 11.12, 250.24], ["met5", 2888.26, 250.24], ["met5", 11.12, 223.04], ["met5", 2888.26, 223.04],
-    ["met5", 11.12, 195.84], ["met5", 2888.26, 195.84], ["met5", 11.12, 168.64], ["met5", 2888.26, 168.64],
-    ["met5", 11.12, 141.44], ["met5", 2888.26, 141.44], ["met5", 11.12, 114.24], ["met5", 2888.26, 114.24],
-    ["met5", 11.12, 87.04], ["met5", 2888.26, 87.04], ["met5", 11.12, 59.84], ["met5", 2888.26, 59.84],
-    ["met5", 11.12, 32.64], ["met5", 2888.26, 32.64],
+    ["met5", 11.12, 1936.64], ["met5", 2886.88, 1936.64], ["met5", 11.12, 1909.44], ["met5", 2886.88, 1909.44],
+    ["met5", 11.12, 1882.24], ["met5", 2886.88, 1882.24], ["met5", 11.12, 1855.04], ["met5", 2886.88, 1855.04],
+    ["met5", 11.12, 1827.84], ["met5", 2886.88, 1827.84], ["met5", 11.12, 1800.64], ["met5", 2886.88, 1800.64],
+    ["met5", 11.12, 1773.44], ["met5", 2886.88, 1773.44], ["met5", 11.12, 1746.24], ["met5", 2886.88, 1746.24],
+    ["met5", 11.12, 1719.04], ["met5", 2886.88, 1719.04], ["met5", 11.12, 1691.84], ["met5", 2886.88, 1691.84],
+    ["met5", 11.12, 1664.64], ["met5", 2886.88, 1664.64], ["met5", 11.12, 1637.44], ["met5", 2886.88, 1637.44],
+    ["met5", 11.12, 1610.24], ["met5", 2886.88, 1610.24], ["met5", 11.12, 1583.04], ["met5", 2886.88, 1583.04],
+    ["met5", 11.12, 1555.84], ["met5", 2886.88, 1555.84], ["met5", 11.12, 1528.64], ["met5", 2886.88, 1528.64],
+    ["met5", 11.12, 1501.44], ["met5", 2886.88, 1501.44], ["met5", 11.12, 1474.24], ["met5", 2886.88, 1474.24],
+    ["met5", 11.12, 1447.04], ["met5", 2886.88, 1447.04], ["met5", 11.12, 1419.84], ["met5", 2886.88, 1419.84],
+    ["met5", 11.12, 1392.64], ["met5", 2886.88, 1392.64], ["met5", 11.12, 1365.44], ["met5", 2886.88, 1365.44],
+    ["met5", 11.12, 1338.24], ["met5", 2886.88, 1338.24], ["met5", 11.12, 1311.04], ["met5", 2886.88, 1311.04],
+    ["met5", 11.12, 1283.84], ["met5", 2886.88, 1283.84], ["met5", 11.12, 1256.64], ["met5", 2886.88, 1256.64],
+    ["met5", 11.12, 1229.44], ["met5", 2886.88, 1229.44], ["met5", 11.12, 1202.24], ["met5", 2886.88, 1202.24],
+    ["met5", 11.12, 1175.04], ["met5", 2886.88, 1175.04], ["met5", 11.12, 1147.84], ["met5", 2886.88, 1147.84],
+    ["met5", 11.12, 1120.64], ["met5", 2886.88, 1120.64], ["met5", 11.12, 1093.44], ["met5", 2886.88, 1093.44],
+    ["met5", 11.12, 1066.24], ["met5", 2886.88, 1066.24], ["met5", 11.12, 1039.04], ["met5", 2886.88, 1039.04],
+    ["met5", 11.12, 1011.84], ["met5", 2886.88, 1011.84], ["met5", 11.12, 984.64], ["met5", 2886.88, 984.64],
+    ["met5", 11.12, 957.44], ["met5", 2886.88, 957.44], ["met5", 11.12, 930.24], ["met5", 2886.88, 930.24],
+    ["met5", 11.12, 903.04], ["met5", 2886.88, 903.04], ["met5", 11.12, 875.84], ["met5", 2886.88, 875.84],
+    ["met5", 11.12, 848.64], ["met5", 2886.88, 848.64], ["met5", 11.12, 821.44], ["met5", 2886.88, 821.44],
+    ["met5", 11.12, 794.24], ["met5", 2886.88, 794.24], ["met5", 11.12, 767.04], ["met5", 2886.88, 767.04],
+    ["met5", 11.12, 739.84], ["met5", 2886.88, 739.84], ["met5", 11.12, 712.64], ["met5", 2886.88, 712.64],
+    ["met5", 11.12, 685.44], ["met5", 2886.88, 685.44], ["met5", 11.12, 658.24], ["met5", 2886.88, 658.24],
+    ["met5", 11.12, 631.04], ["met5", 2886.88, 631.04], ["met5", 11.12, 603.84], ["met5", 2886.88, 603.84],
+    ["met5", 11.12, 576.64], ["met5", 2886.88, 576.64], ["met5", 11.12, 549.44], ["met5", 2886.88, 549.44],
+    ["met5", 11.12, 522.24], ["met5", 2886.88, 522.24], ["met5", 11.12, 495.04], ["met5", 2886.88, 495.04],
+    ["met5", 11.12, 467.84], ["met5", 2886.88, 467.84], ["met5", 11.12, 440.64], ["met5", 2886.88, 440.64],
+    ["met5", 11.12, 413.44], ["met5", 2886.88, 413.44], ["met5", 11.12, 386.24], ["met5", 2886.88, 386.24],
+    ["met5", 11.12, 359.04], ["met5", 2886.88, 359.04], ["met5", 11.12, 331.84], ["met5", 2886.88, 331.84],
+    ["met5", 11.12, 304.64], ["met5", 2886.88, 304.64], ["met5", 11.12, 277.44], ["met5", 2886.88, 277.44],
+    ["met5", 11.12, 250.24], ["met5", 2886.88, 250.24], ["met5", 11.12, 223.04], ["met5", 2886.88, 223.04],
+    ["met5", 11.12, 195.84], ["met5", 2886.88, 195.84], ["met5", 11.12, 168.64], ["met5", 2886.88, 168.64],
+    ["met5", 11.12, 141.44], ["met5", 2886.88, 141.44], ["met5", 11.12, 114.24], ["met5", 2886.88, 114.24],
+    ["met5", 11.12, 87.04], ["met5", 2886.88, 87.04], ["met5", 11.12, 59.84], ["met5", 2886.88, 59.84],
+    ["met5", 11.12, 32.64], ["met5", 2886.88, 32.64],
 ]
