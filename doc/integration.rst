@@ -242,10 +242,11 @@ The report lists every element of each chain in shift order.
 Pins and outline
 ----------------
 
-The core is 2,879.14 x 1,917.60 um (1.5:1) at (10.12, 19.04) in a die of
-2,899.38 x 1,947.52 um (run 021). The hand-off views are built from run
-021's database and have this outline and the pins below. The LEF gives the
-exact pin positions.
+The core is 2,877.76 x 1,920.32 um (1.5:1) at (10.12, 19.04) in a die of
+2,898.00 x 1,950.24 um (run 031). The figures in these notes are still run
+021's, whose core was 2,879.14 x 1,917.60 um in a die of 2,899.38 x
+1,947.52 um. The pin sides below hold for both. The LEF of the views at hand
+gives the exact outline and pin positions.
 
 The SRAM rows cover the south and north edges except at their ends. The west
 strip lies west of the rows, and the east region east of them, about a

@@ -837,13 +837,13 @@ Macro                    Count     Size (LEF)           Area
 total                    8                              2.089 mm2
 =======================  ========  ===================  =================
 
-The frozen netlist has 395,888 um2 of standard cells, so 45% needs
-(2.089 + 0.396) / 0.45 = 5.521 mm2 of core. At 1.5:1, long east to west,
-that is 705 rows of 2.72 um, a core of 2,879.14 x 1,917.60 um (1.501:1) at
+The frozen netlist has 398,096 um2 of standard cells, so 45% needs
+(2.089 + 0.398) / 0.45 = 5.526 mm2 of core. At 1.5:1, long east to west,
+that is 706 rows of 2.72 um, a core of 2,877.76 x 1,920.32 um (1.499:1) at
 (10.12, 19.04). The cells then cover about 12% of the area between the
 macros, so the placement density target of 0.6 keeps logic packed beside the
 macros that it talks to. The die keeps about 10 um outside the core on every
-side, 2,899.38 x 1,947.52 um, because port 1 of the six single-port macros
+side, 2,898.00 x 1,950.24 um, because port 1 of the six single-port macros
 faces the core edge and its tie-offs must be reached from outside the core.
 
 Macros

@@ -126,12 +126,16 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 gave `SIGNOFF OPEN pignut_tde
 build gave `SIGNOFF FAIL pignut_tde (not signed off): 27 passed; failed:
 electrical, sdc`.
 
-**RTL freeze.** The frozen RTL is that of `f530483` (runs 007, 012). On it,
-synthesis gives 61,497 cells (sign-off's `synth_cells`) with 395,888 um2 of
-cell area. The outline is fixed from it at 45%: a core of 2,879.14 x
-1,917.60 um (1.501:1, 705 rows) at (10.12, 19.04) in a die of 2,899.38 x
-1,947.52 um, 5.647 mm2 against the goal of 5.660 mm2 (run 020). A later RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at `f530483` (runs 007, 012) and has
+changed once since, at `6f78a69`, for the pairing faults that the bench's
+five cases of `3ffd79b` show (a descriptor offered just after another
+burst's window, or held through a reset). On it, synthesis gives 61,530
+cells (the synthesis report) with 398,096 um2 of cell area. The outline
+follows that netlist at 45%: a core of 2,877.76 x 1,920.32 um (1.499:1, 706
+rows) at (10.12, 19.04) in a die of 2,898.00 x 1,950.24 um, 5.652 mm2
+against the goal of 5.660 mm2 (run 031's floorplan; the frozen netlist of
+`f530483` gave 705 rows and 5.647 mm2). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
