@@ -414,6 +414,9 @@ puts [format "falling-edge branch %s beside %s, %.0f um away" [$falling_inverter
 # The builder's clusters can leave a register far from its leaf (run 019: a clk_adc leaf drove
 # registers at x 90 and 2,386 um, 612 ps of clock slew at tt). A register more than 150 um from its
 # leaf joins the nearest leaf below the same tree root, the same gate or the same free-running tree.
+# Where that leaf is more than 300 um away too, the register is stranded: in run 031 two registers
+# joined a leaf 695 um away, whose 811 um of wire gave 178 ps of clock slew at tt. Stranded registers
+# get leaves of their own instead, on the net that fed their first leaf.
 proc tree_root {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -428,6 +431,7 @@ proc tree_root {net} {
     }
 }
 set moved 0
+set stranded [dict create]
 set leaves_of [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
@@ -461,6 +465,10 @@ foreach inst [$block getInsts] {
             set best_distance $distance
         }
     }
+    if {$best_distance > 300000} {
+        dict lappend stranded [[[$leaf findITerm A] getNet] getName] [pin_item $clock_pin]
+        continue
+    }
     if {$best eq "" || $best eq $leaf} {
         continue
     }
@@ -470,6 +478,17 @@ foreach inst [$block getInsts] {
     puts [format "%s moved from %s to %s, now %.0f um away" [$inst getName] [$leaf getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 puts "registers moved to a nearer leaf: $moved"
+
+# give stranded registers leaves of their own
+# Half the leaf load keeps each new leaf's registers within about 300 um of it.
+set new_leaves 0
+dict for {net_name items} $stranded {
+    set clusters [split_clusters $items [expr {$leaf_load / 2}] $leaf_fanout]
+    drive_clusters [$block findNet $net_name] $clusters $leaf_cell [regsub {_net$} $net_name {}]_far
+    incr new_leaves [llength $clusters]
+    puts [format "%d stranded registers under %s get %d leaves" [llength $items] $net_name [llength $clusters]]
+}
+puts "leaves added for stranded registers: $new_leaves"
 
 # time against the built trees
 # The constraints are read again with the clocks propagated, so that the port budgets count from the
