@@ -42,7 +42,10 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 025  twiddle channel, trees    global route    -0.17     -0.50     +0.12      0         --   trial B6, clk_core 3.656 ns at GRT
 026  release 1.1 run           detailed route  -0.08     -0.24     +0.13      0         --   stopped once (RSZ-3003); see README
 028  FIFO crossing resets      bench           --        --        --         --        --   50 resets, 28/30 and 15/20
+027  release 1.1, cut off      change stage    -0.08     -0.24     +0.13      0         --   flow's GRT figures; machine lost
+029  release 1.1 run           sign-off        +0.345    --        +0.100     0         0    28 passed; electrical fails
 030  clk_adc move by clock     placement       -0.197    -4.53     --         --        --   626 cells moved, densest strip bin 0.845
+031  pairing change, full run  sign-off        +0.051    --        +0.097     0         0    27 passed; clocks, electrical fail
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -77,3 +80,4 @@ Records:
 * 028_fifo_reset_cycles.rst: each reset in each clk_core cycle of the FIFO crossing of a window's first and 512th word.
 * 029_release_run.rst: the release 1.1 run, uninterrupted from a clean clone, its sign-off, clk_core's tree-stage path and the west strip padding trial.
 * 030_clk_adc_move_by_clock.rst: every clk_adc register moved into the west strip and checked there, found by clock, and the strip's cells spread in bands.
+* 031_pairing_change_run.rst: the first full run of the pairing change and the clock move by clock, 2 h 19 min, its sign-off and the stranded registers of one clock leaf.
