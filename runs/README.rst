@@ -46,6 +46,7 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 029  release 1.1 run           sign-off        +0.345    --        +0.100     0         0    28 passed; electrical fails
 030  clk_adc move by clock     placement       -0.197    -4.53     --         --        --   626 cells moved, densest strip bin 0.845
 031  pairing change, full run  sign-off        +0.051    --        +0.097     0         0    27 passed; clocks, electrical fail
+032  pairing change, clean     sign-off        +0.005    --        +0.099     0         0    28 passed; electrical fails (trunk)
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -81,3 +82,4 @@ Records:
 * 029_release_run.rst: the release 1.1 run, uninterrupted from a clean clone, its sign-off, clk_core's tree-stage path and the west strip padding trial.
 * 030_clk_adc_move_by_clock.rst: every clk_adc register moved into the west strip and checked there, found by clock, and the strip's cells spread in bands.
 * 031_pairing_change_run.rst: the first full run of the pairing change and the clock move by clock, 2 h 19 min, its sign-off and the stranded registers of one clock leaf.
+* 032_pairing_change_release.rst: the clean run of the pairing change with the tree stage's leaves for stranded registers, its sign-off and clk_core's trunk and spine routes.

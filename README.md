@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 029 (see runs/), metal layers only:
+The picture is the routed GDS of run 032 (see runs/), metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,60 +20,64 @@ grid over the whole core.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its run, run 029
-(runs/029_release_run.rst), is one uninterrupted `make -j3 signoff
-SIGNOFF_ARGS=--record HANDOFF_RUN=029` from a clean clone of `e8420ab` at
+**Not signed off.** The block at hand is run 032
+(runs/032_pairing_change_release.rst): one uninterrupted `make -j3 signoff
+SIGNOFF_ARGS=--record HANDOFF_RUN=032` from a clean clone of `d4550de` at
 the pinned 12 threads (make's `-j3` only runs the three extractions of a
-change pass side by side); it took 20,179 s, and make exits 1 since the
-sign-off fails. The whole sign-off in both modes at ss, tt and
-ff gave `SIGNOFF FAIL pignut_tde (not signed off): 28 passed; failed:
-electrical` (its pending row was written after the run); the one failed group is `electrical`: 2 pins over
-the 0.75 ns slew limit at ss, a `clk_core` unit inverter's net
-(0.876 ns) and the first piece of a split slow net (0.809 ns), in
-signoff/pending with their causes. `sdc` now passes with the SRAM hold
-rule, and DRC, LVS, antennas and routing are clean. Setup
-slack is +0.345 ns at ss and hold +0.100 ns at ff, static IR drop 0.319%,
-and power on the workload at tt 102.14 mW. `--release` on the same
-build (its own output folder): `SIGNOFF FAIL pignut_tde (not signed off):
-29 passed; failed: electrical` (the record check compares the figures and
-passes), so release 1.1 is not declared.
+change pass side by side). It builds the RTL of the pairing change
+(`6f78a69`), the clk_adc domain moved and checked by clock and the tree
+stage's leaves for stranded registers, and took 8,993 s (make exits 2, since the sign-off fails). The whole
+sign-off in both modes at ss, tt and ff gave `SIGNOFF FAIL pignut_tde (not
+signed off): 28 passed; failed: electrical`: one pin over the 0.75 ns slew
+limit at ss, the far end of clk_core's 2,587 um trunk net (0.815 ns), none
+at tt or ff. Its pending row was written after the run, with its cause.
+DRC, LVS, antennas, routing, sdc, clocks (clock-pin slew at tt 134.51 ps)
+and every other group pass. Setup slack is +0.005 ns at ss, on the
+sequencer's flush of its slots after rst_adc_n, hold +0.099 ns, static IR
+drop 0.319%, and power on the workload at tt 102.18 mW. No release is
+declared from it.
 
-The clock report at ss on the routed block with the flow's extraction
-(run 029, the same as runs 026 and 027), and at sign-off from the own
-targets:
+Run 031 (runs/031_pairing_change_run.rst) built the same RTL before the
+tree stage's change, from a clone that was advanced during the run. Its
+sign-off failed the clock-pin slew at tt on one leaf, which the change
+mends, and its routes kept the trunk under the limit.
 
-| target | limit | run 029, routed | run 029, sign-off | release 1.0, sign-off |
-|---|---|---|---|---|
-| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.002 / 3.065 / 2.306 ns | 4.021 / 3.078 / 2.306 ns | 4.619 / 4.363 / 3.846 ns |
-| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.082 / 0.061 / 0.323 ns | 1.094 / 0.061 / 0.329 ns | 0.654 / 0.576 / 1.339 ns |
-| skew, clk_core with clk_cfg | 0.6 ns | 1.082 ns | 1.094 ns | 0.832 ns |
+The clock report at ss, on the routed block with the flow's extraction and
+at sign-off from the own targets:
 
-The routed block's figures forecast sign-off's within 0.019 ns (clk_core
-4.002 to 4.021 ns), since the change stage now leaves the clock nets alone.
-clk_cfg and clk_adc meet their targets. clk_core misses: at the tree
-stage its structure already takes 3.56 ns over six stages of about 0.5 ns
-after the mux, against the specification's 3.45 ns budget, and routing
-adds 0.3 to 0.45 ns; its latest routed sink overruns in the spine, the
-stand-in head and the unit inverter (runs 027 and 029). The rows in
-signoff/pending give the figures, the cause and the structures tried.
+| target | limit | run 032, routed | run 032, sign-off | run 031, sign-off | run 029, sign-off |
+|---|---|---|---|---|---|
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.198 / 3.159 / 2.415 ns | 4.208 / 3.164 / 2.411 ns | 3.826 / 3.174 / 2.409 ns | 4.021 / 3.078 / 2.306 ns |
+| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.079 / 0.089 / 0.091 ns | 1.045 / 0.091 / 0.099 ns | 0.633 / 0.097 / 0.103 ns | 1.094 / 0.061 / 0.329 ns |
+| skew, clk_core with clk_cfg | 0.6 ns | 1.128 ns | 1.135 ns | 0.749 ns | 1.094 ns |
 
-Run 029's other figures (sign-off's report and the own targets):
+The routed block forecasts sign-off within 0.034 ns. clk_cfg and clk_adc
+meet their targets, and clk_adc's skew fell with the FIFO's write side in
+the west strip. clk_core misses: its structure takes six stages of about
+0.5 ns after the mux against the specification's 3.45 ns budget (runs 027
+and 029), and the routes of its spine and trunk vary from build to build.
+On the same tree, one spine inverter took 0.630 ns in run 031 and 0.943 ns
+in run 032, whose route gave that net three antenna diodes and 0.03 pF
+more. The rows in signoff/pending give the figures, the cause and the
+structures tried.
 
-| target | limit | run 029 |
+Run 032's other figures (sign-off's report and the own targets):
+
+| target | limit | run 032 |
 |---|---|---|
-| setup, ss, both modes | no negative slack | +0.345 ns |
-| hold, ss, tt and ff, both modes | no negative slack | +0.100 ns (ff) |
-| slew at ss / tt / ff | 0.75 ns | 2 / 0 / 0 pins over (worst 0.876 ns) |
-| clock-pin slew at tt | 150 ps | 133.15 ps |
+| setup, ss, both modes | no negative slack | +0.005 ns (func), +0.755 ns (shift) |
+| hold, ss, tt and ff, both modes | no negative slack | +0.099 ns (ff) |
+| slew at ss / tt / ff | 0.75 ns | 1 / 0 / 0 pins over (0.815 ns, clk_core's trunk) |
+| clock-pin slew at tt | 150 ps | 134.51 ps |
 | port registers near the clock's mean | 0.5 ns (clk_cfg 0.727, scan_clk 1.2) | pass, clocks 16 of 16 |
 | DRC, LVS, antennas, routing | clean | clean |
 | static IR drop | 3% per rail | 0.319% |
-| power on the workload, tt | reported | 102.14 mW |
-| hold buffers | under 8% of cell area | 1.25% |
+| power on the workload, tt | reported | 102.18 mW |
+| hold buffers | under 8% of cell area | 1.17% |
 | SRAM hold requirement at ss / ff, both modes | at least 0.050 ns | 0.0500 ns at all four |
-| utilization at the floorplan / placed | 45% | 45.00% / 48.59% |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.54% |
 | scan shift through all eight chains | pass | 8 of 8 |
-| bench, gatesim, equivalence, rtl check, coverage, mutants | pass | pass (18 of 18, 24 of 24, 6 of 6, 7 of 7) |
+| bench, gatesim, equivalence, rtl check, coverage, mutants | pass | pass (18 of 18, 24 of 24, 6 of 6, 7 of 7; mutants 27 of 30 and 15 of 20) |
 | hand-off models against the block, ss / tt / ff | within 50 ps | pass / pass / pass |
 
 Changed since release 1.0, each with its record:
@@ -83,16 +87,25 @@ Changed since release 1.0, each with its record:
   global route guides against 2,974 um, and 78 of its nets run over 1,000 um
   against 138 (run 025). The transform's gate sits in the channel, which
   closes design review R32.
+* The sequencer judges pairing from the pin: an offer is settled 15 cycles
+  after it is first sampled, a window that starts before then never counts
+  against it, the next settled offer ends an armed descriptor whose window
+  did not come with the no-window flag, and an offer held through
+  rst_core_n or rst_adc_n completes with that flag (`6f78a69`, the bench's
+  five cases in `3ffd79b`, runs 031 and 032).
 * Every register that clk_adc clocks, with the logic that lies only between
-  such registers, is moved into the west strip after global placement, and
-  clk_cfg's reset synchronizer to its registers. The floorplan check in CI
-  traces clk_adc from its pin and holds every register on it west of the
-  first macro column (run 030).
+  such registers, is moved into the west strip after global placement and
+  spread there in bands, and clk_cfg's reset synchronizer goes to its
+  registers. The floorplan check in CI traces clk_adc from its pin and holds
+  every register on it west of the first macro column (run 030). Detailed
+  routing no longer meets a hot spot in the strip (run 031).
 * The flow builds the clock trees itself: a trunk and spine of
   `clkinv_16`, a unit head (clock gate or stand-in buffer), one unit
   inverter, branch inverters and `clkbuf_16` leaves, balanced by sizing each
   unit's head. The tree builder's binary H-tree and the flow's own
-  `clkbuf_16` trees were the two other structures tried (run 025).
+  `clkbuf_16` trees were the two other structures tried (run 025). A
+  register whose nearest leaf is more than 300 um away gets a leaf of its
+  own (run 031).
 * The change stage holds every clock net inside the block and repeats
   antenna repair until no net breaks the rule, failing with the nets' names
   after six rounds. In release 1.0 its clock repairs caused the whole rise
@@ -109,10 +122,10 @@ Changed since release 1.0, each with its record:
   each reset alone around its 512th word, with a probe or a frame after each
   (run 028).
 
-CI: a dry run of `9c14f5d` (`.ci/run` in a clean clone beside the project,
-with an empty HOME, while run 029's sign-off ran) passed 4 of 4 jobs in
-824 s: checks in 724 s, layout (with the early sign-off) in 824 s, model
-and four-state in 1 s each. The commits after it change only the README,
+CI: a dry run of `45a87e0` (`.ci/run` in a clean clone beside the project,
+with an empty HOME, while run 032 ran) passed 4 of 4 jobs in 867 s: checks
+in 785 s, layout (with the early sign-off) in 867 s, model and four-state
+in 1 s each. The commits after it change only the README, the documents,
 the records and signoff/pending, which no CI job reads.
 
 The figures below are release 1.0's (run 021), kept for comparison.
@@ -189,22 +202,27 @@ written at their ports' driver transitions).
 Open items:
 
 * clk_core's insertion and skew and the combined skew with clk_cfg, in
-  signoff/pending with run 029's figures, cause and attempts.
-* Slew at ss: 2 pins over in run 029's sign-off, in signoff/pending
-  (`electrical`) with their causes. tt and ff have none over.
+  signoff/pending with run 032's figures, cause and attempts. The routed
+  spine varies from build to build: one `clkinv_16` spine took 0.630 ns in
+  run 031 and 0.943 ns in run 032, whose route gave it three antenna diodes
+  where run 031's gave one.
+* Slew at ss: 1 pin over in run 032's sign-off, at the far end of
+  clk_core's trunk, in signoff/pending (`electrical`) with its cause. tt and
+  ff have none over.
+* Setup at ss holds by 0.005 ns in run 032, on the sequencer's flush of its
+  slots after rst_adc_n (+0.051 ns in run 031), so the margin is thin.
 * The change stage does not fail when its detailed routing leaves
-  violations: run 029's second pass left 29 (the west strip's packed
-  capture cells), which only the third pass's routing cleared.
-* The west strip's packing: the move spreads the cells that it brings into
-  the strip in bands, at half the rows' area, and the densest bin there fell
-  from 1.174 to 0.845 after legalization (run 030, at 6 threads); not
-  routed yet.
+  violations (run 029's second pass left 29, which its third pass cleared;
+  every pass of runs 031 and 032 ended with none).
+* The floorplan sizes the core from the synthesized cell area, so an RTL
+  change moves the outline: the pairing change's 33 cells added one row
+  (run 031), where the requirements fix the outline at RTL freeze.
 * The integration notes still give run 021's figures; they are not yet
-  redone from run 029's sign-off and hand-off views.
+  redone from a later sign-off and its hand-off views.
 * Design review R37, R38 and R43 stay open: gated units are slowed only in
   clock inverter steps, skew across clk_cfg and clk_core is measured at ss
   only, and the pointer crossings keep their one-period bound.
-* Seven mutants survive with written reasons (runs 023 and 028).
+* Eight mutants survive with written reasons (runs 023, 028 and 031).
 * The cell count is 62% over the planned 38,000 (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
   by the standard cells' corner ratios, so they are estimates.
