@@ -100,7 +100,9 @@ the two spine inverters, with one ``clkinv_16`` whatever its length, and
 run 032's route of it is 31% longer than its span. Run 031's route of the
 same tree kept that pin under the limit; its trunk route was not measured.
 A row in signoff/pending, written after the run, holds the miss with its
-cause.
+cause. ``signoff run --only electrical`` on the same build with that row
+(its own output folder, 159 s) reads ``SIGNOFF PARTIAL pignut_tde (not
+signed off): 0 passed; open: electrical``.
 
 Setup's worst path at ss is ``u_clocks/u_core_adc_reset_sync/q`` to
 ``u_seq/slot_stamp[0][12]`` (+0.005 ns), the sequencer's flush of its slots

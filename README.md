@@ -30,7 +30,9 @@ stage's leaves for stranded registers, and took 8,993 s (make exits 2, since the
 sign-off in both modes at ss, tt and ff gave `SIGNOFF FAIL pignut_tde (not
 signed off): 28 passed; failed: electrical`: one pin over the 0.75 ns slew
 limit at ss, the far end of clk_core's 2,587 um trunk net (0.815 ns), none
-at tt or ff. Its pending row was written after the run, with its cause.
+at tt or ff. Its pending row was written after the run, with its cause,
+and `signoff run --only electrical` on the same build then reads the group
+as open.
 DRC, LVS, antennas, routing, sdc, clocks (clock-pin slew at tt 134.51 ps)
 and every other group pass. Setup slack is +0.005 ns at ss, on the
 sequencer's flush of its slots after rst_adc_n, hold +0.099 ns, static IR
