@@ -195,9 +195,10 @@ outcomes.
        offered before the next burst's window, it takes that window.
    * - Descriptor offered less than 32 cycles before its window reaches the
        pin
-     - It takes the window or completes with the no-window flag, depending on
-       the crossing delay of the FIFO and the wait for ``desc_ready``. The
-       block does not specify which.
+     - It takes the window, or the window is discarded and counted and the
+       descriptor completes as one whose window never comes, depending on the
+       crossing delay of the FIFO and the wait for ``desc_ready``. The block
+       does not specify which.
    * - Descriptor offered after its window started at the pin
      - Its window is discarded and counted if it starts inside the block before
        the offer is settled. The descriptor then completes as one whose window
