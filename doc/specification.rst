@@ -542,11 +542,13 @@ budgets take it.
 Stage              Structure                                                     Budget at ss
 =================  ============================================================  ===============
 pin and mux        ``mux2_8`` in the first row over the pin                      0.40 ns
-trunk              ``clkinv_16`` beside the mux, upper layers to the spine       0.40 ns
+trunk              one ``clkinv_16`` for each spine, beside the mux, upper       0.40 ns
+                   layers to its spine
 spine              ``clkinv_16`` at the centroid of up to 0.45 pF of unit heads  0.50 ns
 unit head          the clock gate, or a stand-in clock buffer for free-running   0.50 ns
                    registers, at its unit's centroid
-unit               one ``clkinv_16`` beside the head                             0.50 ns
+unit               one ``clkinv_16`` beside the head for each 0.45 pF of         0.50 ns
+                   branches
 branch             ``clkinv_16`` at the centroid of up to 0.45 pF of leaves      0.45 ns
 leaf               ``clkbuf_16`` with at most 16 sinks and 0.12 pF               0.45 ns
 =================  ============================================================  ===============
@@ -557,7 +559,15 @@ registers and SRAM clock pins, cut by place to about the gated units' size.
 ``clk_cfg`` and ``clk_adc`` have one unit each, behind a stand-in. The
 stand-in takes the gate's place, so that no branch is padded to match
 another. Loads are estimated at the mean RC of met3 and met4, where the
-router lays the clock nets.
+router lays the clock nets. For the inverter stages, from trunk to branch,
+the wire counts at 1.35 times the estimate, the detour that the routes of
+``clk_core``'s trunk and spine took, and a unit's or trunk's inverters also
+count the wire to their fixed place beside the head or the mux. No trunk
+net branches: each carries one wire to one spine. Global routing is
+resistance-aware throughout the flow, which keeps the trees' nets above the
+leaves on met3 to met5 except at their pins; with the clock layers alone,
+the router laid parts of a trunk on met1 and met2, whose resistance is 5.7
+times met3's.
 
 The units differ by size and place, so the flow balances them. The unit
 whose latest arrival is the latest sets the bound, and every other unit is
@@ -567,7 +577,14 @@ clock delay buffer, and a gated unit's inverter a smaller clock inverter.
 ``clk_cfg`` is held to ``clk_core``'s bound, since skew is held across the
 two clocks together, so its stand-in is a clock delay buffer, with a second
 clock buffer behind it where the ladder runs out: its 211 registers would
-otherwise be reached about 0.8 ns before ``clk_core``'s.
+otherwise be reached about 0.8 ns before ``clk_core``'s. A gated unit whose
+latest arrival still lies more than 0.15 ns before the bound gets a clock
+buffer between the gate and its unit inverters, sized on the stand-ins'
+ladder. Then each unit inverter, and each branch inverter below
+it, is sized on its own in the same way, so that the spread inside a unit
+falls too. A size is taken only while the slew at the cell's loads stays
+within 0.5 ns at ss, and the tree stage stops if any clock cell's loads see
+more than 0.6 ns, so that routing keeps 0.15 ns of the 0.75 ns limit.
 
 ``clk_adc``'s registers lie in the west strip (see `Regions`_), so its trunk
 is short. Its falling-edge branch is built apart from the tree. One

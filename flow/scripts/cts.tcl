@@ -3,6 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_3_place
 read_constraints
+
+# estimate clock wires with the routes' detour
+# Routes of clock nets ran up to 1.35 times their pins' span in run 032. The placement estimate of
+# clock wires (met3's and met4's mean RC, from the setup's clock_layers) is scaled by that detour, so
+# that the trees are cut, sized and balanced on the wire that routing lays.
+set route_detour 1.35
+set_wire_rc -clock -resistance [expr {1.567e-04 * $route_detour}] -capacitance [expr {1.8155e-04 * $route_detour}]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -154,6 +161,12 @@ foreach {port mux} {
 # bisection until each cluster's estimated load, wire and pins, is within its limit, and puts its
 # driver at the cluster's centroid. A leaf drives at most 16 registers, and each SRAM clock pin has a
 # leaf of its own.
+# Every inverter level is cut with a margin for what routing adds. In run 032 the routes of clk_core's
+# trunk and spine ran 1.31 and 1.35 times their span, and their wire carried 0.16 to 0.23 fF per um
+# with coupling, so an inverter level counts its wire at 1.35 times the estimate. The unit inverters
+# sit at their head and the trunk inverters at the mux, so those levels also count the wire to their
+# driver. In run 032 the one trunk inverter drove 2,587 um of route to both spines, 0.489 pF with
+# 0.815 ns of slew at its far end, and the unit inverter of u_dft drove 0.625 pF unbounded.
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set inverter_cell sky130_fd_sc_hd__clkinv_16
 set stand_in_cell sky130_fd_sc_hd__clkbuf_4
@@ -184,14 +197,19 @@ proc pin_item {iterm} {
 }
 
 # the estimated load of a cluster in pF
-# The wire is the larger of the half perimeter and the usual estimate for n points in a box.
-proc cluster_load {items} {
+# The wire is the larger of the half perimeter and the usual estimate for n points in a box, over the
+# items and a fixed driver's place where one is given, times the routes' detour.
+proc cluster_load {items {detour 1.0} {driver ""}} {
     global wire_capacitance
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
+    if {$driver ne ""} {
+        lappend xs [lindex $driver 0]
+        lappend ys [lindex $driver 1]
+    }
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    set wire [expr {max($width + $height, 0.75 * sqrt([llength $items] * $width * $height))}]
+    set wire [expr {$detour * max($width + $height, 0.75 * sqrt([llength $xs] * $width * $height))}]
     set load [expr {$wire * $wire_capacitance}]
     foreach item $items {
         set load [expr {$load + [lindex $item 3]}]
@@ -200,8 +218,8 @@ proc cluster_load {items} {
 }
 
 # cut items into clusters within a load and a count
-proc split_clusters {items max_load max_count} {
-    if {[llength $items] <= 1 || ([llength $items] <= $max_count && [cluster_load $items] <= $max_load)} {
+proc split_clusters {items max_load max_count {detour 1.0} {driver ""}} {
+    if {[llength $items] <= 1 || ([llength $items] <= $max_count && [cluster_load $items $detour $driver] <= $max_load)} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -210,8 +228,8 @@ proc split_clusters {items max_load max_count} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set items [lsort -integer -index $axis $items]
     set cut [expr {[llength $items] / 2}]
-    return [concat [split_clusters [lrange $items 0 [expr {$cut - 1}]] $max_load $max_count] \
-        [split_clusters [lrange $items $cut end] $max_load $max_count]]
+    return [concat [split_clusters [lrange $items 0 [expr {$cut - 1}]] $max_load $max_count $detour $driver] \
+        [split_clusters [lrange $items $cut end] $max_load $max_count $detour $driver]]
 }
 
 # drive each cluster of a net's loads from a new clock cell
@@ -281,8 +299,9 @@ proc output_net {item} {
 }
 
 # build a unit's leaves and its two inverter levels under a net
+# The unit inverters stand side by side at the head, each driving branches within the inverter load.
 proc build_unit {net prefix} {
-    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load
+    global leaf_cell inverter_cell leaf_load leaf_fanout inverter_load route_detour
     set registers {}
     set items {}
     foreach item [net_loads $net] {
@@ -294,23 +313,38 @@ proc build_unit {net prefix} {
     }
     lappend items {*}[drive_clusters $net [split_clusters $registers $leaf_load $leaf_fanout] $leaf_cell ${prefix}_leaf]
     set leaves [llength $items]
-    set items [drive_clusters $net [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_branch]
+    set items [drive_clusters $net [split_clusters $items $inverter_load 1000 $route_detour] $inverter_cell ${prefix}_branch]
     set branches [llength $items]
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set items [drive_clusters $net [list $items] $inverter_cell ${prefix}_unit [list $x $y]]
-    puts [format "%s: %d sinks, %d leaves, %d branch inverters at %.3f pF" [$net getName] [llength $registers] $leaves \
-        $branches [cluster_load $items]]
+    set clusters [split_clusters $items $inverter_load 1000 $route_detour [list $x $y]]
+    set loads [lmap cluster $clusters {format %.3f [cluster_load $cluster $route_detour [list $x $y]]}]
+    set items [drive_clusters $net $clusters $inverter_cell ${prefix}_unit [list $x $y]]
+    puts [format "%s: %d sinks, %d leaves, %d branch inverters, %d unit inverters driving %s pF" [$net getName] \
+        [llength $registers] $leaves $branches [llength $items] [join $loads " and "]]
 }
 
 # build the spine and trunk over the unit drivers
-# The trunk inverter sits beside the trunk buffer that the mux drove, and takes its place.
+# Each spine inverter gets a trunk inverter of its own, beside the trunk buffer that the mux drove, so
+# that no trunk net branches and each carries one wire to one spine. The trunk inverters take the
+# buffer's place on the mux's net.
 proc build_spine {trunk items prefix} {
-    global inverter_cell inverter_load
-    set items [drive_clusters $trunk [split_clusters $items $inverter_load 1000] $inverter_cell ${prefix}_spine]
+    global inverter_cell inverter_load route_detour
+    set items [drive_clusters $trunk [split_clusters $items $inverter_load 1000 $route_detour] $inverter_cell ${prefix}_spine]
     set spines [llength $items]
     set driver [[$trunk getFirstOutput] getInst]
     lassign [$driver getLocation] x y
-    set items [drive_clusters $trunk [list $items] $inverter_cell ${prefix}_trunk [list $x [expr {$y + 2720}]]]
+    set row 0
+    set trunk_items {}
+    foreach item $items {
+        incr row
+        set place [list $x [expr {$y + 2720 * $row}]]
+        set trunk_item [lindex [drive_clusters $trunk [list [list $item]] $inverter_cell ${prefix}_trunk $place] 0]
+        lappend trunk_items $trunk_item
+        set load [cluster_load [net_loads [output_net $trunk_item]] $route_detour $place]
+        puts [format "%s: trunk inverter %s drives spine %s, %.3f pF with the detour" $prefix \
+            [[[lindex $trunk_item 2] getInst] getName] [[[lindex $item 2] getInst] getName] $load]
+    }
+    set items $trunk_items
     set root [[$driver findITerm A] getNet]
     foreach iterm [$trunk getITerms] {
         if {[$iterm isInputSignal]} {
@@ -320,7 +354,7 @@ proc build_spine {trunk items prefix} {
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $trunk
-    puts [format "%s: %d spine inverters, the trunk inverter drives %.3f pF" $prefix $spines [cluster_load [net_loads [output_net [lindex $items 0]]]]]
+    puts [format "%s: %d spine inverters and %d trunk inverters" $prefix $spines [llength $items]]
 }
 
 # build clk_core
@@ -523,13 +557,18 @@ proc arrivals {clock} {
     return [list $earliest [expr {$total / $count}] $latest]
 }
 
-# report each unit's arrivals
+# report the arrivals of the sinks below a driver
 proc unit_arrivals {driver} {
     set total 0.0
     set count 0
     set earliest 1e9
     set latest -1e9
-    set queue [list [[$driver findITerm [expr {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" ? "GCLK" : "X"}]] getNet]]
+    set queue {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -538,7 +577,7 @@ proc unit_arrivals {driver} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+            if {[regexp {__clk(buf|inv|dlybuf4s\d+)_} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
@@ -576,18 +615,30 @@ foreach inst [concat $gates $stand_ins] {
 # unit whose latest arrival is the latest sets the bound, and every other unit is slowed by sizing the
 # cell that heads it, so that its earliest arrival rises as far as it can with its latest within the
 # bound: the stand-ins of clk_core's free-running units and of clk_cfg take a clock buffer or clock delay
-# buffer, and the gated units' first inverter a smaller clock inverter. clk_cfg joins clk_core's
-# bound, since the two are skewed together.
-proc unit_head {driver} {
+# buffer, and the gated units' unit inverters a smaller clock inverter. clk_cfg joins clk_core's
+# bound, since the two are skewed together. A size is taken only while the slew at its cell's loads
+# stays within 0.5 ns at ss, which leaves routing a third of the 0.75 ns limit. A size moves the
+# cell's pins, so the wires are estimated again after each.
+proc unit_heads {driver} {
     if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
-        return $driver
+        return [list $driver]
     }
+    set heads {}
     foreach iterm [[[$driver findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            return [$iterm getInst]
+            lappend heads [$iterm getInst]
         }
     }
-    error "[$driver getName] drives no unit inverter"
+    if {[llength $heads] == 0} {
+        error "[$driver getName] drives no unit inverter"
+    }
+    return $heads
+}
+proc size_heads {heads master} {
+    foreach head $heads {
+        replace_cell [get_cells [$head getName]] [get_lib_cells */[$master getName]]
+    }
+    estimate_parasitics -placement
 }
 set buffer_ladder {}
 foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
@@ -597,26 +648,46 @@ set inverter_ladder {}
 foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2} {
     lappend inverter_ladder [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
+set inverter_slew 0.5
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
 set bound -1e9
 foreach inst [concat $gates $stand_ins] {
     set bound [expr {max($bound, [lindex [unit_arrivals $inst] 3])}]
 }
 foreach inst [concat $gates $stand_ins] {
-    set head [unit_head $inst]
+    set heads [unit_heads $inst]
+    set head [lindex $heads 0]
     set ladder [expr {$head eq $inst ? $buffer_ladder : $inverter_ladder}]
     set original [$head getMaster]
     set best $original
     set best_earliest [lindex [unit_arrivals $inst] 1]
     foreach master $ladder {
-        replace_cell [get_cells [$head getName]] [get_lib_cells */[$master getName]]
-        estimate_parasitics -placement
+        size_heads $heads $master
         lassign [unit_arrivals $inst] count earliest mean latest
-        if {$latest <= $bound && $earliest > $best_earliest} {
+        if {$latest <= $bound && $earliest > $best_earliest && \
+            [tcl::mathfunc::max {*}[lmap h $heads {load_slew $h}]] <= $inverter_slew} {
             set best $master
             set best_earliest $earliest
         }
     }
-    replace_cell [get_cells [$head getName]] [get_lib_cells */[$best getName]]
+    size_heads $heads $best
     estimate_parasitics -placement
 
     # give clk_cfg a second delay buffer
@@ -642,9 +713,116 @@ foreach inst [concat $gates $stand_ins] {
         estimate_parasitics -placement
         puts "clk_cfg's second delay buffer [$second getName] takes [$second_best getName]"
     }
+
+    # pad a gated unit that is still early
+    # A gated unit's inverters slow it only as far as their loads' slew allows: in a trial on run 032's
+    # placement u_corr kept its clkinv_16, 0.65 ns before the bound. Where a gated unit's latest arrival
+    # lies more than 0.15 ns before the bound, a clock buffer goes between the gate and its unit inverters
+    # and is sized on the buffer ladder the same way. It is taken out again if no size keeps the unit
+    # within the bound and the slew budget.
     lassign [unit_arrivals $inst] count earliest mean latest
-    puts [format "unit %-28s %s takes %s: %.3f to %.3f ns against the bound %.3f" [$inst getName] [$head getName] \
-        [$best getName] $earliest $latest $bound]
+    if {$head ne $inst && $bound - $latest > 0.15} {
+        set output [[$inst findITerm GCLK] getNet]
+        set pad [[lindex [drive_clusters $output [list [net_loads $output]] [[lindex $buffer_ladder 0] getName] \
+            [regsub -all {/} [file dirname [file dirname [$inst getName]]] _]_clock_pad [$inst getLocation]] 0 2] getInst]
+        estimate_parasitics -placement
+        set pad_best ""
+        set pad_earliest $earliest
+        foreach master $buffer_ladder {
+            replace_cell [get_cells [$pad getName]] [get_lib_cells */[$master getName]]
+            estimate_parasitics -placement
+            lassign [unit_arrivals $inst] count earliest mean latest
+            if {$latest <= $bound && $earliest > $pad_earliest && [load_slew $pad] <= $inverter_slew} {
+                set pad_best $master
+                set pad_earliest $earliest
+            }
+        }
+        if {$pad_best eq ""} {
+            set pad_output [[$pad findITerm X] getNet]
+            foreach iterm [$pad_output getITerms] {
+                if {[$iterm getInst] ne $pad} {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_output
+            puts "unit [$inst getName] takes no pad"
+        } else {
+            replace_cell [get_cells [$pad getName]] [get_lib_cells */[$pad_best getName]]
+            puts "unit [$inst getName] takes the pad [$pad getName], [$pad_best getName]"
+        }
+        estimate_parasitics -placement
+    }
+    lassign [unit_arrivals $inst] count earliest mean latest
+    puts [format "unit %-28s %s takes %s: %.3f to %.3f ns against the bound %.3f" [$inst getName] \
+        [join [lmap h $heads {$h getName}] ,] [$best getName] $earliest $latest $bound]
+}
+
+# balance the unit and branch inverters
+# Below a unit's head, its inverters spread it by their loads and places: in a trial on run 032's
+# placement u_dft ran from 3.468 to 3.969 ns and one free-running unit from 3.443 to 3.968 ns after its
+# head was sized. Each unit inverter of clk_core and clk_cfg, then each branch inverter, is sized on its
+# own against the same bound, so that the earliest arrival below it rises as far as it can with the
+# latest within the bound and the slew budget. Each steps down the inverter ladder from its size until a
+# step passes the bound or the budget, which a smaller inverter can only pass by more; an inverter whose
+# latest arrival lies within 0.1 ns of the bound is left as it is.
+proc balance_inverters {inverters} {
+    global inverter_ladder bound inverter_slew
+    foreach inverter $inverters {
+        lassign [unit_arrivals $inverter] count earliest mean latest
+        set best [$inverter getMaster]
+        set rung [lsearch -exact [lmap master $inverter_ladder {$master getName}] [$best getName]]
+        if {$bound - $latest >= 0.1 && $rung >= 0} {
+            set best_earliest $earliest
+            foreach master [lrange $inverter_ladder [expr {$rung + 1}] end] {
+                size_heads [list $inverter] $master
+                lassign [unit_arrivals $inverter] count earliest mean latest
+                if {$latest > $bound || [load_slew $inverter] > $inverter_slew} {
+                    break
+                }
+                if {$earliest > $best_earliest} {
+                    set best $master
+                    set best_earliest $earliest
+                }
+            }
+            if {[[$inverter getMaster] getName] ne [$best getName]} {
+                size_heads [list $inverter] $best
+            }
+        }
+        lassign [unit_arrivals $inverter] count earliest mean latest
+        puts [format "inverter %-34s takes %s: %d sinks, %.3f to %.3f ns, load slew %.3f ns" [$inverter getName] \
+            [$best getName] $count $earliest $latest [load_slew $inverter]]
+    }
+}
+proc driven_inverters {inst pattern} {
+    set inverters {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [string match $pattern [[$load getInst] getName]]} {
+                    lappend inverters [$load getInst]
+                }
+            }
+        }
+    }
+    return $inverters
+}
+# A padded gate drives its unit inverters through its pad.
+proc unit_top {inst} {
+    set pads [driven_inverters $inst *_clock_pad_*]
+    return [expr {[llength $pads] ? [lindex $pads 0] : $inst}]
+}
+foreach inst [concat $gates $stand_ins] {
+    set units [driven_inverters [unit_top $inst] *_unit_*]
+    if {[llength $units] > 1} {
+        balance_inverters $units
+    }
+}
+foreach inst [concat $gates $stand_ins] {
+    foreach unit [driven_inverters [unit_top $inst] *_unit_*] {
+        balance_inverters [driven_inverters $unit *_branch_*]
+    }
 }
 unset_case_analysis [get_ports scan_mode]
 detailed_placement -max_displacement {600 600}
@@ -751,6 +929,35 @@ while {[llength $queue] > 0} {
     }
 }
 puts "clock nets: $clock_nets"
+
+# hold the trees' slew to its budget
+# The loads of each clock cell that drives a clock net are to see at most 0.6 ns of slew at ss on the
+# estimate with the detour, which leaves routing 0.15 ns of the 0.75 ns limit. The stage stops naming
+# the worst cell otherwise.
+set worst_slew 0.0
+set worst_driver ""
+foreach inst [$block getInsts] {
+    if {![regexp {__(clkbuf|clkinv|clkdlybuf|sdlclkp)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set on_clock 1
+        }
+    }
+    if {$on_clock} {
+        set slew [load_slew $inst]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_driver [$inst getName]
+        }
+    }
+}
+puts [format "worst slew at the loads of a clock cell: %.3f ns, behind %s" $worst_slew $worst_driver]
+if {$worst_slew > 0.6} {
+    error [format "the loads of clock cell %s see %.3f ns of slew at ss, over the tree's 0.6 ns budget" $worst_driver $worst_slew]
+}
 
 # report the trees before repair
 puts "clock trees before repair"

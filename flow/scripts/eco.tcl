@@ -14,7 +14,7 @@ read_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
 
-# route clock nets on met3 to met5, as the global route stage does
+# route clock nets on met3 to met5, as the global route stage does, resistance-aware
 set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
 
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # follow the changes in the global route
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 # hold the clock nets
 # The tree stage finishes the clock trees, and this stage leaves them alone: in run 021 its wire buffers on
@@ -302,7 +302,7 @@ foreach {name net} $changed_nets {
     }
 }
 puts "changed cells: $changed_cells, nets routed again: [dict size $changed_nets]"
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 set route_args [list -output_drc $reports_dir/${eco_to}_drc.rpt -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_args
 

@@ -89,7 +89,7 @@ foreach step [lreverse $steps] {
 unset_case_analysis [get_ports scan_mode]
 
 # take the steps out and route the branch again
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 set rerouted {}
 foreach step $removed {
     set input_net [[$step findITerm A] getNet]
@@ -110,7 +110,7 @@ foreach net $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 detailed_route -output_drc $reports_dir/5_6_falling_drc.rpt -droute_end_iter 24 -verbose 1
 check_antennas -report_file $reports_dir/5_6_falling_antennas.rpt
 if {![design_is_routed]} {
