@@ -583,8 +583,8 @@ buffer between the gate and its unit inverters, sized on the stand-ins'
 ladder. Then each unit inverter, and each branch inverter below
 it, is sized on its own in the same way, so that the spread inside a unit
 falls too. A size is taken only while the slew at the cell's loads stays
-within 0.5 ns at ss, and the tree stage stops if any clock cell's loads see
-more than 0.6 ns, so that routing keeps 0.15 ns of the 0.75 ns limit.
+within 0.55 ns at ss, and the tree stage stops if any clock cell's loads
+see more than 0.6 ns, so that routing keeps 0.15 ns of the 0.75 ns limit.
 
 ``clk_adc``'s registers lie in the west strip (see `Regions`_), so its trunk
 is short. Its falling-edge branch is built apart from the tree. One

@@ -617,8 +617,10 @@ foreach inst [concat $gates $stand_ins] {
 # bound: the stand-ins of clk_core's free-running units and of clk_cfg take a clock buffer or clock delay
 # buffer, and the gated units' unit inverters a smaller clock inverter. clk_cfg joins clk_core's
 # bound, since the two are skewed together. A size is taken only while the slew at its cell's loads
-# stays within 0.5 ns at ss, which leaves routing a third of the 0.75 ns limit. A size moves the
-# cell's pins, so the wires are estimated again after each.
+# stays within 0.55 ns at ss on the estimate with the detour. In a trial on run 032's placement the
+# routed slews of the tree came out at or below that estimate (0.554 ns routed where the estimate gave
+# 0.584 ns), so the budget leaves routing 0.2 ns of the 0.75 ns limit. A size moves the cell's pins, so
+# the wires are estimated again after each.
 proc unit_heads {driver} {
     if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
         return [list $driver]
@@ -648,7 +650,7 @@ set inverter_ladder {}
 foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2} {
     lappend inverter_ladder [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
-set inverter_slew 0.5
+set inverter_slew 0.55
 proc load_slew {inst} {
     set worst 0.0
     foreach iterm [$inst getITerms] {
