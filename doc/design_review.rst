@@ -422,9 +422,12 @@ R35 to R44 are its findings.
      - Slow a gated unit as the stand-ins are slowed, with clock delay
        buffers between the gate and a full-size unit inverter, in steps of
        0.1 to 0.2 ns.
-     - open in part: a gated unit is slowed only in clock inverter steps, and
-       the transform's and the fit's units set the bound. The clock report
-       and the tree stage's unit report (runs 025 and 026)
+     - closed: a gated unit that stays more than 0.15 ns before the bound
+       gets a clock buffer between its gate and its unit inverters, sized on
+       the stand-ins' ladder, and the unit inverters slow it only within a
+       0.55 ns slew budget. Run 033's tree stage padded ``u_corr``
+       (``clkdlybuf4s15_2``) and ``u_fit`` (``clkbuf_4``); the tree stage's
+       unit report and the clock report (run 033)
    * - R38
      - **clk_cfg alignment across corners.** ``clk_cfg`` is brought to
        ``clk_core``'s bound at ss by a clock delay buffer worth about 0.8 ns,

@@ -47,6 +47,8 @@ Run  What                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ov
 030  clk_adc move by clock     placement       -0.197    -4.53     --         --        --   626 cells moved, densest strip bin 0.845
 031  pairing change, full run  sign-off        +0.051    --        +0.097     0         0    27 passed; clocks, electrical fail
 032  pairing change, clean     sign-off        +0.005    --        +0.099     0         0    28 passed; electrical fails (trunk)
+033  tree trials on 032        route trials    --        --        --         0         --   t2 routed: clk_core 3.628 / 0.684 ns
+033  tree with routing margin  sign-off        +0.072    --        +0.102     0         0    28 passed; electrical fails (SRAM cap)
 ===  ========================  ==============  ========  ========  =========  ========  ===  ======================================
 
 Records:
@@ -83,3 +85,4 @@ Records:
 * 030_clk_adc_move_by_clock.rst: every clk_adc register moved into the west strip and checked there, found by clock, and the strip's cells spread in bands.
 * 031_pairing_change_run.rst: the first full run of the pairing change and the clock move by clock, 2 h 19 min, its sign-off and the stranded registers of one clock leaf.
 * 032_pairing_change_release.rst: the clean run of the pairing change with the tree stage's leaves for stranded registers, its sign-off and clk_core's trunk and spine routes.
+* 033_tree_margins.rst: clk_core's tree rebuilt on run 032's placement with a trunk inverter per spine, routing margins and resistance-aware routes, its trials and its sign-off.

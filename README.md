@@ -12,7 +12,7 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed block](doc/images/pignut_tde_routed.png)
 
-The picture is the routed GDS of run 032 (see runs/), metal layers only:
+The picture is the routed GDS of run 033 (see runs/), metal layers only:
 the two SRAM rows along the south and north edges (ring slots and the bin
 store south, ring slots and the code table north), the twiddle pair in the
 middle band, and the logic between and east of them, with the met4 and met5
@@ -20,64 +20,66 @@ grid over the whole core.
 
 ## Status
 
-**Not signed off.** The block at hand is run 032
-(runs/032_pairing_change_release.rst): one uninterrupted `make -j3 signoff
-SIGNOFF_ARGS=--record HANDOFF_RUN=032` from a clean clone of `d4550de` at
-the pinned 12 threads (make's `-j3` only runs the three extractions of a
-change pass side by side). It builds the RTL of the pairing change
-(`6f78a69`), the clk_adc domain moved and checked by clock and the tree
-stage's leaves for stranded registers, and took 8,993 s (make exits 2, since the sign-off fails). The whole
-sign-off in both modes at ss, tt and ff gave `SIGNOFF FAIL pignut_tde (not
-signed off): 28 passed; failed: electrical`: one pin over the 0.75 ns slew
-limit at ss, the far end of clk_core's 2,587 um trunk net (0.815 ns), none
-at tt or ff. Its pending row was written after the run, with its cause,
-and `signoff run --only electrical` on the same build then reads the group
-as open.
-DRC, LVS, antennas, routing, sdc, clocks (clock-pin slew at tt 134.51 ps)
-and every other group pass. Setup slack is +0.005 ns at ss, on the
-sequencer's flush of its slots after rst_adc_n, hold +0.099 ns, static IR
-drop 0.319%, and power on the workload at tt 102.18 mW. No release is
-declared from it.
-
-Run 031 (runs/031_pairing_change_run.rst) built the same RTL before the
-tree stage's change, from a clone that was advanced during the run. Its
-sign-off failed the clock-pin slew at tt on one leaf, which the change
-mends, and its routes kept the trunk under the limit.
+**Not signed off.** The block at hand is run 033
+(runs/033_tree_margins.rst): `make -j3 signoff SIGNOFF_ARGS=--record
+HANDOFF_RUN=033` in a clone of `1b6d75c` at the pinned 12 threads (make's
+`-j3` only runs the three extractions of a change pass side by side). Every
+input of the stages up to placement is run 032's, so the clone started from
+run 032's placement (clean clone of `d4550de`, RTL of the pairing change
+`6f78a69`) and rebuilt the clock trees, routes, change passes and GDS with
+the tree stage's routing margins; that took 6,224 s. The whole sign-off in
+both modes at ss, tt and ff gave `SIGNOFF FAIL pignut_tde (not signed off):
+28 passed; failed: electrical`: one SRAM output pin,
+`u_fit/u_bin_store/u_macro/dout0[29]`, drives 27.65 fF at ss against the
+macro's 27.56 fF, and the slew row that run 032 needed had nothing left
+under it. After the run that row was removed and a row for the pin written
+with its cause in signoff/pending; `signoff run --only electrical` on the
+same build then reads the group as open. No pin is over its slew limit at
+any corner. DRC, LVS, antennas, routing, sdc, clocks (clock-pin slew at tt
+123.85 ps) and every other group pass. Setup slack is +0.072 ns at ss, hold
++0.102 ns, static IR drop 0.319%, and power on the workload at tt 102.24 mW.
+No release is declared from it.
 
 The clock report at ss, on the routed block with the flow's extraction and
-at sign-off from the own targets:
+at sign-off from the own targets, against the runs before the mend:
 
-| target | limit | run 032, routed | run 032, sign-off | run 031, sign-off | run 029, sign-off |
+| target | limit | run 033, routed | run 033, sign-off | run 032, sign-off | run 029, sign-off |
 |---|---|---|---|---|---|
-| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 4.198 / 3.159 / 2.415 ns | 4.208 / 3.164 / 2.411 ns | 3.826 / 3.174 / 2.409 ns | 4.021 / 3.078 / 2.306 ns |
-| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 1.079 / 0.089 / 0.091 ns | 1.045 / 0.091 / 0.099 ns | 0.633 / 0.097 / 0.103 ns | 1.094 / 0.061 / 0.329 ns |
-| skew, clk_core with clk_cfg | 0.6 ns | 1.128 ns | 1.135 ns | 0.749 ns | 1.094 ns |
+| insertion, clk_core / clk_cfg / clk_adc | 3.5 / 3.5 / 3.0 ns | 3.610 / 3.313 / 2.659 ns | 3.637 / 3.320 / 2.658 ns | 4.208 / 3.164 / 2.411 ns | 4.021 / 3.078 / 2.306 ns |
+| skew, clk_core / clk_cfg / clk_adc | 0.6 ns | 0.581 / 0.072 / 0.358 ns | 0.644 / 0.079 / 0.369 ns | 1.045 / 0.091 / 0.099 ns | 1.094 / 0.061 / 0.329 ns |
+| skew, clk_core with clk_cfg | 0.6 ns | 0.581 ns | 0.644 ns | 1.135 ns | 1.094 ns |
 
-The routed block forecasts sign-off within 0.034 ns. clk_cfg and clk_adc
-meet their targets, and clk_adc's skew fell with the FIFO's write side in
-the west strip. clk_core misses: its structure takes six stages of about
-0.5 ns after the mux against the specification's 3.45 ns budget (runs 027
-and 029), and the routes of its spine and trunk vary from build to build.
-On the same tree, one spine inverter took 0.630 ns in run 031 and 0.943 ns
-in run 032, whose route gave that net three antenna diodes and 0.03 pF
-more. The rows in signoff/pending give the figures, the cause and the
-structures tried.
+Run 032's trunk inverter drove 2,587 um of route to both spines, the global
+router laid parts of the trunk and spines on met1 and met2, and u_dft's unit
+inverter drove 0.625 pF unbounded. The tree stage now gives each spine its
+own trunk inverter, counts a 1.35 detour on every inverter level, pads
+early gated units, sizes unit and branch inverters one by one under a slew
+budget, and every global route is resistance-aware; clk_core's trunk nets
+route on met3 and met4 alone, and the far end of the longest sees 0.364 ns
+of slew at sign-off, where run 032's saw 0.815 ns. clk_core still
+misses 3.5 ns by 0.137 ns and its skew 0.6 ns by 0.044 ns: its latest sink
+sits behind the mux, a trunk inverter, a spine inverter, the clock gate, a
+unit inverter, a branch inverter and a leaf of 0.42 to 0.65 ns each at ss,
+against the specification's 3.45 ns budget. The rows in signoff/pending
+give the figures, the cause and the structures tried. clk_adc's skew rose
+to 0.369 ns, within its target, behind its falling-edge capture registers.
 
-Run 032's other figures (sign-off's report and the own targets):
+Run 033's other figures (sign-off's report and the own targets):
 
-| target | limit | run 032 |
+| target | limit | run 033 |
 |---|---|---|
-| setup, ss, both modes | no negative slack | +0.005 ns (func), +0.755 ns (shift) |
-| hold, ss, tt and ff, both modes | no negative slack | +0.099 ns (ff) |
-| slew at ss / tt / ff | 0.75 ns | 1 / 0 / 0 pins over (0.815 ns, clk_core's trunk) |
-| clock-pin slew at tt | 150 ps | 134.51 ps |
+| setup, ss, both modes | no negative slack | +0.072 ns (func), +1.028 ns (shift) |
+| hold, ss, tt and ff, both modes | no negative slack | +0.102 ns (ff) |
+| slew at ss / tt / ff | 0.75 ns | 0 / 0 / 0 pins over (worst 0.570 ns, an SRAM address pin) |
+| capacitance at ss / tt / ff | the pins' limits | 1 / 0 / 0 pins over (27.65 fF against 27.56 fF, pending) |
+| clock-pin slew at tt | 150 ps | 123.85 ps |
 | port registers near the clock's mean | 0.5 ns (clk_cfg 0.727, scan_clk 1.2) | pass, clocks 16 of 16 |
 | DRC, LVS, antennas, routing | clean | clean |
 | static IR drop | 3% per rail | 0.319% |
-| power on the workload, tt | reported | 102.18 mW |
-| hold buffers | under 8% of cell area | 1.17% |
+| power on the workload, tt | reported | 102.24 mW |
+| hold buffers | under 8% of cell area | 0.79% |
 | SRAM hold requirement at ss / ff, both modes | at least 0.050 ns | 0.0500 ns at all four |
-| utilization at the floorplan / placed | 45% | 45.00% / 48.54% |
+| utilization at the floorplan / placed | 45% | 45.00% / 48.49% |
 | scan shift through all eight chains | pass | 8 of 8 |
 | bench, gatesim, equivalence, rtl check, coverage, mutants | pass | pass (18 of 18, 24 of 24, 6 of 6, 7 of 7; mutants 27 of 30 and 15 of 20) |
 | hand-off models against the block, ss / tt / ff | within 50 ps | pass / pass / pass |
@@ -101,13 +103,20 @@ Changed since release 1.0, each with its record:
   registers. The floorplan check in CI traces clk_adc from its pin and holds
   every register on it west of the first macro column (run 030). Detailed
   routing no longer meets a hot spot in the strip (run 031).
-* The flow builds the clock trees itself: a trunk and spine of
-  `clkinv_16`, a unit head (clock gate or stand-in buffer), one unit
-  inverter, branch inverters and `clkbuf_16` leaves, balanced by sizing each
-  unit's head. The tree builder's binary H-tree and the flow's own
-  `clkbuf_16` trees were the two other structures tried (run 025). A
+* The flow builds the clock trees itself: a trunk inverter for each
+  spine beside the mux, spines of `clkinv_16`, a unit head (clock gate or
+  stand-in buffer), unit inverters, branch inverters and `clkbuf_16`
+  leaves. The units are balanced by sizing each head, and each unit and
+  branch inverter is then sized on its own. Every inverter level counts its
+  wire at 1.35 times the estimate, a gated unit that stays early gets a
+  clock buffer after its gate, and no size may take its loads' slew past
+  0.55 ns at ss (run 033). The tree builder's binary H-tree and the flow's
+  own `clkbuf_16` trees were the two other structures tried (run 025). A
   register whose nearest leaf is more than 300 um away gets a leaf of its
   own (run 031).
+* Every global route is resistance-aware. With the clock layers alone the
+  router laid 707 um of clk_core's trunk on met1 (run 032); clk_core's
+  trunk nets now route on met3 and met4 (run 033).
 * The change stage holds every clock net inside the block and repeats
   antenna repair until no net breaks the rule, failing with the nets' names
   after six rounds. In release 1.0 its clock repairs caused the whole rise
@@ -203,27 +212,30 @@ written at their ports' driver transitions).
 
 Open items:
 
-* clk_core's insertion and skew and the combined skew with clk_cfg, in
-  signoff/pending with run 032's figures, cause and attempts. The routed
-  spine varies from build to build: one `clkinv_16` spine took 0.630 ns in
-  run 031 and 0.943 ns in run 032, whose route gave it three antenna diodes
-  where run 031's gave one.
-* Slew at ss: 1 pin over in run 032's sign-off, at the far end of
-  clk_core's trunk, in signoff/pending (`electrical`) with its cause. tt and
-  ff have none over.
-* Setup at ss holds by 0.005 ns in run 032, on the sequencer's flush of its
-  slots after rst_adc_n (+0.051 ns in run 031), so the margin is thin.
+* clk_core's insertion (3.637 ns) and skew (0.644 ns) and the combined
+  skew with clk_cfg (0.644 ns) miss their targets in run 033, in
+  signoff/pending with its figures, cause and attempts. Both ends of the
+  skew lie in u_dft, whose two unit inverters' subtrees spread further at
+  global route than the tree stage's estimate put them.
+* One SRAM output pin is 0.09 fF over its capacitance limit at ss in run
+  033's sign-off, in signoff/pending (`electrical`) with its cause: the
+  change stage's capacitance repair did not buffer it. A buffer beside the
+  pin, by a scripted change on the routed database, is not yet written.
+* One of clk_core's two spine nets still routes 293 um on met1 and 259 um on
+  met2 of its 1,726 um (run 033), since its loads are clock gates and
+  stand-ins; the resistance-aware route keeps the trunk nets on met3 and
+  met4 only.
 * The change stage does not fail when its detailed routing leaves
   violations (run 029's second pass left 29, which its third pass cleared;
-  every pass of runs 031 and 032 ended with none).
+  every pass of runs 031 to 033 ended with none).
 * The floorplan sizes the core from the synthesized cell area, so an RTL
   change moves the outline: the pairing change's 33 cells added one row
   (run 031), where the requirements fix the outline at RTL freeze.
 * The integration notes still give run 021's figures; they are not yet
   redone from a later sign-off and its hand-off views.
-* Design review R37, R38 and R43 stay open: gated units are slowed only in
-  clock inverter steps, skew across clk_cfg and clk_core is measured at ss
-  only, and the pointer crossings keep their one-period bound.
+* Design review R38 and R43 stay open: skew across clk_cfg and clk_core is
+  measured at ss only, and the pointer crossings keep their one-period
+  bound.
 * Eight mutants survive with written reasons (runs 023, 028 and 031).
 * The cell count is 62% over the planned 38,000 (runs 001 and 002).
 * SRAM timing and power figures rest on the typical-only macro views scaled
