@@ -133,11 +133,10 @@ Changed since release 1.0, each with its record:
   each reset alone around its 512th word, with a probe or a frame after each
   (run 028).
 
-CI: a dry run of `45a87e0` (`.ci/run` in a clean clone beside the project,
-with an empty HOME, while run 032 ran) passed 4 of 4 jobs in 867 s: checks
-in 785 s, layout (with the early sign-off) in 867 s, model and four-state
-in 1 s each. The commits after it change only the README, the documents,
-the records and signoff/pending, which no CI job reads.
+CI: a dry run of `6fc7260` (`.ci/run` in a clean clone beside the project,
+with an empty HOME, after run 033 ended) passed 4 of 4 jobs in 653 s: checks
+in 631 s, layout (with the early sign-off) in 653 s, model and four-state
+in 1 s each. The commit after it changes only the README.
 
 The figures below are release 1.0's (run 021), kept for comparison.
 
